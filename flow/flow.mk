@@ -46,6 +46,7 @@ export RTL_FILES
 
 # Scan
 export SCAN_FLOP := SDFHx1_ASAP7_75t_L
+export SCAN_CORE_CHAINS := 16
 
 # Floorplan
 export CORE_UTILIZATION ?= 53
@@ -71,8 +72,10 @@ define stamp
 	@rm -f $@.new
 endef
 
-openroad_stage = openroad -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log $(SCRIPTS)/$(1).tcl \
-    > /dev/null
+# The log keeps the whole output, and a failing stage shows its last lines.
+openroad_stage = @mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && echo "openroad $(1)" && \
+    openroad -exit -no_init -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log $(SCRIPTS)/$(1).tcl > /dev/null \
+    || { tail -n 20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
 FORCE:
 .PHONY: FORCE synth scan floorplan macros pdn place flow clean-flow
@@ -82,10 +85,12 @@ $(FLOW_DIR)/stamps/synth: $(SCRIPTS)/synth.tcl $(RTL_FILES) $(PLL_VIEWS)/pll_cor
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/synth $(call kit_libs,SS)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	TMPDIR=/tmp yosys -q -l $(FLOW_DIR)/logs/synth.log -c $(SCRIPTS)/synth.tcl > /dev/null
+	@echo "yosys synth"
+	@TMPDIR=/tmp yosys -q -l $(FLOW_DIR)/logs/synth.log -c $(SCRIPTS)/synth.tcl > /dev/null \
+	    || { tail -n 20 $(FLOW_DIR)/logs/synth.log; exit 1; }
 
 $(FLOW_DIR)/stamps/scan: $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/open.tcl $(PLL_VIEWS)/pll_core.lef FORCE
-	$(call stamp,$(SCAN_FLOP))
+	$(call stamp,$(SCAN_FLOP) $(SCAN_CORE_CHAINS))
 
 $(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/stamps/scan $(FLOW_DIR)/1_synth.v $(call kit_libs,FF)
 	$(call openroad_stage,scan_swap)

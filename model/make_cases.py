@@ -551,6 +551,7 @@ def install_run():
         for _, final, _ in variants:
             cases.words.extend(record_words(pair, final))
         engine.counters = list(counts)
+        engine.counters[model.EV_READBACK] += 1
         engine.table[neighbour] = variants[0][2]
         engine.table[pair] = variants[-1][1].copy()
         # the pair's state after the window depends on the split, so it is installed again

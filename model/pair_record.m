@@ -10,7 +10,9 @@ const
   DECISION_LIMIT: 3;
   LAG_LIMIT: 4;
 
-  -- 0 as specified, otherwise one planted fault (see doc/plan.rst, Model check)
+  -- Planted faults, 0 for none: 1 no forwarding, 2 read-back checked against its own bank only,
+  -- 3 install cancels nothing, 4 record register kept while idle and no install mark,
+  -- 5 no install mark, 6 forwarding compare on the bank only, 7 no held slot
   FAULT: 0;
 
 type
@@ -23,16 +25,10 @@ type
   -- A copy of one record. lag[d] counts the ordered direction-d updates that the copy lacks.
   -- Owner and epoch tag the B and C words and version tags the A word. Installs change both.
   record_t: record
-    valid: boolean;
     owner: pair_t;
     epoch: bit_t;
     version: bit_t;
     lag: array[bit_t] of lag_t;
-  end;
-
-  ghost_t: record
-    valid: boolean;
-    epoch: bit_t;
   end;
 
   entry_t: record
@@ -64,7 +60,7 @@ var
   phase: bit_t;
   pipe: array[age_t] of stage_t;
   sram: array[pair_t] of record_t;
-  ghost: array[pair_t] of ghost_t;
+  epoch: array[pair_t] of bit_t;
 
   record_loaded: boolean;
   record_valid: boolean;
@@ -74,7 +70,6 @@ var
 
   command: command_t;
   command_pair: pair_t;
-  command_valid: boolean;
   command_scheduled: boolean;
   command_decisions: 0..DECISION_LIMIT;
   hold: boolean;
@@ -90,8 +85,7 @@ end;
 
 function same_record(a: record_t; b: record_t): boolean;
 begin
-  return a.valid = b.valid
-       & a.owner = b.owner
+  return a.owner = b.owner
        & a.epoch = b.epoch
        & a.version = b.version
        & a.lag[0] = b.lag[0]
@@ -103,10 +97,9 @@ function ordered(pair: pair_t): record_t;
 var
   result: record_t;
 begin
-  result.valid := ghost[pair].valid;
   result.owner := pair;
-  result.epoch := ghost[pair].epoch;
-  result.version := ghost[pair].epoch;
+  result.epoch := epoch[pair];
+  result.version := epoch[pair];
   result.lag[0] := 0;
   result.lag[1] := 0;
   return result;
@@ -158,7 +151,7 @@ end;
 
 procedure behind(var copy: record_t; pair: pair_t; direction: bit_t);
 begin
-  if copy.owner = pair & copy.epoch = ghost[pair].epoch then
+  if copy.owner = pair & copy.epoch = epoch[pair] then
     assert copy.lag[direction] < LAG_LIMIT "lag limit reached";
     copy.lag[direction] := copy.lag[direction] + 1;
   endif;
@@ -197,7 +190,7 @@ begin
 end;
 
 procedure clock(accept: boolean; new_pair: pair_t; new_direction: bit_t; new_header_error: boolean;
-                start: command_t; start_pair: pair_t; start_valid: boolean);
+                start: command_t; start_pair: pair_t);
 var
   access: array[bit_t] of access_t;
   mux_reads: access_t;
@@ -221,7 +214,7 @@ begin
         base := merged(base);
       endif;
       assert same_record(base, pipe[6].entry.expect) "header update on a stale or foreign record";
-      pipe[6].entry.write_back := base.valid & !pipe[6].entry.header_error;
+      pipe[6].entry.write_back := !pipe[6].entry.header_error;
       if pipe[6].entry.write_back then
         base.lag[direction] := base.lag[direction] - 1;
       endif;
@@ -264,7 +257,7 @@ begin
       pipe[4].entry.loaded := true;
       pipe[4].entry.data := sram[pair];
       pipe[4].entry.expect := ordered(pair);
-      if ghost[pair].valid & !pipe[4].entry.header_error then
+      if !pipe[4].entry.header_error then
         advance(pair, direction);
       endif;
     endif;
@@ -282,8 +275,7 @@ begin
     if command = INSTALL & command_scheduled then
       pair := command_pair;
       access[bank(pair)] := access[bank(pair)] + 1;
-      ghost[pair].valid := command_valid;
-      ghost[pair].epoch := 1 - ghost[pair].epoch;
+      epoch[pair] := 1 - epoch[pair];
       sram[pair] := ordered(pair);
       if FAULT != 3 then
         if FAULT != 4 & FAULT != 5 & record_valid & record_pair = pair then
@@ -297,7 +289,6 @@ begin
       command_decisions := 0;
       command_scheduled := false;
       undefine command_pair;
-      undefine command_valid;
     endif;
 
     hold := false;
@@ -326,7 +317,7 @@ begin
           readback.pair := command_pair;
           readback.loaded := false;
         endif;
-      elsif !read_edge_free(1) then
+      elsif !read_edge_free(1) & FAULT != 7 then
         hold := true;
       endif;
     endif;
@@ -341,9 +332,6 @@ begin
     command_pair := start_pair;
     command_scheduled := false;
     command_decisions := 0;
-    if start = INSTALL then
-      command_valid := start_valid;
-    endif;
   endif;
 
   -- pipeline advance
@@ -375,8 +363,7 @@ startstate "after the table clear and installs"
     undefine pipe[k].entry;
   endfor;
   for p: pair_t do
-    ghost[p].valid := true;
-    ghost[p].epoch := 0;
+    epoch[p] := 0;
     sram[p] := ordered(p);
   endfor;
   record_loaded := false;
@@ -385,9 +372,7 @@ startstate "after the table clear and installs"
   undefine record_pair;
   undefine record_data;
   command := IDLE;
-  command_decisions := 0;
   undefine command_pair;
-  undefine command_valid;
   command_scheduled := false;
   command_decisions := 0;
   hold := false;
@@ -398,15 +383,15 @@ startstate "after the table clear and installs"
   undefine readback.expect;
 endstartstate;
 
-ruleset accept: boolean; p: pair_t; d: bit_t; e: boolean; start: command_t; q: pair_t; v: boolean do
+ruleset accept: boolean; p: pair_t; d: bit_t; e: boolean; start: command_t; q: pair_t do
   rule "core cycle"
     (accept -> (phase = 0 & !hold))
     & (!accept -> (p = 0 & d = 0 & !e))
     & (start != IDLE -> (command = IDLE & phase = 0))
-    & (start = IDLE -> (q = 0 & !v))
-    & (start = READBACK -> !v)
+    & (e -> d = 0)
+    & (start = IDLE -> q = 0)
   ==>
-    clock(accept, p, d, e, start, q, v);
+    clock(accept, p, d, e, start, q);
   endrule;
 endruleset;
 

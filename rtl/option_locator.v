@@ -1,9 +1,10 @@
 // Option scan of the 40 TCP option bytes over cycles 3 to 5. Every byte position gets its next
-// option start (one byte on for NOP, the length byte on for any other kind but end of list), and a
-// one-hot chain follows the starts from byte 0. The chain is cut in three segments, one per cycle,
-// and the start that crosses each cut is registered as a one-hot vector. The first SACK and the
-// first TS start on the chain are kept, and a reached start that breaks the option rules marks
-// the header malformed.
+// option start (one byte on for NOP, the length byte on for any other kind but end of list), and
+// the scan follows these starts from byte 0. The bytes are cut in six segments of six or eight.
+// A segment that the scan has not reached yet is walked in advance from each of its possible
+// entry bytes, so a later cycle only selects the walk that matches the registered one-hot entry.
+// A reached start that breaks the option rules marks the header malformed by the end of cycle 5,
+// and the first SACK and TS starts are encoded in cycle 6 from registered hit vectors.
 module option_locator (
     input  wire         clk,
     input  wire         rst_n,
@@ -33,12 +34,12 @@ module option_locator (
     output reg  [3:0]   scan_offset_code
 );
 
-    localparam integer FIRST_END = 12;
-    localparam integer SECOND_END = 26;
+    localparam integer A_END = 3;
+    localparam integer B_END = 9;
+    localparam integer C_END = 16;
+    localparam integer D_END = 24;
+    localparam integer E_END = 32;
     localparam integer LAST = 39;
-
-    integer i;
-    integer j;
 
     // stage pulses
     reg valid_4;
@@ -94,20 +95,21 @@ module option_locator (
     wire [5:0] option_limit = {option_words, 2'b00};
 
     // per-position decode
-    reg [7:0]  kind [0:LAST];
-    reg [7:0]  length [0:LAST];
-    reg [LAST:0] is_nop;
-    reg [LAST:0] has_length;
-    reg [LAST:0] in_range;
-    reg [LAST:0] bad_here;
-    reg [LAST:0] sack_here;
-    reg [LAST:0] ts_here;
-    reg [5:0]  next_start [0:LAST];
-    reg [6:0]  jump;
-    reg [8:0]  option_end;
-    reg        sack_length_ok;
+    reg [7:0]      kind [0:LAST];
+    reg [7:0]      length [0:LAST];
+    reg [LAST:0]   is_nop;
+    reg [LAST:0]   has_length;
+    reg [LAST:0]   in_range;
+    reg [LAST:0]   bad_here;
+    reg [LAST:0]   sack_here;
+    reg [LAST:0]   ts_here;
+    reg [6*LAST+5:6*(B_END+1)] next_start;
 
-    always @* begin
+    always @* begin : decode
+        integer i;
+        reg [6:0] jump;
+        reg [8:0] option_end;
+        reg       sack_length_ok;
         for (i = 0; i <= LAST; i = i + 1) begin
             kind[i] = option_bytes[8*i +: 8];
             if (i < LAST)
@@ -132,151 +134,203 @@ module option_locator (
 
             // A start at or past byte 40 matches no position, so it is stored as 0 (never a target).
             jump = i[6:0] + {1'b0, length[i][5:0]};
-            if (is_nop[i])
-                next_start[i] = i[5:0] + 6'd1;
-            else if (has_length[i] && (length[i][7:6] == 2'b00) && (jump < 7'd40))
-                next_start[i] = jump[5:0];
-            else
-                next_start[i] = 6'd0;
+            if (i > B_END) begin
+                if (is_nop[i])
+                    next_start[6*i +: 6] = i[5:0] + 6'd1;
+                else if (has_length[i] && (length[i][7:6] == 2'b00) && (jump < 7'd40))
+                    next_start[6*i +: 6] = jump[5:0];
+                else
+                    next_start[6*i +: 6] = 6'd0;
+            end
         end
     end
 
-    // segment 1, cycle 3
-    // The chain ignores the range and the length rules, so those stay off the chain path. Once a
+    // segments A and B from the bytes, cycle 3
+    // The walks ignore the range and the length rules, so those stay off the walk path. Once a
     // reached start is malformed the header is an error and later starts no longer matter.
-    reg [LAST:0] reach_1;
-    reg        malformed_1;
-    reg        sack_found_1;
-    reg [5:0]  sack_position_1;
-    reg        ts_found_1;
-    reg [5:0]  ts_position_1;
+    reg [LAST:0] step_early [0:B_END];
 
-    always @* begin
-        reach_1 = {(LAST+1){1'b0}};
-        reach_1[0] = 1'b1;
-        for (j = 1; j <= LAST; j = j + 1) begin
-            for (i = 0; i <= FIRST_END; i = i + 1) begin
-                if (i < j) begin
-                    if (reach_1[i] && is_nop[i] && (j[6:0] == i[6:0] + 7'd1))
-                        reach_1[j] = 1'b1;
-                    if (reach_1[i] && has_length[i] && (length[i] == {1'b0, j[6:0] - i[6:0]}))
-                        reach_1[j] = 1'b1;
-                end
-            end
-        end
-
-        malformed_1 = 1'b0;
-        sack_found_1 = 1'b0;
-        sack_position_1 = 6'd0;
-        ts_found_1 = 1'b0;
-        ts_position_1 = 6'd0;
-        for (i = 0; i <= FIRST_END; i = i + 1) begin
-            if (reach_1[i] && bad_here[i])
-                malformed_1 = 1'b1;
-            if (reach_1[i] && sack_here[i] && !sack_found_1) begin
-                sack_found_1 = 1'b1;
-                sack_position_1 = i[5:0];
-            end
-            if (reach_1[i] && ts_here[i] && !ts_found_1) begin
-                ts_found_1 = 1'b1;
-                ts_position_1 = i[5:0];
+    always @* begin : steps_early
+        integer i;
+        integer j;
+        for (i = 0; i <= B_END; i = i + 1) begin
+            for (j = 0; j <= LAST; j = j + 1) begin
+                step_early[i][j] = (j > i) &&
+                                   ((is_nop[i] && (j[6:0] == i[6:0] + 7'd1)) ||
+                                    (has_length[i] && (length[i] == {1'b0, j[6:0] - i[6:0]})));
             end
         end
     end
 
-    // segment 1 results and decode of segments 2 and 3
-    reg [LAST:FIRST_END+1] cross_1;
-    reg                    malformed_reg_1;
-    reg                    sack_found_reg_1;
-    reg [5:0]              sack_position_reg_1;
-    reg                    ts_found_reg_1;
-    reg [5:0]              ts_position_reg_1;
-    reg [5:0]              next_reg [FIRST_END+1:LAST];
-    reg [LAST:FIRST_END+1] bad_reg;
-    reg [LAST:FIRST_END+1] sack_reg;
-    reg [LAST:FIRST_END+1] ts_reg;
+    reg [LAST:0] walk_a;
 
-    always @(posedge clock_3) begin
-        cross_1 <= reach_1[LAST:FIRST_END+1];
-        malformed_reg_1 <= malformed_1;
-        sack_found_reg_1 <= sack_found_1;
-        sack_position_reg_1 <= sack_position_1;
-        ts_found_reg_1 <= ts_found_1;
-        ts_position_reg_1 <= ts_position_1;
-        for (i = FIRST_END + 1; i <= LAST; i = i + 1)
-            next_reg[i] <= next_start[i];
-        bad_reg <= bad_here[LAST:FIRST_END+1];
-        sack_reg <= sack_here[LAST:FIRST_END+1];
-        ts_reg <= ts_here[LAST:FIRST_END+1];
-    end
-
-    // segment 2, cycle 4
-    reg [LAST:FIRST_END+1] reach_2;
-    reg                  malformed_2;
-    reg                  sack_found_2;
-    reg [5:0]            sack_position_2;
-    reg                  ts_found_2;
-    reg [5:0]            ts_position_2;
-
-    always @* begin
-        reach_2 = cross_1;
-        for (j = FIRST_END + 2; j <= LAST; j = j + 1) begin
-            for (i = FIRST_END + 1; i <= SECOND_END; i = i + 1) begin
-                if (i < j) begin
-                    if (reach_2[i] && (next_reg[i] == j[5:0]))
-                        reach_2[j] = 1'b1;
-                end
-            end
-        end
-
-        malformed_2 = malformed_reg_1;
-        sack_found_2 = 1'b0;
-        sack_position_2 = 6'd0;
-        ts_found_2 = 1'b0;
-        ts_position_2 = 6'd0;
-        for (i = FIRST_END + 1; i <= SECOND_END; i = i + 1) begin
-            if (reach_2[i] && bad_reg[i])
-                malformed_2 = 1'b1;
-            if (reach_2[i] && sack_reg[i] && !sack_found_2) begin
-                sack_found_2 = 1'b1;
-                sack_position_2 = i[5:0];
-            end
-            if (reach_2[i] && ts_reg[i] && !ts_found_2) begin
-                ts_found_2 = 1'b1;
-                ts_position_2 = i[5:0];
-            end
-        end
-        if (sack_found_reg_1) begin
-            sack_found_2 = 1'b1;
-            sack_position_2 = sack_position_reg_1;
-        end
-        if (ts_found_reg_1) begin
-            ts_found_2 = 1'b1;
-            ts_position_2 = ts_position_reg_1;
+    always @* begin : segment_a
+        integer m;
+        integer j;
+        walk_a = {(LAST+1){1'b0}};
+        walk_a[0] = 1'b1;
+        for (m = 0; m <= A_END; m = m + 1) begin
+            for (j = m + 1; j <= LAST; j = j + 1)
+                walk_a[j] = walk_a[j] | (walk_a[m] & step_early[m][j]);
         end
     end
 
-    reg [LAST:SECOND_END+1] cross_2;
-    reg                   malformed_reg_2;
-    reg                   sack_found_reg_2;
-    reg [5:0]             sack_position_reg_2;
-    reg                   ts_found_reg_2;
-    reg [5:0]             ts_position_reg_2;
-    reg [319:0]           option_copy;
-    reg [3:0]             offset_copy;
-    reg                   framing_copy;
-    reg                   non_tcp_copy;
-    reg                   length_copy;
-    reg                   ipv6_copy;
-    reg                   vlan_copy;
+    reg [B_END:A_END+1] ahead_b_reach [A_END+1:B_END];
+    reg [LAST:B_END+1]  ahead_b_exit [A_END+1:B_END];
 
-    always @(posedge clock_4) begin
-        cross_2 <= reach_2[LAST:SECOND_END+1];
-        malformed_reg_2 <= malformed_2;
-        sack_found_reg_2 <= sack_found_2;
-        sack_position_reg_2 <= sack_position_2;
-        ts_found_reg_2 <= ts_found_2;
-        ts_position_reg_2 <= ts_position_2;
+    always @* begin : segment_b_ahead
+        integer p;
+        integer m;
+        integer j;
+        reg [LAST:A_END+1] walk;
+        for (p = A_END + 1; p <= B_END; p = p + 1) begin
+            walk = {(LAST-A_END){1'b0}};
+            walk[p] = 1'b1;
+            for (m = A_END + 1; m <= B_END; m = m + 1) begin
+                for (j = m + 1; j <= LAST; j = j + 1)
+                    walk[j] = walk[j] | (walk[m] & step_early[m][j]);
+            end
+            ahead_b_reach[p] = walk[B_END:A_END+1];
+            ahead_b_exit[p] = walk[LAST:B_END+1];
+        end
+    end
+
+    reg [LAST:A_END+1]         cross_a;
+    reg [B_END:A_END+1]        ahead_b_reach_reg [A_END+1:B_END];
+    reg [LAST:B_END+1]         ahead_b_exit_reg [A_END+1:B_END];
+    reg [6*LAST+5:6*(B_END+1)] next_reg;
+    reg [LAST:A_END+1]         bad_reg;
+    reg [LAST:A_END+1]         sack_reg;
+    reg [LAST:A_END+1]         ts_reg;
+    reg [A_END:0]              bad_hits_a;
+    reg [A_END:0]              sack_hits_a;
+    reg [A_END:0]              ts_hits_a;
+
+    always @(posedge clock_3) begin : stage_3
+        integer p;
+        cross_a <= walk_a[LAST:A_END+1];
+        for (p = A_END + 1; p <= B_END; p = p + 1) begin
+            ahead_b_reach_reg[p] <= ahead_b_reach[p];
+            ahead_b_exit_reg[p] <= ahead_b_exit[p];
+        end
+        next_reg <= next_start;
+        bad_reg <= bad_here[LAST:A_END+1];
+        sack_reg <= sack_here[LAST:A_END+1];
+        ts_reg <= ts_here[LAST:A_END+1];
+        bad_hits_a <= walk_a[A_END:0] & bad_here[A_END:0];
+        sack_hits_a <= walk_a[A_END:0] & sack_here[A_END:0];
+        ts_hits_a <= walk_a[A_END:0] & ts_here[A_END:0];
+    end
+
+    // starts of segments C to F from the registered decode
+    reg [LAST:B_END+1] step_late [B_END+1:LAST];
+
+    always @* begin : steps_late
+        integer i;
+        integer j;
+        for (i = B_END + 1; i <= LAST; i = i + 1) begin
+            for (j = B_END + 1; j <= LAST; j = j + 1)
+                step_late[i][j] = (j > i) && (next_reg[6*i +: 6] == j[5:0]);
+        end
+    end
+
+    // segment B select and segment C walk, cycle 4
+    reg [B_END:A_END+1] reach_b;
+    reg [LAST:B_END+1]  walk_c;
+
+    always @* begin : segment_c
+        integer p;
+        integer m;
+        integer j;
+        reach_b = {(B_END-A_END){1'b0}};
+        walk_c = cross_a[LAST:B_END+1];
+        for (p = A_END + 1; p <= B_END; p = p + 1) begin
+            if (cross_a[p]) begin
+                reach_b = reach_b | ahead_b_reach_reg[p];
+                walk_c = walk_c | ahead_b_exit_reg[p];
+            end
+        end
+        for (m = B_END + 1; m <= C_END; m = m + 1) begin
+            for (j = m + 1; j <= LAST; j = j + 1)
+                walk_c[j] = walk_c[j] | (walk_c[m] & step_late[m][j]);
+        end
+    end
+
+    // segments D, E and F from every entry, cycle 4
+    reg [D_END:C_END+1] ahead_d_reach [C_END+1:D_END];
+    reg [LAST:D_END+1]  ahead_d_exit [C_END+1:D_END];
+    reg [E_END:D_END+1] ahead_e_reach [D_END+1:E_END];
+    reg [LAST:E_END+1]  ahead_e_exit [D_END+1:E_END];
+    reg [LAST:E_END+1]  ahead_f_reach [E_END+1:LAST];
+
+    always @* begin : segments_def_ahead
+        integer p;
+        integer m;
+        integer j;
+        integer segment_end;
+        reg [LAST:C_END+1] walk;
+        for (p = C_END + 1; p <= LAST; p = p + 1) begin
+            if (p <= D_END)
+                segment_end = D_END;
+            else if (p <= E_END)
+                segment_end = E_END;
+            else
+                segment_end = LAST;
+            walk = {(LAST-C_END){1'b0}};
+            walk[p] = 1'b1;
+            for (m = p; m <= segment_end; m = m + 1) begin
+                for (j = m + 1; j <= LAST; j = j + 1)
+                    walk[j] = walk[j] | (walk[m] & step_late[m][j]);
+            end
+            if (p <= D_END) begin
+                ahead_d_reach[p] = walk[D_END:C_END+1];
+                ahead_d_exit[p] = walk[LAST:D_END+1];
+            end else if (p <= E_END) begin
+                ahead_e_reach[p] = walk[E_END:D_END+1];
+                ahead_e_exit[p] = walk[LAST:E_END+1];
+            end else begin
+                ahead_f_reach[p] = walk[LAST:E_END+1];
+            end
+        end
+    end
+
+    reg [LAST:C_END+1]  cross_c;
+    reg [D_END:C_END+1] ahead_d_reach_reg [C_END+1:D_END];
+    reg [LAST:D_END+1]  ahead_d_exit_reg [C_END+1:D_END];
+    reg [E_END:D_END+1] ahead_e_reach_reg [D_END+1:E_END];
+    reg [LAST:E_END+1]  ahead_e_exit_reg [D_END+1:E_END];
+    reg [LAST:E_END+1]  ahead_f_reach_reg [E_END+1:LAST];
+    reg                 malformed_ab;
+    reg [C_END:B_END+1] bad_hits_c;
+    reg [C_END:0]       sack_hits_abc;
+    reg [C_END:0]       ts_hits_abc;
+    reg [319:0]         option_copy;
+    reg [3:0]           offset_copy;
+    reg                 framing_copy;
+    reg                 non_tcp_copy;
+    reg                 length_copy;
+    reg                 ipv6_copy;
+    reg                 vlan_copy;
+
+    always @(posedge clock_4) begin : stage_4
+        integer p;
+        cross_c <= walk_c[LAST:C_END+1];
+        for (p = C_END + 1; p <= D_END; p = p + 1) begin
+            ahead_d_reach_reg[p] <= ahead_d_reach[p];
+            ahead_d_exit_reg[p] <= ahead_d_exit[p];
+        end
+        for (p = D_END + 1; p <= E_END; p = p + 1) begin
+            ahead_e_reach_reg[p] <= ahead_e_reach[p];
+            ahead_e_exit_reg[p] <= ahead_e_exit[p];
+        end
+        for (p = E_END + 1; p <= LAST; p = p + 1)
+            ahead_f_reach_reg[p] <= ahead_f_reach[p];
+        malformed_ab <= (|bad_hits_a) | (|(reach_b & bad_reg[B_END:A_END+1]));
+        bad_hits_c <= walk_c[C_END:B_END+1] & bad_reg[C_END:B_END+1];
+        sack_hits_abc <= {walk_c[C_END:B_END+1] & sack_reg[C_END:B_END+1],
+                          reach_b & sack_reg[B_END:A_END+1], sack_hits_a};
+        ts_hits_abc <= {walk_c[C_END:B_END+1] & ts_reg[C_END:B_END+1],
+                        reach_b & ts_reg[B_END:A_END+1], ts_hits_a};
         option_copy <= option_bytes;
         offset_copy <= tcp_offset_code;
         framing_copy <= decode_framing_error;
@@ -286,69 +340,89 @@ module option_locator (
         vlan_copy <= decode_vlan;
     end
 
-    // segment 3, cycle 5
-    reg [LAST:SECOND_END+1] reach_3;
-    reg                     malformed_3;
-    reg                     sack_found_3;
-    reg [5:0]               sack_position_3;
-    reg                     ts_found_3;
-    reg [5:0]               ts_position_3;
+    // segment D, E and F selects, cycle 5
+    reg [D_END:C_END+1] reach_d;
+    reg [LAST:D_END+1]  cross_d;
+    reg [E_END:D_END+1] reach_e;
+    reg [LAST:E_END+1]  cross_e;
+    reg [LAST:E_END+1]  reach_f;
 
-    always @* begin
-        reach_3 = cross_2;
-        for (j = SECOND_END + 2; j <= LAST; j = j + 1) begin
-            for (i = SECOND_END + 1; i <= LAST; i = i + 1) begin
-                if (i < j) begin
-                    if (reach_3[i] && (next_reg[i] == j[5:0]))
-                        reach_3[j] = 1'b1;
-                end
+    always @* begin : segments_def
+        integer p;
+        reach_d = {(D_END-C_END){1'b0}};
+        cross_d = cross_c[LAST:D_END+1];
+        for (p = C_END + 1; p <= D_END; p = p + 1) begin
+            if (cross_c[p]) begin
+                reach_d = reach_d | ahead_d_reach_reg[p];
+                cross_d = cross_d | ahead_d_exit_reg[p];
             end
         end
-
-        malformed_3 = malformed_reg_2;
-        sack_found_3 = 1'b0;
-        sack_position_3 = 6'd0;
-        ts_found_3 = 1'b0;
-        ts_position_3 = 6'd0;
-        for (i = SECOND_END + 1; i <= LAST; i = i + 1) begin
-            if (reach_3[i] && bad_reg[i])
-                malformed_3 = 1'b1;
-            if (reach_3[i] && sack_reg[i] && !sack_found_3) begin
-                sack_found_3 = 1'b1;
-                sack_position_3 = i[5:0];
-            end
-            if (reach_3[i] && ts_reg[i] && !ts_found_3) begin
-                ts_found_3 = 1'b1;
-                ts_position_3 = i[5:0];
+        reach_e = {(E_END-D_END){1'b0}};
+        cross_e = cross_d[LAST:E_END+1];
+        for (p = D_END + 1; p <= E_END; p = p + 1) begin
+            if (cross_d[p]) begin
+                reach_e = reach_e | ahead_e_reach_reg[p];
+                cross_e = cross_e | ahead_e_exit_reg[p];
             end
         end
-        if (sack_found_reg_2) begin
-            sack_found_3 = 1'b1;
-            sack_position_3 = sack_position_reg_2;
-        end
-        if (ts_found_reg_2) begin
-            ts_found_3 = 1'b1;
-            ts_position_3 = ts_position_reg_2;
+        reach_f = {(LAST-E_END){1'b0}};
+        for (p = E_END + 1; p <= LAST; p = p + 1) begin
+            if (cross_e[p])
+                reach_f = reach_f | ahead_f_reach_reg[p];
         end
     end
 
-    // final results, precedence framing, non-TCP, length, options
+    wire [LAST:C_END+1] reach_def = {reach_f, reach_e, reach_d};
+    wire                malformed = malformed_ab | (|bad_hits_c) |
+                                    (|(reach_def & bad_reg[LAST:C_END+1]));
+
+    reg [LAST:C_END+1] sack_hits_def;
+    reg [LAST:C_END+1] ts_hits_def;
+
+    // errors, precedence framing, non-TCP, length, options
     always @(posedge clock_5) begin
-        header_error <= framing_copy | non_tcp_copy | length_copy | malformed_3;
+        header_error <= framing_copy | non_tcp_copy | length_copy | malformed;
         error_framing <= framing_copy;
         error_non_tcp <= !framing_copy && non_tcp_copy;
         error_length <= !framing_copy && !non_tcp_copy && length_copy;
-        error_options <= !framing_copy && !non_tcp_copy && !length_copy && malformed_3;
+        error_options <= !framing_copy && !non_tcp_copy && !length_copy && malformed;
         ipv6 <= ipv6_copy;
         vlan_tagged <= vlan_copy;
-        sack_present <= sack_found_3;
-        sack_position <= sack_position_3;
-        ts_present <= ts_found_3;
-        ts_position <= ts_position_3;
+        sack_hits_def <= reach_def & sack_reg[LAST:C_END+1];
+        ts_hits_def <= reach_def & ts_reg[LAST:C_END+1];
     end
 
-    // option bytes for the cycle-7 rewrite
+    // first SACK and TS, cycle 6
+    wire [LAST:0] sack_hits = {sack_hits_def, sack_hits_abc};
+    wire [LAST:0] ts_hits = {ts_hits_def, ts_hits_abc};
+    reg           sack_found;
+    reg [5:0]     sack_first;
+    reg           ts_found;
+    reg [5:0]     ts_first;
+
+    always @* begin : first_hit
+        integer i;
+        sack_found = 1'b0;
+        sack_first = 6'd0;
+        ts_found = 1'b0;
+        ts_first = 6'd0;
+        for (i = LAST; i >= 0; i = i - 1) begin
+            if (sack_hits[i]) begin
+                sack_found = 1'b1;
+                sack_first = i[5:0];
+            end
+            if (ts_hits[i]) begin
+                ts_found = 1'b1;
+                ts_first = i[5:0];
+            end
+        end
+    end
+
     always @(posedge clock_6) begin
+        sack_present <= sack_found;
+        sack_position <= sack_first;
+        ts_present <= ts_found;
+        ts_position <= ts_first;
         scan_option_bytes <= option_copy;
         scan_offset_code <= offset_copy;
     end

@@ -63,6 +63,7 @@ module register_port #(
     localparam [5:0] COUNTER_COUNT = STAT_COUNTERS;
 
     integer k;
+    integer j;
 
     // Fabric state
     reg [1:0]   bus_state;
@@ -250,10 +251,10 @@ module register_port #(
                     ({32{is_pll_ctrl}} & pll_ctrl_word) |
                     ({32{is_command}} & command_word) |
                     ({32{is_counter_high}} & {16'd0, snapshot_high});
-        for (k = 0; k < 9; k = k + 1) begin
+        for (j = 0; j < 9; j = j + 1) begin
             read_data = read_data |
-                        ({32{low_page && (address_word == WORD_STAGE + k[5:0])}} & staging_next[32*k +: 32]) |
-                        ({32{low_page && (address_word == WORD_READBACK + k[5:0])}} & readback[32*k +: 32]);
+                        ({32{low_page && (address_word == WORD_STAGE + j[5:0])}} & staging_next[32*j +: 32]) |
+                        ({32{low_page && (address_word == WORD_READBACK + j[5:0])}} & readback[32*j +: 32]);
         end
     end
 

@@ -1,7 +1,9 @@
 // State update of the pair record: takes B and C from the read mux register, or from the record
 // register when the previous slot's operation held the same pair (its write-back lands after this
 // read), raises the highest sequence and acknowledgment, sets FIN and RST, and hands the result to
-// the bank for write-back. Read-backs pass through without an update.
+// the bank for write-back. Read-backs pass through without an update. The compares against the
+// record register are made in cycle 5, when it already holds the previous slot's result, so the
+// loop from the record register back to itself is only two mux levels.
 module state_update (
     input  wire         clk,
     input  wire         rst_n,
@@ -40,6 +42,8 @@ module state_update (
     reg          op6_direction_q;
     reg  [10:0]  op6_pair_q;
     reg          forward_q;
+    reg          record_seq_ahead_q;
+    reg          record_ack_ahead_q;
     reg          op7_valid_q;
     reg          op7_readback_q;
     reg          op7_forwardable_q;
@@ -54,12 +58,8 @@ module state_update (
     wire         update;
     wire [31:0]  record_hi_seq;
     wire [31:0]  record_hi_ack;
-    wire [31:0]  table_hi_seq;
-    wire [31:0]  table_hi_ack;
-    wire [31:0]  seq_diff_record;
-    wire [31:0]  seq_diff_table;
-    wire [31:0]  ack_diff_record;
-    wire [31:0]  ack_diff_table;
+    wire         table_seq_ahead;
+    wire         table_ack_ahead;
     wire         seq_ahead;
     wire         ack_ahead;
     wire         raise_seq;
@@ -94,6 +94,8 @@ module state_update (
         op6_direction_q <= op_direction;
         op6_pair_q <= op_pair;
         forward_q <= op_valid & op7_forwardable_q & (op_pair == record_pair_q);
+        record_seq_ahead_q <= serial_ahead(header_seq, record_hi_seq);
+        record_ack_ahead_q <= serial_ahead(header_ack, record_hi_ack);
     end
 
     assign table_b = table_record[255:128];
@@ -106,18 +108,16 @@ module state_update (
     assign update = header_op & pair_valid & !header_error;
 
     // serial-number compares
-    assign record_hi_seq = op6_direction_q ? record_b_q[63:32] : record_b_q[31:0];
-    assign record_hi_ack = op6_direction_q ? record_b_q[127:96] : record_b_q[95:64];
-    assign table_hi_seq = op6_direction_q ? table_b[63:32] : table_b[31:0];
-    assign table_hi_ack = op6_direction_q ? table_b[127:96] : table_b[95:64];
+    assign record_hi_seq = op_direction ? record_b_q[63:32] : record_b_q[31:0];
+    assign record_hi_ack = op_direction ? record_b_q[127:96] : record_b_q[95:64];
 
-    assign seq_diff_record = header_seq - record_hi_seq;
-    assign seq_diff_table = header_seq - table_hi_seq;
-    assign ack_diff_record = header_ack - record_hi_ack;
-    assign ack_diff_table = header_ack - table_hi_ack;
+    // Both directions are compared against the read mux register and the result is picked
+    // afterwards, to keep the direction select off the front of the compare.
+    assign table_seq_ahead = op6_direction_q ? serial_ahead(header_seq, table_b[63:32]) : serial_ahead(header_seq, table_b[31:0]);
+    assign table_ack_ahead = op6_direction_q ? serial_ahead(header_ack, table_b[127:96]) : serial_ahead(header_ack, table_b[95:64]);
 
-    assign seq_ahead = forward_q ? (!seq_diff_record[31] & (|seq_diff_record)) : (!seq_diff_table[31] & (|seq_diff_table));
-    assign ack_ahead = forward_q ? (!ack_diff_record[31] & (|ack_diff_record)) : (!ack_diff_table[31] & (|ack_diff_table));
+    assign seq_ahead = forward_q ? record_seq_ahead_q : table_seq_ahead;
+    assign ack_ahead = forward_q ? record_ack_ahead_q : table_ack_ahead;
 
     assign raise_seq = update & seq_ahead;
     assign raise_ack = update & header_flag_ack & ack_ahead;
@@ -193,5 +193,36 @@ module state_update (
     // read-back result
     assign readback_valid = op7_valid_q & op7_readback_q;
     assign readback_record = {record_c_q, record_b_q, table_record[127:0]};
+
+    // (int32)(value - reference) > 0, with a parallel-prefix borrow chain
+    function serial_ahead;
+        input [31:0] value;
+        input [31:0] reference;
+        reg   [31:0] generate_bit;
+        reg   [31:0] propagate_bit;
+        reg   [31:0] generate_span;
+        reg   [31:0] propagate_span;
+        reg   [31:0] generate_next;
+        reg   [31:0] propagate_next;
+        integer      bit_index;
+        integer      distance;
+        begin
+            generate_bit = value & ~reference;
+            propagate_bit = value | ~reference;
+            generate_span = generate_bit;
+            propagate_span = propagate_bit;
+            for (distance = 1; distance < 32; distance = distance * 2) begin
+                generate_next = generate_span;
+                propagate_next = propagate_span;
+                for (bit_index = distance; bit_index < 32; bit_index = bit_index + 1) begin
+                    generate_next[bit_index] = generate_span[bit_index] | (propagate_span[bit_index] & generate_span[bit_index - distance]);
+                    propagate_next[bit_index] = propagate_span[bit_index] & propagate_span[bit_index - distance];
+                end
+                generate_span = generate_next;
+                propagate_span = propagate_next;
+            end
+            serial_ahead = !(value[31] ^ ~reference[31] ^ (generate_span[30] | propagate_span[30])) & (value != reference);
+        end
+    endfunction
 
 endmodule

@@ -562,38 +562,36 @@ if {[catch {
     }
 
     # Clock source of a pin: the port or the first cell that is not a buffer, inverter or clock gate
-    proc clock_root {iterm} {
-        set net [$iterm getNet]
-        for {set depth 0} {$depth < 64} {incr depth} {
-            if {$net == "NULL"} {
-                return "unconnected"
-            }
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] == "INPUT"} {
-                    return [plain [$bterm getName]]
-                }
-            }
-            set driver ""
-            foreach candidate [$net getITerms] {
-                if {[$candidate isOutputSignal]} {
-                    set driver $candidate
-                }
-            }
-            if {$driver == ""} {
-                return "undriven"
-            }
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-                set input [lsearch -inline -all -regexp [lmap it [$inst getITerms] {expr {[$it isInputSignal] ? $it : ""}}] {.}]
-                set net [[lindex $input 0] getNet]
-            } elseif {[regexp {^ICG} $master]} {
-                set net [[$inst findITerm CLK] getNet]
-            } else {
-                return [plain [$inst getName]]
+    proc clock_root {net} {
+        global root_of
+        if {$net == "NULL"} {
+            return "unconnected"
+        }
+        if {[info exists root_of($net)]} {
+            return $root_of($net)
+        }
+        set root "undriven"
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] == "INPUT"} {
+                set root [plain [$bterm getName]]
             }
         }
-        return "too deep"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set root [clock_root [[$inst findITerm A] getNet]]
+            } elseif {[regexp {^ICG} $master]} {
+                set root [clock_root [[$inst findITerm CLK] getNet]]
+            } else {
+                set root [plain [$inst getName]]
+            }
+        }
+        set root_of($net) $root
+        return $root
     }
 
     set chain_problems {}
@@ -628,7 +626,7 @@ if {[catch {
             }
             dict set seen $object $index
             incr length
-            lappend roots [clock_root [$object findITerm CLK]]
+            lappend roots [clock_root [[$object findITerm CLK] getNet]]
             set net [[$object findITerm QN] getNet]
         }
         lappend lengths $length

@@ -1,0 +1,4 @@
+# tcp_splice: build entry points
+THREADS ?= 8
+
+include flow/flow.mk

@@ -1,0 +1,204 @@
+// Field rewrite in cycles 6 and 7. Cycle 6 adds the sequence delta, subtracts the opposite delta
+// from the acknowledgment and rescales the window from the record in the read mux register.
+// Cycle 7 shifts the first SACK option and the TS option out of the option bytes, rewrites their
+// edges and timestamps, and hands old and new values to the checksum and the new ones to the
+// merge. A field that is not rewritten keeps its old value.
+module rewrite_adders (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         scan_valid,
+    input  wire [31:0]  seq,
+    input  wire [31:0]  ack,
+    input  wire [15:0]  window,
+    input  wire [15:0]  checksum,
+    input  wire         flag_ack,
+    input  wire         direction,
+    input  wire [127:0] record_a,
+    input  wire [15:0]  record_wscale,
+    input  wire         record_sack_enable,
+    input  wire         record_ts_enable,
+    input  wire         record_valid,
+    input  wire         header_error,
+    input  wire         sack_present,
+    input  wire [5:0]   sack_position,
+    input  wire         ts_present,
+    input  wire [5:0]   ts_position,
+    input  wire [319:8] option_bytes,
+    input  wire [3:0]   offset_code,
+    output reg          rewrite_valid,
+    output reg  [31:0]  seq_old,
+    output reg  [31:0]  seq_new,
+    output reg  [31:0]  ack_old,
+    output reg  [31:0]  ack_new,
+    output reg  [15:0]  window_old,
+    output reg  [15:0]  window_new,
+    output reg  [15:0]  checksum_old,
+    output reg          window_saturated,
+    output reg  [255:0] sack_old,
+    output reg  [255:0] sack_new,
+    output reg  [63:0]  ts_old,
+    output reg  [63:0]  ts_new,
+    output reg          sack_odd,
+    output reg          ts_odd,
+    output reg  [31:0]  merge_seq,
+    output reg  [31:0]  merge_ack,
+    output reg  [15:0]  merge_window,
+    output reg  [5:0]   merge_sack_position,
+    output reg  [7:0]   merge_sack_length,
+    output reg          merge_sack_present,
+    output reg  [5:0]   merge_ts_position,
+    output reg          merge_ts_present,
+    output reg  [3:0]   merge_offset_code,
+    output reg          merge_enable,
+    output reg          merge_header_error
+);
+
+    // stage pulses
+    reg valid_7;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_7 <= 1'b0;
+            rewrite_valid <= 1'b0;
+        end else begin
+            valid_7 <= scan_valid;
+            rewrite_valid <= valid_7;
+        end
+    end
+
+    // The direction comes from the record path a cycle before the rewrite.
+    reg direction_6;
+
+    always @(posedge clk)
+        direction_6 <= direction;
+
+    wire clock_6;
+    wire clock_7;
+
+    clock_gate u_gate_6 (
+        .clk         (clk),
+        .enable      (scan_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clock_6)
+    );
+
+    clock_gate u_gate_7 (
+        .clk         (clk),
+        .enable      (valid_7),
+        .test_enable (scan_en),
+        .gated_clk   (clock_7)
+    );
+
+    // record fields for this direction
+    wire        rewrite = record_valid && !header_error;
+    wire [31:0] delta_own = direction_6 ? record_a[63:32] : record_a[31:0];
+    wire [31:0] delta_other = direction_6 ? record_a[31:0] : record_a[63:32];
+    wire [3:0]  scale_in = direction_6 ? record_wscale[11:8] : record_wscale[3:0];
+    wire [3:0]  scale_out = direction_6 ? record_wscale[15:12] : record_wscale[7:4];
+    wire [3:0]  shift_in = (scale_in > 4'd14) ? 4'd14 : scale_in;
+    wire [3:0]  shift_out = (scale_out > 4'd14) ? 4'd14 : scale_out;
+
+    // window rescale
+    wire [29:0] window_wide = {14'd0, window} << shift_in;
+    wire [29:0] window_scaled = window_wide >> shift_out;
+    wire        saturated = (window_scaled[29:16] != 14'd0);
+
+    // seq, ack and window, cycle 6
+    reg direction_7;
+    reg flag_ack_7;
+    reg rewrite_7;
+
+    always @(posedge clock_6) begin
+        seq_old <= seq;
+        seq_new <= rewrite ? seq + delta_own : seq;
+        ack_old <= ack;
+        ack_new <= (rewrite && flag_ack) ? ack - delta_other : ack;
+        window_old <= window;
+        if (!rewrite)
+            window_new <= window;
+        else if (saturated)
+            window_new <= 16'hFFFF;
+        else
+            window_new <= window_scaled[15:0];
+        checksum_old <= checksum;
+        window_saturated <= rewrite && saturated;
+        direction_7 <= direction_6;
+        flag_ack_7 <= flag_ack;
+        rewrite_7 <= rewrite;
+    end
+
+    // SACK and TS extraction, cycle 7
+    // The SACK shift starts at the length byte, which tells how many edges there are. Option
+    // bytes past byte 39 read as zero.
+    wire [511:0] sack_source = {200'd0, option_bytes[319:8]};
+    wire [383:0] sack_16 = sack_position[4] ? sack_source[128 +: 384] : sack_source[0 +: 384];
+    wire [319:0] sack_8 = sack_position[3] ? sack_16[64 +: 320] : sack_16[0 +: 320];
+    wire [287:0] sack_4 = sack_position[2] ? sack_8[32 +: 288] : sack_8[0 +: 288];
+    wire [271:0] sack_2 = sack_position[1] ? sack_4[16 +: 272] : sack_4[0 +: 272];
+    wire [263:0] sack_1 = sack_position[0] ? sack_2[8 +: 264] : sack_2[0 +: 264];
+    wire [7:0]   sack_length = sack_1[7:0];
+    wire [255:0] sack_bytes = sack_1[263:8];
+
+    wire [311:0] ts_source = {8'd0, option_bytes[319:16]};
+    wire [183:0] ts_16 = ts_position[4] ? ts_source[128 +: 184] : ts_source[0 +: 184];
+    wire [119:0] ts_8 = ts_position[3] ? ts_16[64 +: 120] : ts_16[0 +: 120];
+    wire [87:0]  ts_4 = ts_position[2] ? ts_8[32 +: 88] : ts_8[0 +: 88];
+    wire [71:0]  ts_2 = ts_position[1] ? ts_4[16 +: 72] : ts_4[0 +: 72];
+    wire [63:0]  ts_bytes = ts_position[0] ? ts_2[8 +: 64] : ts_2[0 +: 64];
+
+    // delta and offsets for cycle 7 from the held read mux register
+    wire [31:0] sack_delta = direction_7 ? record_a[31:0] : record_a[63:32];
+    wire [31:0] ts_own = direction_7 ? record_a[127:96] : record_a[95:64];
+    wire [31:0] ts_other = direction_7 ? record_a[95:64] : record_a[127:96];
+    wire        sack_rewrite = rewrite_7 && record_sack_enable && sack_present;
+    wire        ts_rewrite = rewrite_7 && record_ts_enable && ts_present;
+
+    // edges big-endian from their four bytes
+    reg [255:0] sack_edges;
+    reg [255:0] sack_edges_new;
+    reg [63:0]  ts_values;
+
+    always @* begin : edges
+        integer e;
+        for (e = 0; e < 8; e = e + 1) begin
+            if (sack_present && ({1'b0, sack_length} >= {e[6:0], 2'b00} + 9'd6))
+                sack_edges[32*e +: 32] = {sack_bytes[32*e +: 8], sack_bytes[32*e+8 +: 8],
+                                          sack_bytes[32*e+16 +: 8], sack_bytes[32*e+24 +: 8]};
+            else
+                sack_edges[32*e +: 32] = 32'd0;
+            sack_edges_new[32*e +: 32] = sack_rewrite ? sack_edges[32*e +: 32] - sack_delta :
+                                                        sack_edges[32*e +: 32];
+        end
+        for (e = 0; e < 2; e = e + 1) begin
+            if (ts_present)
+                ts_values[32*e +: 32] = {ts_bytes[32*e +: 8], ts_bytes[32*e+8 +: 8],
+                                         ts_bytes[32*e+16 +: 8], ts_bytes[32*e+24 +: 8]};
+            else
+                ts_values[32*e +: 32] = 32'd0;
+        end
+    end
+
+    // SACK, TS and merge fields, cycle 7
+    always @(posedge clock_7) begin
+        sack_old <= sack_edges;
+        sack_new <= sack_edges_new;
+        ts_old <= ts_values;
+        ts_new[31:0] <= ts_rewrite ? ts_values[31:0] + ts_own : ts_values[31:0];
+        ts_new[63:32] <= (ts_rewrite && flag_ack_7) ? ts_values[63:32] - ts_other : ts_values[63:32];
+        sack_odd <= sack_position[0];
+        ts_odd <= ts_position[0];
+        merge_seq <= seq_new;
+        merge_ack <= ack_new;
+        merge_window <= window_new;
+        merge_sack_position <= sack_position;
+        merge_sack_length <= sack_length;
+        merge_sack_present <= sack_rewrite;
+        merge_ts_position <= ts_position;
+        merge_ts_present <= ts_rewrite;
+        merge_offset_code <= offset_code;
+        merge_enable <= rewrite_7;
+        merge_header_error <= header_error;
+    end
+
+endmodule

@@ -1,0 +1,1234 @@
+// Self-checking top-level testbench of tcp_splice, driven by tests/cases/<test>.hex
+`timescale 1ns/1ps
+
+module tcp_splice_tb;
+
+  localparam int WORDS = 8192;
+  localparam int LATENCY = 12;
+  localparam logic [31:0] ID_VALUE = 32'h5443_5053;
+
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_STATUS = 12'h004;
+  localparam logic [11:0] A_PLL = 12'h008;
+  localparam logic [11:0] A_CMD = 12'h00C;
+  localparam logic [11:0] A_STAGE = 12'h010;
+  localparam logic [11:0] A_READBACK = 12'h040;
+  localparam logic [11:0] A_COUNTER = 12'h100;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_ABORTED = 2;
+
+  // ports
+  logic [511:0] in_tdata;
+  logic [63:0] in_tkeep;
+  logic [11:0] in_tuser;
+  logic in_tvalid;
+  logic in_tlast;
+  wire in_tready;
+  wire in_core_reset;
+  wire [511:0] out_tdata;
+  wire [63:0] out_tkeep;
+  wire [15:0] out_tuser;
+  wire out_tvalid;
+  wire out_tlast;
+  wire out_core_reset;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  logic fabric_clk;
+  logic fabric_rst_n;
+  logic pll_ref_clk;
+  logic test_clk;
+  logic core_rst_n;
+  wire core_clk_out;
+  logic test_mode;
+  logic test_pll_bypass;
+  logic scan_en;
+  logic [16:0] scan_in;
+  wire [16:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  tcp_splice dut (
+    .in_tdata(in_tdata),
+    .in_tkeep(in_tkeep),
+    .in_tuser(in_tuser),
+    .in_tvalid(in_tvalid),
+    .in_tlast(in_tlast),
+    .in_tready(in_tready),
+    .in_core_reset(in_core_reset),
+    .out_tdata(out_tdata),
+    .out_tkeep(out_tkeep),
+    .out_tuser(out_tuser),
+    .out_tvalid(out_tvalid),
+    .out_tlast(out_tlast),
+    .out_core_reset(out_core_reset),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .pll_ref_clk(pll_ref_clk),
+    .test_clk(test_clk),
+    .core_rst_n(core_rst_n),
+    .core_clk_out(core_clk_out),
+    .test_mode(test_mode),
+    .test_pll_bypass(test_pll_bypass),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  real period_ns;
+  int errors;
+  int checks;
+  logic [127:0] cases [0:WORDS-1];
+  int cursor;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("CHECK FAILED at %0t ns: %s", $realtime, message);
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition)
+      fail(message);
+  endtask
+
+  // clocks
+  initial begin
+    test_clk = 1'b0;
+    #0.4;
+    forever #(period_ns / 2.0) test_clk = ~test_clk;
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #0.3;
+    forever #1.0 fabric_clk = ~fabric_clk;
+  end
+
+  initial begin
+    pll_ref_clk = 1'b0;
+    #0.7;
+    forever #5.0 pll_ref_clk = ~pll_ref_clk;
+  end
+
+  // core clock watch
+  longint cycle;
+  realtime last_core_edge;
+  realtime core_period;
+  int core_period_changes;
+
+  initial begin
+    cycle = 0;
+    last_core_edge = 0.0;
+    core_period = 0.0;
+    core_period_changes = 0;
+  end
+
+  always @(posedge core_clk_out) begin
+    realtime now;
+    realtime gap;
+    now = $realtime;
+    gap = now - last_core_edge;
+    if (last_core_edge > 0.0 && gap < 4.0) begin
+      if (core_period > 0.0 && (gap > core_period + 0.02 || gap < core_period - 0.02)) begin
+        core_period_changes++;
+        fail($sformatf("core clock period moved from %0.3f to %0.3f ns without a stop", core_period, gap));
+      end
+      core_period = gap;
+    end else if (last_core_edge > 0.0) begin
+      core_period = 0.0;
+    end
+    last_core_edge = now;
+    cycle++;
+  end
+
+  // case file
+  task automatic load_cases();
+    string path;
+    for (int index = 0; index < WORDS; index++)
+      cases[index] = '0;
+    path = {"tests/cases/", test_name, ".hex"};
+    $readmemh(path, cases);
+    cursor = 0;
+    if (cases[0] === '0 || $isunknown(cases[0]))
+      fail({"no cases read from ", path});
+  endtask
+
+  task automatic section(input byte tag, output int count, output int extra);
+    logic [127:0] word;
+    word = cases[cursor];
+    if (word[127:120] != tag) begin
+      fail($sformatf("case file: section %c expected at word %0d, found %02x", tag, cursor, word[127:120]));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    count = int'(word[31:0]);
+    extra = int'(word[63:32]);
+    cursor++;
+  endtask
+
+  // header jobs and expected egress
+  typedef struct {
+    int id;
+    int beats;
+    logic [511:0] data [4];
+    logic [63:0] keep [4];
+    bit gap;
+    bit other_tuser;
+    int idle;
+    logic [11:0] tuser;
+    int egress_beats;
+    logic [1023:0] expected;
+    logic [15:0] expected_tuser;
+    int group;
+    int group_index;
+    int pair;
+  } header_t;
+
+  typedef struct {
+    int id;
+    int egress_beats;
+    logic [1023:0] expected;
+    logic [63:0] keep [2];
+    logic [15:0] expected_tuser;
+    int group;
+    int group_index;
+    longint accepted;
+  } expect_t;
+
+  header_t jobs [$];
+  expect_t pending [$];
+  int header_section_start;
+  int header_section_count;
+  int group_count [int];
+  int next_header_id;
+
+  function automatic logic [63:0] keep_mask(input int count);
+    logic [63:0] mask;
+    mask = '0;
+    for (int index = 0; index < 64; index++)
+      if (index < count)
+        mask[index] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic parse_header(inout int position, output header_t header);
+    logic [127:0] descriptor;
+    logic [1023:0] raw;
+    int data_words;
+    int overlay_offset;
+    int overlay_length;
+    descriptor = cases[position];
+    data_words = int'(descriptor[111:104]);
+    overlay_offset = int'(descriptor[95:88]);
+    overlay_length = int'(descriptor[103:96]);
+    header.id = next_header_id++;
+    header.beats = int'(descriptor[7:0]);
+    header.gap = descriptor[40];
+    header.other_tuser = descriptor[41];
+    header.idle = int'(descriptor[55:48]);
+    header.tuser = descriptor[67:56];
+    header.expected_tuser = descriptor[83:68];
+    header.egress_beats = int'(descriptor[87:84]);
+    header.group = int'(descriptor[119:112]);
+    header.group_index = 0;
+    header.pair = int'(descriptor[66:56]);
+    raw = '0;
+    for (int word = 0; word < data_words; word++)
+      raw[128 * word +: 128] = cases[position + 1 + word];
+    header.expected = raw;
+    for (int index = 0; index < overlay_length; index++)
+      header.expected[8 * (overlay_offset + index) +: 8] =
+        cases[position + 1 + data_words + index / 16][8 * (index % 16) +: 8];
+    header.data[0] = raw[511:0];
+    header.data[1] = raw[1023:512];
+    for (int beat = 2; beat < 4; beat++)
+      header.data[beat] = {64{8'(8'hE0 + beat)}};
+    for (int beat = 0; beat < 4; beat++)
+      header.keep[beat] = keep_mask(int'(descriptor[8 + 8 * beat +: 8]));
+    position = position + 1 + data_words + (overlay_length + 15) / 16;
+  endtask
+
+  // queue a header section for the driver
+  task automatic queue_headers(output int count);
+    int extra;
+    header_t header;
+    section("H", count, extra);
+    header_section_start = cursor;
+    header_section_count = count;
+    for (int index = 0; index < count; index++) begin
+      parse_header(cursor, header);
+      if (header.group != 0) begin
+        if (!group_count.exists(header.group))
+          group_count[header.group] = 0;
+        header.group_index = group_count[header.group];
+        group_count[header.group]++;
+      end
+      jobs.push_back(header);
+    end
+  endtask
+
+  // queue the last header section again with the statuses of a replay section
+  task automatic queue_replay(output int count);
+    int extra;
+    int position;
+    header_t header;
+    section("P", count, extra);
+    position = header_section_start;
+    for (int index = 0; index < count; index++) begin
+      parse_header(position, header);
+      header.expected_tuser = cases[cursor + index / 8][16 * (index % 8) +: 16];
+      jobs.push_back(header);
+    end
+    cursor = cursor + (count + 7) / 8;
+  endtask
+
+  // core-domain driver and monitor, one step in the middle of each core cycle
+  bit driving;
+  header_t current;
+  int beat_index;
+  int idle_left;
+  bit gap_due;
+  bit abandon_current;
+  longint accepted_headers;
+  longint left_headers;
+  longint first_accept_cycle;
+  longint last_accept_cycle;
+  realtime first_accept_time;
+  realtime last_accept_time;
+  realtime accept_time [longint];
+  int latency_min;
+  int latency_max;
+  bit phase_known;
+  longint phase_parity;
+  bit due_second;
+  bit owing;
+  bit reset_seen;
+  longint reset_cycle;
+  longint reset_count;
+  longint ready_low_since;
+  bit watch_clear;
+  longint core_reset_fall_cycle;
+  longint last_pair_cycle;
+  int last_pair;
+  longint forwarded;
+  bit egress_mid;
+  expect_t egress_current;
+  logic [1023:0] captured_data [int][int];
+  logic [15:0] captured_tuser [int][int];
+  longint pair_accept_cycle [int][int];
+  realtime pair_accept_time [int][int];
+  int stall_pair;
+
+  initial begin
+    driving = 0;
+    in_tvalid = 0;
+    in_tlast = 0;
+    in_tdata = '0;
+    in_tkeep = '0;
+    in_tuser = '0;
+    accepted_headers = 0;
+    left_headers = 0;
+    latency_min = 1000;
+    latency_max = -1;
+    phase_known = 0;
+    due_second = 0;
+    owing = 0;
+    reset_seen = 0;
+    reset_count = 0;
+    last_pair = -1;
+    forwarded = 0;
+    egress_mid = 0;
+    next_header_id = 0;
+    first_accept_cycle = -1;
+    watch_clear = 0;
+  end
+
+  task automatic egress_step();
+    logic [511:0] expected_beat;
+    if (!out_tvalid) begin
+      if (egress_mid)
+        fail($sformatf("header %0d: second beat missing in cycle %0d", egress_current.id, cycle));
+      egress_mid = 0;
+      return;
+    end
+    if (!egress_mid) begin
+      if (pending.size() == 0) begin
+        fail($sformatf("egress beat with no header pending in cycle %0d (tuser %04x)", cycle, out_tuser));
+        return;
+      end
+      egress_current = pending.pop_front();
+      begin
+        int latency;
+        latency = int'(cycle - egress_current.accepted);
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        check(latency == LATENCY, $sformatf("header %0d: latency %0d cycles", egress_current.id, latency));
+      end
+      if (egress_current.group != 0) begin
+        captured_tuser[egress_current.group][egress_current.group_index] = out_tuser;
+        captured_data[egress_current.group][egress_current.group_index][511:0] = out_tdata;
+      end else begin
+        check(out_tuser == egress_current.expected_tuser,
+              $sformatf("header %0d: out_tuser %04x, expected %04x", egress_current.id, out_tuser,
+                        egress_current.expected_tuser));
+        expected_beat = egress_current.expected[511:0];
+        check(out_tdata == expected_beat,
+              $sformatf("header %0d: beat 0 data differs, bytes %s", egress_current.id,
+                        differing_bytes(out_tdata, expected_beat)));
+      end
+      check(out_tkeep == egress_current.keep[0], $sformatf("header %0d: beat 0 keep", egress_current.id));
+      check(out_tlast == (egress_current.egress_beats == 1),
+            $sformatf("header %0d: beat 0 tlast %0d", egress_current.id, out_tlast));
+      egress_mid = egress_current.egress_beats == 2;
+      if (!egress_mid)
+        left_headers++;
+    end else begin
+      if (egress_current.group != 0) begin
+        captured_data[egress_current.group][egress_current.group_index][1023:512] = out_tdata;
+        check(out_tuser == captured_tuser[egress_current.group][egress_current.group_index],
+              $sformatf("header %0d: tuser differs between beats", egress_current.id));
+      end else begin
+        check(out_tuser == egress_current.expected_tuser,
+              $sformatf("header %0d: beat 1 out_tuser %04x, expected %04x", egress_current.id, out_tuser,
+                        egress_current.expected_tuser));
+        expected_beat = egress_current.expected[1023:512];
+        check(out_tdata == expected_beat,
+              $sformatf("header %0d: beat 1 data differs, bytes %s", egress_current.id,
+                        differing_bytes(out_tdata, expected_beat)));
+      end
+      check(out_tkeep == egress_current.keep[1], $sformatf("header %0d: beat 1 keep", egress_current.id));
+      check(out_tlast == 1'b1, $sformatf("header %0d: beat 1 without tlast", egress_current.id));
+      egress_mid = 0;
+      left_headers++;
+    end
+  endtask
+
+  function automatic string differing_bytes(input logic [511:0] got, input logic [511:0] want);
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int index = 0; index < 64; index++)
+      if (got[8 * index +: 8] !== want[8 * index +: 8] && shown < 6) begin
+        text = {text, $sformatf("%0d:%02x/%02x ", index, got[8 * index +: 8], want[8 * index +: 8])};
+        shown++;
+      end
+    return text;
+  endfunction
+
+  // a core reset as the ports show it: R is the first cycle with in_core_reset high
+  task automatic core_reset_step();
+    expect_t kept [$];
+    reset_cycle = cycle;
+    reset_count++;
+    foreach (pending[index])
+      if (pending[index].accepted <= cycle - 13)
+        kept.push_back(pending[index]);
+    if (egress_mid) begin
+      check(egress_current.accepted == cycle - 13,
+            $sformatf("header %0d cut at reset was accepted in cycle %0d, R = %0d", egress_current.id,
+                      egress_current.accepted, cycle));
+      egress_mid = 0;
+    end
+    check(kept.size() == 0, $sformatf("%0d headers accepted before R - 12 had not left at R", kept.size()));
+    pending.delete();
+    if (driving) begin
+      abandon_current = 1;
+    end
+    phase_known = 0;
+    due_second = 0;
+    owing = 0;
+    last_pair = -1;
+    forwarded = 0;
+  endtask
+
+  task automatic driver_step(output bit transfer, output bit first_beat);
+    transfer = 0;
+    first_beat = 0;
+    if (in_core_reset) begin
+      in_tvalid = 0;
+      if (driving && beat_index > 0) begin
+        driving = 0;
+      end
+      return;
+    end
+    if (!driving && abandon_current) begin
+      abandon_current = 0;
+    end
+    if (!driving) begin
+      if (jobs.size() == 0 || stall_pair != 0) begin
+        in_tvalid = 0;
+        return;
+      end
+      current = jobs.pop_front();
+      driving = 1;
+      beat_index = 0;
+      idle_left = current.idle;
+      gap_due = 0;
+    end
+    if (idle_left > 0) begin
+      idle_left--;
+      in_tvalid = 0;
+      return;
+    end
+    if (gap_due) begin
+      gap_due = 0;
+      in_tvalid = 0;
+      return;
+    end
+    in_tvalid = 1;
+    in_tdata = current.data[beat_index];
+    in_tkeep = current.keep[beat_index];
+    in_tlast = beat_index == current.beats - 1;
+    in_tuser = (beat_index == 1 && current.other_tuser) ? ~current.tuser : current.tuser;
+    if (in_tready) begin
+      transfer = 1;
+      first_beat = beat_index == 0;
+      beat_index++;
+      if (first_beat && current.gap)
+        gap_due = 1;
+      if (beat_index == current.beats)
+        driving = 0;
+    end
+  endtask
+
+  task automatic ingress_rule_step(input bit transfer);
+    bit phase_one;
+    phase_one = phase_known && ((cycle - phase_parity) % 2 != 0);
+    if (phase_one && !owing)
+      check(in_tready == due_second,
+            $sformatf("in_tready %0d in phase 1 of cycle %0d, second beat due %0d", in_tready, cycle, due_second));
+    if (owing)
+      check(in_tready, $sformatf("in_tready low in cycle %0d while a tlast beat is owed", cycle));
+    if (transfer) begin
+      if (owing) begin
+        if (in_tlast)
+          owing = 0;
+      end else if (due_second) begin
+        due_second = 0;
+        if (!in_tlast)
+          owing = 1;
+      end else begin
+        if (!phase_known) begin
+          phase_known = 1;
+          phase_parity = cycle % 2;
+        end
+        check((cycle - phase_parity) % 2 == 0, $sformatf("first beat taken in phase 1, cycle %0d", cycle));
+        due_second = !in_tlast;
+      end
+    end else if (due_second) begin
+      due_second = 0;
+      owing = 1;
+    end
+  endtask
+
+  always @(negedge core_clk_out) begin
+    bit transfer;
+    bit first_beat;
+    expect_t entry;
+    check(in_core_reset === out_core_reset, $sformatf("in_core_reset and out_core_reset differ in cycle %0d", cycle));
+    if (in_core_reset === 1'b1) begin
+      if (!reset_seen)
+        core_reset_step();
+      reset_seen = 1;
+      check(!out_tvalid, $sformatf("out_tvalid high in reset, cycle %0d", cycle));
+      check(!in_tready, $sformatf("in_tready high in reset, cycle %0d", cycle));
+      core_reset_fall_cycle = -1;
+    end else begin
+      if (reset_seen) begin
+        core_reset_fall_cycle = cycle;
+        watch_clear = 1;
+      end
+      reset_seen = 0;
+      egress_step();
+    end
+    if (watch_clear && core_reset_fall_cycle >= 0) begin
+      longint since;
+      since = cycle - core_reset_fall_cycle;
+      if (in_tready) begin
+        check(since >= 256, $sformatf("in_tready high %0d cycles after in_core_reset fell", since));
+        watch_clear = 0;
+      end else if (since > 260) begin
+        fail($sformatf("in_tready still low %0d cycles after in_core_reset fell", since));
+        watch_clear = 0;
+      end
+    end
+    driver_step(transfer, first_beat);
+    if (in_core_reset !== 1'b1)
+      ingress_rule_step(transfer);
+    if (transfer && first_beat) begin
+      entry.id = current.id;
+      entry.egress_beats = current.egress_beats;
+      entry.expected = current.expected;
+      entry.keep[0] = current.keep[0];
+      entry.keep[1] = current.keep[1];
+      entry.expected_tuser = current.expected_tuser;
+      entry.group = current.group;
+      entry.group_index = current.group_index;
+      entry.accepted = cycle;
+      pending.push_back(entry);
+      accepted_headers++;
+      if (first_accept_cycle < 0) begin
+        first_accept_cycle = cycle;
+        first_accept_time = $realtime;
+      end
+      last_accept_cycle = cycle;
+      last_accept_time = $realtime;
+      if (last_pair == current.pair && last_pair_cycle == cycle - 2)
+        forwarded++;
+      last_pair = current.pair;
+      last_pair_cycle = cycle;
+      if (current.group != 0) begin
+        pair_accept_time[current.group][current.group_index] = $realtime;
+      end
+    end
+  end
+
+  task automatic wait_headers_done(input realtime limit_ns = 20000.0);
+    realtime start;
+    start = $realtime;
+    while ((jobs.size() != 0 || driving || pending.size() != 0 || egress_mid) && $realtime - start < limit_ns)
+      #10.0;
+    if (jobs.size() != 0 || driving || pending.size() != 0)
+      fail($sformatf("headers not done: %0d queued, %0d pending", jobs.size(), pending.size()));
+    #20.0;
+  endtask
+
+  task automatic run_headers();
+    int count;
+    queue_headers(count);
+    wait_headers_done();
+  endtask
+
+  // AHB-Lite master, pipelined, stepping in the middle of each fabric cycle
+  typedef struct {
+    int id;
+    logic [11:0] address;
+    bit write;
+    logic [2:0] size;
+    logic [31:0] data;
+  } transfer_t;
+
+  transfer_t ahb_queue [$];
+  transfer_t data_phase;
+  bit data_phase_valid;
+  int data_phase_waits;
+  bit error_first;
+  int next_transfer;
+  int result_resp [int];
+  logic [31:0] result_data [int];
+  int result_waits [int];
+  bit result_done [int];
+
+  initial begin
+    ahb_hsel = 0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    data_phase_valid = 0;
+    next_transfer = 1;
+    error_first = 0;
+  end
+
+  always @(negedge fabric_clk) begin
+    bit ready;
+    ready = ahb_hreadyout;
+    if (!fabric_rst_n) begin
+      if (data_phase_valid) begin
+        result_resp[data_phase.id] = RESP_ABORTED;
+        result_done[data_phase.id] = 1;
+      end
+      foreach (ahb_queue[index]) begin
+        result_resp[ahb_queue[index].id] = RESP_ABORTED;
+        result_done[ahb_queue[index].id] = 1;
+      end
+      ahb_queue.delete();
+      data_phase_valid = 0;
+      error_first = 0;
+      ahb_htrans = 2'b00;
+      ahb_hsel = 0;
+      check(ahb_hreadyout === 1'b1, "ahb_hreadyout low in fabric reset");
+    end else begin
+      if (data_phase_valid && data_phase.write)
+        ahb_hwdata = data_phase.data;
+      if (error_first)
+        check(ahb_hresp && ready, "ERROR response not two cycles");
+      error_first = data_phase_valid && !ready && ahb_hresp;
+      if (data_phase_valid && !ready && !ahb_hresp)
+        data_phase_waits++;
+      if (data_phase_valid && ready) begin
+        result_resp[data_phase.id] = ahb_hresp ? RESP_ERROR : RESP_OKAY;
+        result_data[data_phase.id] = ahb_hrdata;
+        result_waits[data_phase.id] = data_phase_waits;
+        result_done[data_phase.id] = 1;
+        if (ahb_hresp)
+          check(ahb_hrdata == 0, "ERROR response with hrdata not 0");
+        data_phase_valid = 0;
+      end
+      if (!data_phase_valid && !ready)
+        check(!ahb_hresp, "hresp high with no transfer");
+      if (ready) begin
+        if (ahb_queue.size() != 0) begin
+          data_phase = ahb_queue.pop_front();
+          data_phase_valid = 1;
+          data_phase_waits = 0;
+          ahb_hsel = 1;
+          ahb_htrans = 2'b10;
+          ahb_haddr = data_phase.address;
+          ahb_hwrite = data_phase.write;
+          ahb_hsize = data_phase.size;
+        end else begin
+          ahb_htrans = 2'b00;
+          ahb_hsel = 0;
+        end
+      end
+    end
+  end
+
+  function automatic int ahb_post(input logic [11:0] address, input bit write, input logic [31:0] data,
+                                  input logic [2:0] size = 3'd2);
+    transfer_t item;
+    item.id = next_transfer++;
+    item.address = address;
+    item.write = write;
+    item.data = data;
+    item.size = size;
+    result_done[item.id] = 0;
+    ahb_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  task automatic ahb_wait(input int id);
+    realtime start;
+    start = $realtime;
+    while (!result_done[id] && $realtime - start < 2000.0)
+      @(posedge fabric_clk);
+    if (!result_done[id]) begin
+      fail($sformatf("AHB transfer %0d hangs", id));
+      result_resp[id] = RESP_ABORTED;
+    end
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output int resp,
+                          input logic [2:0] size = 3'd2);
+    int id;
+    id = ahb_post(address, 0, 0, size);
+    ahb_wait(id);
+    data = result_data.exists(id) ? result_data[id] : 32'hDEAD_0000;
+    resp = result_resp[id];
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output int resp,
+                           input logic [2:0] size = 3'd2);
+    int id;
+    id = ahb_post(address, 1, data, size);
+    ahb_wait(id);
+    resp = result_resp[id];
+  endtask
+
+  task automatic read_okay(input logic [11:0] address, output logic [31:0] data);
+    int resp;
+    ahb_read(address, data, resp);
+    check(resp == RESP_OKAY, $sformatf("read of %03x: response %0d", address, resp));
+  endtask
+
+  task automatic write_okay(input logic [11:0] address, input logic [31:0] data);
+    int resp;
+    ahb_write(address, data, resp);
+    check(resp == RESP_OKAY, $sformatf("write of %03x: response %0d", address, resp));
+  endtask
+
+  // registers and commands
+  int stat_counters;
+
+  task automatic wait_core_ready(input realtime limit_ns = 6000.0);
+    logic [31:0] status;
+    int resp;
+    realtime start;
+    start = $realtime;
+    status = 0;
+    while (!status[0] && $realtime - start < limit_ns) begin
+      ahb_read(A_STATUS, status, resp);
+      if (resp != RESP_OKAY)
+        status = 0;
+      #20.0;
+    end
+    check(status[0], "core_ready never rose");
+    stat_counters = int'(status[13:8]);
+  endtask
+
+  task automatic wait_not_busy(input realtime limit_ns = 3000.0);
+    logic [31:0] status;
+    int resp;
+    realtime start;
+    start = $realtime;
+    status = 32'h8;
+    while (status[3] && $realtime - start < limit_ns) begin
+      ahb_read(A_STATUS, status, resp);
+      if (resp != RESP_OKAY)
+        status = 32'h8;
+    end
+    check(!status[3], "cmd_busy never fell");
+  endtask
+
+  task automatic stage_record(input logic [127:0] a, input logic [127:0] b, input logic [31:0] c);
+    for (int word = 0; word < 4; word++)
+      write_okay(A_STAGE + 12'(4 * word), a[32 * word +: 32]);
+    for (int word = 0; word < 4; word++)
+      write_okay(A_STAGE + 12'(16 + 4 * word), b[32 * word +: 32]);
+    write_okay(A_STAGE + 12'd32, c);
+  endtask
+
+  task automatic command(input int op, input int pair, output int resp);
+    realtime start;
+    start = $realtime;
+    ahb_write(A_CMD, {14'd0, 2'(op), 5'd0, 11'(pair)}, resp);
+    if (resp == RESP_OKAY) begin
+      wait_not_busy();
+      check($realtime - start <= 64.0 + 10.0,
+            $sformatf("command %0d on pair %03x took %0.1f ns", op, pair, $realtime - start));
+    end
+  endtask
+
+  task automatic install(input int pair, input logic [127:0] a, input logic [127:0] b, input logic [31:0] c);
+    int resp;
+    stage_record(a, b, c);
+    command(1, pair, resp);
+    check(resp == RESP_OKAY, $sformatf("install of pair %03x: response %0d", pair, resp));
+  endtask
+
+  task automatic read_back(input int pair, output logic [127:0] a, output logic [127:0] b, output logic [31:0] c);
+    int resp;
+    logic [31:0] word;
+    command(2, pair, resp);
+    check(resp == RESP_OKAY, $sformatf("read-back of pair %03x: response %0d", pair, resp));
+    for (int index = 0; index < 4; index++) begin
+      read_okay(A_READBACK + 12'(4 * index), word);
+      a[32 * index +: 32] = word;
+    end
+    for (int index = 0; index < 4; index++) begin
+      read_okay(A_READBACK + 12'(16 + 4 * index), word);
+      b[32 * index +: 32] = word;
+    end
+    read_okay(A_READBACK + 12'd32, c);
+  endtask
+
+  task automatic read_readback(output logic [127:0] a, output logic [127:0] b, output logic [31:0] c);
+    logic [31:0] word;
+    for (int index = 0; index < 4; index++) begin
+      read_okay(A_READBACK + 12'(4 * index), word);
+      a[32 * index +: 32] = word;
+    end
+    for (int index = 0; index < 4; index++) begin
+      read_okay(A_READBACK + 12'(16 + 4 * index), word);
+      b[32 * index +: 32] = word;
+    end
+    read_okay(A_READBACK + 12'd32, c);
+  endtask
+
+  task automatic record_at(input int position, output int pair, output logic [127:0] a,
+                           output logic [127:0] b, output logic [31:0] c, output logic [3:0] flags);
+    a = cases[position];
+    b = cases[position + 1];
+    c = cases[position + 2][31:0];
+    pair = int'(cases[position + 2][58:48]);
+    flags = cases[position + 2][63:60];
+  endtask
+
+  task automatic install_section();
+    int count;
+    int extra;
+    int pair;
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [31:0] c;
+    logic [3:0] flags;
+    section("R", count, extra);
+    for (int index = 0; index < count; index++) begin
+      record_at(cursor, pair, a, b, c, flags);
+      install(pair, a, b, c);
+      cursor += 3;
+    end
+  endtask
+
+  task automatic expect_section();
+    int count;
+    int extra;
+    int pair;
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [31:0] c;
+    logic [3:0] flags;
+    logic [127:0] got_a;
+    logic [127:0] got_b;
+    logic [31:0] got_c;
+    section("E", count, extra);
+    for (int index = 0; index < count; index++) begin
+      record_at(cursor, pair, a, b, c, flags);
+      read_back(pair, got_a, got_b, got_c);
+      if (flags[0])
+        check(got_a == a, $sformatf("pair %03x: A %032x, expected %032x", pair, got_a, a));
+      if (flags[1])
+        check(got_b == b, $sformatf("pair %03x: B %032x, expected %032x", pair, got_b, b));
+      check(got_c == c, $sformatf("pair %03x: C %08x, expected %08x", pair, got_c, c));
+      cursor += 3;
+    end
+  endtask
+
+  task automatic read_counter(input int index, output logic [47:0] value, output int resp, output int waits);
+    int id;
+    logic [31:0] high;
+    id = ahb_post(A_COUNTER + 12'(8 * index), 0, 0);
+    ahb_wait(id);
+    resp = result_resp[id];
+    waits = result_waits.exists(id) ? result_waits[id] : 0;
+    value[31:0] = result_data.exists(id) ? result_data[id] : 0;
+    read_okay(A_COUNTER + 12'(8 * index + 4), high);
+    value[47:32] = high[15:0];
+  endtask
+
+  task automatic counter_section();
+    int count;
+    int extra;
+    logic [127:0] word;
+    logic [47:0] value;
+    int resp;
+    int waits;
+    int index;
+    longint low;
+    longint high;
+    section("K", count, extra);
+    for (int entry = 0; entry < count; entry++) begin
+      word = cases[cursor + entry];
+      index = int'(word[55:48]);
+      if (index < stat_counters) begin
+        read_counter(index, value, resp, waits);
+        check(resp == RESP_OKAY, $sformatf("counter %0d: response %0d", index, resp));
+        check(waits <= 16, $sformatf("counter %0d: %0d wait states", index, waits));
+        case (word[59:56])
+          4'd0: begin
+            low = longint'(word[47:0]);
+            high = low;
+          end
+          4'd1: begin
+            low = longint'(word[47:0]);
+            high = longint'(word[111:64]);
+          end
+          default: begin
+            low = forwarded - longint'(word[79:64]);
+            high = forwarded + longint'(word[95:80]);
+          end
+        endcase
+        check(longint'(value) >= low && longint'(value) <= high,
+              $sformatf("counter %0d is %0d, expected %0d to %0d", index, value, low, high));
+      end
+    end
+    cursor += count;
+  endtask
+
+  // start-up in functional or bypass mode
+  task automatic start_up(input bit bypass);
+    test_mode = 0;
+    test_pll_bypass = bypass;
+    scan_en = 0;
+    scan_in = '0;
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    stall_pair = 0;
+    #21.3;
+    fabric_rst_n = 1;
+    #12.4;
+    core_rst_n = 1;
+    wait_core_ready();
+    check(stat_counters >= 8 && stat_counters <= 32, $sformatf("STAT_COUNTERS reads %0d", stat_counters));
+  endtask
+
+  task automatic legal_pll_program(input int div, input int bw);
+    logic [31:0] value;
+    read_okay(A_PLL, value);
+    write_okay(A_PLL, value | 32'h1);
+    write_okay(A_PLL, {13'd0, 3'(bw), 2'd0, 6'(div), 7'd0, 1'b1});
+    write_okay(A_PLL, {13'd0, 3'(bw), 2'd0, 6'(div), 7'd0, 1'b0});
+  endtask
+
+  // runs
+  task automatic run_plain();
+    install_section();
+    run_headers();
+    expect_section();
+    if (test_name == "options")
+      expect_section();
+    counter_section();
+  endtask
+
+  task automatic run_workload();
+    int count;
+    longint start_accepted;
+    real mpps;
+    install_section();
+    first_accept_cycle = -1;
+    start_accepted = accepted_headers;
+    queue_headers(count);
+    queue_replay(count);
+    queue_replay(count);
+    queue_replay(count);
+    wait_headers_done(40000.0);
+    mpps = real'(accepted_headers - start_accepted - 1) * 1000.0 / (last_accept_time - first_accept_time);
+    $display("FIGURE mpps %0d", int'(mpps + 0.5));
+    expect_section();
+    counter_section();
+  endtask
+
+  task automatic check_variants(input int group);
+    int count;
+    int extra;
+    int split;
+    int before_words [int];
+    int after_words [int];
+    logic [1023:0] data;
+    logic [15:0] tuser;
+    bit matches_before;
+    bit matches_after;
+    int position;
+    int overlay_offset;
+    int overlay_length;
+    int header_position;
+    header_t header;
+    int pair;
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [31:0] c;
+    logic [3:0] flags;
+    logic [127:0] got_a;
+    logic [127:0] got_b;
+    logic [31:0] got_c;
+    section("V", count, extra);
+    split = -1;
+    position = cursor;
+    header_position = header_section_start;
+    for (int index = 0; index < header_section_count; index++) begin
+      logic [127:0] descriptor;
+      descriptor = cases[header_position];
+      parse_header(header_position, header);
+      if (int'(descriptor[119:112]) != group)
+        continue;
+      overlay_offset = int'(descriptor[95:88]);
+      overlay_length = int'(descriptor[103:96]);
+      for (int side = 0; side < 2; side++) begin
+        logic [1023:0] expected;
+        bit same;
+        expected = header.expected;
+        tuser = cases[position][15:0];
+        for (int offset = 0; offset < overlay_length; offset++)
+          expected[8 * (overlay_offset + offset) +: 8] = cases[position + 1 + offset / 16][8 * (offset % 16) +: 8];
+        position = position + 1 + (overlay_length + 15) / 16;
+        same = captured_tuser[group].exists(header.group_index)
+               && captured_tuser[group][header.group_index] == tuser;
+        for (int beat = 0; beat < header.egress_beats; beat++)
+          same = same && captured_data[group][header.group_index][512 * beat +: 512] == expected[512 * beat +: 512];
+        if (side == 0)
+          matches_before = same;
+        else
+          matches_after = same;
+      end
+      if (split < 0 && !matches_before)
+        split = header.group_index;
+      if (split < 0)
+        check(matches_before, $sformatf("group %0d header %0d: neither record", group, header.group_index));
+      else
+        check(matches_after, $sformatf("group %0d header %0d after the install at %0d matches no record",
+                                       group, header.group_index, split));
+    end
+    if (split < 0)
+      split = count;
+    $display("install group %0d ordered before header %0d of %0d", group, split, count);
+    split_of_group[group] = split;
+    cursor = position + 3 * split;
+    record_at(cursor, pair, a, b, c, flags);
+    read_back(pair, got_a, got_b, got_c);
+    check(got_a == a && got_b == b && got_c == c,
+          $sformatf("group %0d: record after the window differs from the split-%0d record", group, split));
+    cursor = position + 3 * (count + 1);
+  endtask
+
+  int split_of_group [int];
+
+  task automatic run_install();
+    int count;
+    int extra;
+    int pair;
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [31:0] c;
+    logic [3:0] flags;
+    realtime command_end;
+    int resp;
+    int early;
+    int late;
+    run_headers();
+    expect_section();
+    install_section();
+    run_headers();
+    expect_section();
+
+    // installs meeting headers of the same pair
+    for (int group = 1; group <= 3; group++) begin
+      install_section();
+      section("R", count, extra);
+      record_at(cursor, pair, a, b, c, flags);
+      cursor += 3;
+      stage_record(a, b, c);
+      queue_headers(count);
+      repeat (2 * group) @(posedge fabric_clk);
+      ahb_write(A_CMD, {14'd0, 2'd1, 5'd0, 11'(pair)}, resp);
+      command_end = $realtime;
+      check(resp == RESP_OKAY, "install during headers refused");
+      wait_not_busy();
+      begin
+        realtime idle_time;
+        idle_time = $realtime;
+        wait_headers_done();
+        early = 0;
+        late = 0;
+        foreach (pair_accept_time[group][index]) begin
+          if (pair_accept_time[group][index] <= command_end - 4.0 * period_now())
+            early++;
+          if (pair_accept_time[group][index] < idle_time)
+            late++;
+        end
+      end
+      check_variants(group);
+      check(split_of_group[group] >= early && split_of_group[group] <= late,
+            $sformatf("group %0d: install ordered before header %0d, allowed %0d to %0d", group,
+                      split_of_group[group], early, late));
+      install_section();
+    end
+
+    // read-backs between headers of one pair in both directions
+    install_section();
+    begin
+      int states_position;
+      int state_count;
+      int previous;
+      int issued_before;
+      int done_before;
+      longint base;
+      int stream_pair;
+      logic [127:0] got_a;
+      logic [127:0] got_b;
+      logic [31:0] got_c;
+      queue_headers(count);
+      section("W", state_count, extra);
+      states_position = cursor;
+      cursor += 3 * state_count;
+      previous = 0;
+      record_at(states_position, stream_pair, a, b, c, flags);
+      base = accepted_headers;
+      for (int round = 0; round < 3; round++) begin
+        int found;
+        repeat (3) @(posedge fabric_clk);
+        issued_before = int'(accepted_headers - base);
+        command(2, stream_pair, resp);
+        done_before = int'(accepted_headers - base);
+        check(resp == RESP_OKAY, "read-back during headers refused");
+        read_readback(got_a, got_b, got_c);
+        found = -1;
+        for (int state = 0; state < state_count; state++) begin
+          record_at(states_position + 3 * state, pair, a, b, c, flags);
+          if (found < 0 && got_a == a && got_b == b && got_c == c)
+            found = state;
+        end
+        check(found >= issued_before && found <= done_before && found >= previous,
+              $sformatf("read-back %0d returns the state after %0d headers, allowed %0d to %0d", round, found,
+                        issued_before, done_before));
+        $display("read-back %0d returns the record after %0d headers of the pair", round, found);
+        previous = found;
+      end
+      wait_headers_done();
+    end
+    expect_section();
+    counter_section();
+  endtask
+
+  function automatic real period_now();
+    return core_period > 0.0 ? core_period : 1.0;
+  endfunction
+
+  initial begin
+    errors = 0;
+    checks = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "options";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    in_tvalid = 0;
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    test_mode = 0;
+    test_pll_bypass = 0;
+    scan_en = 0;
+    scan_in = '0;
+    load_cases();
+    $display("run %s, test_clk period %0.3f ns", test_name, period_ns);
+    start_up(test_name == "bypass");
+    case (test_name)
+      "options", "framing": run_plain();
+      "install": run_install();
+      "workload": run_workload();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (latency_max < 0) begin
+      fail("no header left the engine");
+      latency_min = 0;
+      latency_max = 0;
+    end
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    $display("%0d headers, %0d checks, %0d failed", accepted_headers, checks, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #400000.0;
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
