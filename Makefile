@@ -2,3 +2,4 @@
 THREADS ?= 8
 
 include flow/flow.mk
+include model/model.mk

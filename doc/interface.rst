@@ -461,8 +461,9 @@ of events 4 to 7, in the order of precedence 5, 6, 4, 7. A doff below 5 counts a
    * - 20
      - slot held for an install or read-back
    * - 21
-     - record taken by forwarding (a header or read-back whose pair was read by the header of
-       the previous slot)
+     - record taken by forwarding (a header or read-back whose B and C were taken from the
+       record register, that is, whose pair was read by the header or read-back of the previous
+       slot with no install of that pair between them)
    * - 22
      - header with status bit 12
    * - 23
@@ -684,8 +685,10 @@ when it accepts a command, and the staging registers cannot be written while ``c
 
 An install replaces A, B and C of the pair at one core clock edge. A read-back returns the
 record as it stands at one core clock edge, with all updates of the headers ordered before it.
-A read-back changes nothing. Each command is done at most two slots after the core accepts it,
-and it holds at most one slot of ingress.
+A read-back changes nothing. An install is carried out at most three slots (six core cycles)
+after the core accepts the command, and a read-back takes its record at most four slots after
+it, one cycle later when the command is accepted in phase 1. Each command holds at most one
+slot of ingress.
 
 A CNTi_LO read has at most 16 wait states with a ready core running at 1 GHz. Its value is
 counter i at one core cycle between the read's address phase and its last wait state.
@@ -807,7 +810,7 @@ Reset of each domain alone
        their values and the PLL keeps running. The core domain is not affected: headers, the
        table and the counters carry on. A command that the core had accepted is completed
        (a read-back's data is then discarded), and one it had not accepted never starts.
-       ``cmd_busy`` reads 1 until 8 fabric cycles have passed and the core's synchronized busy
+       ``cmd_busy`` reads 1 until 16 fabric cycles have passed and the core's synchronized busy
        and acknowledge read 0. ``core_ready`` reads 0 for at least the first two cycles.
    * - PLL relock (``pll_reset`` set, or lock lost, functional mode)
      - As a ``core_rst_n`` pulse for the core domain, except that PLL_CTRL keeps its values.

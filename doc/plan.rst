@@ -266,8 +266,14 @@ It checks:
 * with no header of a pair between read and write-back, the SRAM holds the ordered record;
 * at most one access per bank and one read into the read mux per edge;
 * the record register still holds a header's record at its write-back;
-* an install or read-back starts within two slots (three arbitration decisions), so it always
-  completes.
+* a command holds ingress for at most one slot, and an install is carried out at most six core
+  cycles, and a read-back's record is complete at most eight, after the phase-0 edge that
+  accepts it, so every command completes.
+
+Commands start at phase-0 edges only in the model, because one accepted at a phase-1 edge
+behaves as one accepted a cycle later. Header errors are given direction 0 only, because an
+error header never uses its direction. Dropping both reductions gives 6.6 million states and
+about 220 s, which is too close to the five-minute limit of ``make model``.
 
 It leaves out the header path and the rewrite, the table clear and core reset, the command
 and snapshot handshakes across the clock domains, second beats and dropped beats (which only
@@ -386,7 +392,7 @@ The core takes a command when its synchronized ``cmd_req`` is high, it is idle a
 ended. It copies the staging record, pair and op, sets busy, carries the command out, and sets
 ``cmd_ack``. When the synchronized request is low again it clears ``cmd_ack`` and busy together.
 The fabric raises a request only when the synchronized busy and acknowledge are both low, and
-after a fabric reset only once 8 fabric cycles have passed and they then read low. A core reset
+after a fabric reset only once 16 fabric cycles have passed and they then read low. A core reset
 clears the core side, and a request still held by the fabric is then taken again after the
 clear. The counter snapshot uses the same scheme.
 

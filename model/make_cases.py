@@ -52,6 +52,8 @@ class Header:
             keeps = []
             for index in range(beats):
                 keeps.append(max(0, min(64, len(data) - 64 * index)))
+        if len(keeps) != beats or not all(0 <= keep <= 64 for keep in keeps):
+            raise ValueError("one keep count of 0 to 64 per beat")
         raw = bytearray(data[:128])
         raw += bytes(128 - len(raw))
         beat_data = [bytes(raw[0:64]), bytes(raw[64:128])]
@@ -292,6 +294,7 @@ def options_run():
         0x7FF: random_record(rng),
         0x000: random_record(rng),
         0x404: random_record(rng, valid=0, sack_en=1),
+        0x046: random_record(rng),
     }
     cases.records(list(pairs.items()))
 
@@ -382,6 +385,22 @@ def options_run():
     rng.shuffle(headers)
     for index, header in enumerate(headers):
         header.idle = [0, 0, 0, 1, 2, 3, 7][index % 7] if index % 3 == 0 else 0
+
+    # FIN headers whose last option is malformed, back to back on one pair, must not close it
+    fin_pair = 0x046
+    hi_seq = pairs[fin_pair].hi_seq
+    last_malformed = (random_ts(rng) + nops(1) + bytes([30, 6, 1, 2]),
+                      random_sack(rng, 1) + bytes([8, 9]) + bytes(7),
+                      nops(3) + bytes([5, 2]),
+                      random_sack(rng, 2) + nops(1) + bytes([3, 3, 7]) + bytes([19, 18]) + bytes(4))
+    for index, options in enumerate(last_malformed):
+        direction = index & 1
+        data = spec_bytes(rng, seq=hi_seq[direction] + 0x1000 + index, ack=rng.getrandbits(32),
+                          flags=FLAG_ACK | FLAG_FIN, options=options)
+        headers.append(Header(data, tuser_of(fin_pair, direction)))
+    for direction in (0, 1):
+        data = spec_bytes(rng, seq=hi_seq[direction] + 0x800, ack=rng.getrandbits(32), options=random_ts(rng))
+        headers.append(Header(data, tuser_of(fin_pair, direction)))
     cases.headers(headers)
     cases.expect(sorted(pairs))
     cases.expect([0x555], check_a=False, check_b=False)
@@ -408,9 +427,9 @@ def framing_run():
     data = spec_bytes(rng, options=random_ts(rng), **fields())
     headers.append(Header(data + rng.randbytes(40), tuser_of(0x002, 0), keeps=[64, 40]))
     data = spec_bytes(rng, options=random_ts(rng), **fields())
-    headers.append(Header(data + rng.randbytes(128 - len(data)), tuser_of(0x002, 1), keeps=[len(data)]))
+    headers.append(Header(data + rng.randbytes(128 - len(data)), tuser_of(0x002, 1), keeps=[64, len(data) - 64]))
     data = spec_bytes(rng, options=random_ts(rng), **fields())
-    headers.append(Header(data + rng.randbytes(20), tuser_of(0x00B, 0), keeps=[len(data) - 1]))
+    headers.append(Header(data + rng.randbytes(20), tuser_of(0x00B, 0), keeps=[64, len(data) - 65]))
     data = spec_bytes(rng, **ipv6_ts, **fields())
     headers.append(Header(data + rng.randbytes(10), tuser_of(0x00B, 1), keeps=[64, len(data) - 64]))
     headers.append(Header(data, tuser_of(0x00B, 1), keeps=[64, len(data) - 65]))
@@ -736,11 +755,18 @@ def registers_run():
     rng = cases.rng
     pairs = [0x033, 0x034]
     cases.records([(pair, random_record(rng)) for pair in pairs])
+
+    # a bank-0 pair that only the register port touches: one read-back while idle, four under load
+    idle_pair = 0x0A8
+    cases.records([(idle_pair, random_record(rng))])
+    for _ in range(5):
+        cases.engine.read_back(idle_pair)
     headers = mixed_headers(rng, pairs, 60, pairs)
     cases.headers(headers)
     cases.replay(headers)
     cases.replay(headers)
-    cases.expect(pairs)
+    cases.expect(pairs + [idle_pair])
+    cases.counters(ranges={model.EV_HELD_SLOT: (4, 4)})
     return cases
 
 

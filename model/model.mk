@@ -5,6 +5,10 @@ MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
 
+# Debian package rumur
+rumur_install = command -v rumur > /dev/null \
+  || apt-get install -y rumur || { apt-get update && apt-get install -y rumur; }
+
 # Planted faults of the model. Fault 5 is harmless, so it must pass.
 MODEL_FAULTS_FAILING := 1 2 3 4 6 7
 MODEL_FAULTS_PASSING := 5
@@ -18,6 +22,7 @@ model: $(MODEL_BUILD)/pair_record
 	grep -E "No error found|states, .* rules fired" $(MODEL_BUILD)/pair_record.log
 
 $(MODEL_BUILD)/pair_record.c: model/pair_record.m
+	$(rumur_install)
 	mkdir -p $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
@@ -27,6 +32,7 @@ $(MODEL_BUILD)/fault%.m: model/pair_record.m
 	grep -q "^  FAULT: $*;$$" $@
 
 $(MODEL_BUILD)/fault%.c: $(MODEL_BUILD)/fault%.m
+	$(rumur_install)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/pair_record: $(MODEL_BUILD)/pair_record.c

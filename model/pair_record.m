@@ -7,8 +7,13 @@
 const
   PAIRS: 3;
   STAGES: 7;
-  DECISION_LIMIT: 3;
   LAG_LIMIT: 4;
+
+  -- Core clock edges from a command's acceptance to its last decision, its install edge and
+  -- the state update edge of its read-back
+  DECISION_AGE: 5;
+  INSTALL_AGE: 6;
+  READBACK_AGE: 8;
 
   -- Planted faults, 0 for none: 1 no forwarding, 2 read-back checked against its own bank only,
   -- 3 install cancels nothing, 4 record register kept while idle and no install mark,
@@ -71,7 +76,7 @@ var
   command: command_t;
   command_pair: pair_t;
   command_scheduled: boolean;
-  command_decisions: 0..DECISION_LIMIT;
+  command_age: 0..READBACK_AGE;
   hold: boolean;
   readback: readback_t;
 
@@ -202,6 +207,11 @@ begin
   access[1] := 0;
   mux_reads := 0;
 
+  if command != IDLE then
+    assert command_age < READBACK_AGE "command still pending at its last possible edge";
+    command_age := command_age + 1;
+  endif;
+
   if phase = 0 then
 
     -- state update, edge ending cycle 6
@@ -229,6 +239,7 @@ begin
         base := merged(base);
       endif;
       assert same_record(base, readback.expect) "read-back returned a record out of order";
+      assert command_age <= READBACK_AGE "read-back not done within four slots";
       load_record(pair, base);
       readback.age := 0;
       readback.loaded := false;
@@ -236,7 +247,7 @@ begin
       undefine readback.data;
       undefine readback.expect;
       command := IDLE;
-      command_decisions := 0;
+      command_age := 0;
       undefine command_pair;
     elsif FAULT = 4 then
       record_valid := false;
@@ -273,6 +284,7 @@ begin
 
     -- install, at a read edge with no header read in its bank
     if command = INSTALL & command_scheduled then
+      assert command_age <= INSTALL_AGE "install not done within three slots";
       pair := command_pair;
       access[bank(pair)] := access[bank(pair)] + 1;
       epoch[pair] := 1 - epoch[pair];
@@ -286,7 +298,7 @@ begin
         endif;
       endif;
       command := IDLE;
-      command_decisions := 0;
+      command_age := 0;
       command_scheduled := false;
       undefine command_pair;
     endif;
@@ -307,8 +319,7 @@ begin
 
     -- arbitration over the next two read edges
     if command != IDLE & !command_scheduled & readback.age = 0 then
-      assert command_decisions < DECISION_LIMIT "install or read-back not started within two slots";
-      command_decisions := command_decisions + 1;
+      assert command_age <= DECISION_AGE "install or read-back not started within two slots";
       if read_edge_free(3) then
         if command = INSTALL then
           command_scheduled := true;
@@ -318,6 +329,7 @@ begin
           readback.loaded := false;
         endif;
       elsif !read_edge_free(1) & FAULT != 7 then
+        assert command_age <= 1 "ingress held for a second slot by one command";
         hold := true;
       endif;
     endif;
@@ -331,7 +343,7 @@ begin
     command := start;
     command_pair := start_pair;
     command_scheduled := false;
-    command_decisions := 0;
+    command_age := 0;
   endif;
 
   -- pipeline advance
@@ -374,7 +386,7 @@ startstate "after the table clear and installs"
   command := IDLE;
   undefine command_pair;
   command_scheduled := false;
-  command_decisions := 0;
+  command_age := 0;
   hold := false;
   readback.age := 0;
   readback.loaded := false;
@@ -383,6 +395,9 @@ startstate "after the table clear and installs"
   undefine readback.expect;
 endstartstate;
 
+-- Commands start at phase-0 edges only. One accepted at a phase-1 edge behaves exactly as one
+-- accepted at the next phase-0 edge, one cycle later. A header with an error never uses its
+-- direction, so direction 0 stands for both.
 ruleset accept: boolean; p: pair_t; d: bit_t; e: boolean; start: command_t; q: pair_t do
   rule "core cycle"
     (accept -> (phase = 0 & !hold))

@@ -69,7 +69,7 @@ module register_port #(
     reg [1:0]   bus_state;
     reg         write_pending;
     reg [5:0]   write_word;
-    reg [3:0]   startup_count;
+    reg  [4:0]   startup_count;
     reg         hold_down;
     reg         core_ready_fabric;
     reg         table_cleared;
@@ -148,14 +148,16 @@ module register_port #(
 
     // Startup wait
     // The synchronizers restart from zero with a fabric reset, so their outputs are not trusted
-    // until the core's own levels have had time to pass through them.
-    wire startup_done = startup_count[3];
+    // until the core's own levels have had time to pass through them. 16 fabric cycles cover a
+    // request that a core at 100 MHz (div = 1) still takes after the reset, and the crossing of
+    // its busy level back.
+    wire startup_done = startup_count[4];
 
     always @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
-            startup_count <= 4'd0;
+            startup_count <= 5'd0;
         end else if (!startup_done) begin
-            startup_count <= startup_count + 4'd1;
+            startup_count <= startup_count + 5'd1;
         end
     end
 

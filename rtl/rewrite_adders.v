@@ -50,8 +50,7 @@ module rewrite_adders (
     output reg  [5:0]   merge_ts_position,
     output reg          merge_ts_present,
     output reg  [3:0]   merge_offset_code,
-    output reg          merge_enable,
-    output reg          merge_header_error
+    output reg          merge_enable
 );
 
     // stage pulses
@@ -198,7 +197,6 @@ module rewrite_adders (
         merge_ts_present <= ts_rewrite;
         merge_offset_code <= offset_code;
         merge_enable <= rewrite_7;
-        merge_header_error <= header_error;
     end
 
 endmodule

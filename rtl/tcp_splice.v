@@ -72,7 +72,6 @@ module tcp_splice #(
     reg  [511:0] ingress_data_q;
     reg  [63:0]  ingress_keep_q;
     reg  [11:0]  ingress_user_q;
-    reg          ingress_last_q;
     wire         ingress_clk;
     wire         beat_accept;
     wire         first_accept;
@@ -133,7 +132,7 @@ module tcp_splice #(
     wire [31:0]  merge_ack;
     wire [15:0]  merge_window;
     wire [5:0]   merge_sack_position;
-    wire [2:0]   merge_sack_blocks;
+    wire [7:0]   merge_sack_length;
     wire         merge_sack_present;
     wire [5:0]   merge_ts_position;
     wire         merge_ts_present;
@@ -143,7 +142,8 @@ module tcp_splice #(
     wire [511:0] delayed_data;
     wire [63:0]  delayed_keep;
     wire [11:0]  delayed_user;
-    wire         delayed_last;
+    wire         delayed_first;
+    wire         delayed_next_valid;
     wire         delayed_valid;
     reg  [3:0]   status_8_q;
     reg  [3:0]   status_9_q;
@@ -290,7 +290,6 @@ module tcp_splice #(
         ingress_data_q <= in_tdata;
         ingress_keep_q <= in_tkeep;
         ingress_user_q <= in_tuser;
-        ingress_last_q <= in_tlast;
     end
 
     // header path
@@ -352,7 +351,7 @@ module tcp_splice #(
     rewrite_adders u_rewrite_adders (
         .clk                 (core_clk),
         .rst_n               (rst_n),
-        .test_enable         (scan_en),
+        .scan_en             (scan_en),
         .scan_valid          (scan_valid),
         .seq                 (header_seq),
         .ack                 (header_ack),
@@ -361,13 +360,16 @@ module tcp_splice #(
         .flag_ack            (header_flag_ack),
         .direction           (op_direction),
         .record_a            (table_record[127:0]),
-        .record_c            (table_record[287:256]),
+        .record_wscale       (table_record[271:256]),
+        .record_sack_enable  (table_record[272]),
+        .record_ts_enable    (table_record[273]),
+        .record_valid        (table_record[287]),
         .header_error        (header_error),
         .sack_present        (sack_present),
         .sack_position       (sack_position),
         .ts_present          (ts_present),
         .ts_position         (ts_position),
-        .option_bytes        (scan_option_bytes),
+        .option_bytes        (scan_option_bytes[319:8]),
         .offset_code         (scan_offset_code),
         .rewrite_valid       (rewrite_valid),
         .seq_old             (seq_old),
@@ -388,7 +390,7 @@ module tcp_splice #(
         .merge_ack           (merge_ack),
         .merge_window        (merge_window),
         .merge_sack_position (merge_sack_position),
-        .merge_sack_blocks   (merge_sack_blocks),
+        .merge_sack_length   (merge_sack_length),
         .merge_sack_present  (merge_sack_present),
         .merge_ts_position   (merge_ts_position),
         .merge_ts_present    (merge_ts_present),
@@ -399,7 +401,7 @@ module tcp_splice #(
     checksum_patcher u_checksum_patcher (
         .clk           (core_clk),
         .rst_n         (rst_n),
-        .test_enable   (scan_en),
+        .scan_en       (scan_en),
         .rewrite_valid (rewrite_valid),
         .seq_old       (seq_old),
         .seq_new       (seq_new),
@@ -424,13 +426,14 @@ module tcp_splice #(
         .in_data     (ingress_data_q),
         .in_keep     (ingress_keep_q),
         .in_user     (ingress_user_q),
-        .in_last     (ingress_last_q),
+        .in_first    (ingress_first_q),
         .in_valid    (ingress_valid_q),
         .out_data    (delayed_data),
         .out_keep    (delayed_keep),
         .out_user    (delayed_user),
-        .out_last    (delayed_last),
-        .out_valid   (delayed_valid)
+        .out_first   (delayed_first),
+        .out_valid   (delayed_valid),
+        .next_valid  (delayed_next_valid)
     );
 
     // Header status for egress. The record bits leave state_update in cycle 7 and the header
@@ -450,7 +453,7 @@ module tcp_splice #(
         .merge_ack           (merge_ack),
         .merge_window        (merge_window),
         .merge_sack_position (merge_sack_position),
-        .merge_sack_blocks   (merge_sack_blocks),
+        .merge_sack_length   (merge_sack_length),
         .merge_sack_present  (merge_sack_present),
         .merge_ts_position   (merge_ts_position),
         .merge_ts_present    (merge_ts_present),
@@ -463,8 +466,9 @@ module tcp_splice #(
         .beat_data           (delayed_data),
         .beat_keep           (delayed_keep),
         .beat_user           (delayed_user),
-        .beat_last           (delayed_last),
+        .beat_first          (delayed_first),
         .beat_valid          (delayed_valid),
+        .next_valid          (delayed_next_valid),
         .out_tdata           (out_tdata),
         .out_tkeep           (out_tkeep),
         .out_tuser           (out_tuser),

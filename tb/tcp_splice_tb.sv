@@ -99,13 +99,38 @@ module tcp_splice_tb;
   real period_ns;
   int errors;
   int checks;
+  int checksum_errors;
   logic [127:0] cases [0:WORDS-1];
   int cursor;
 
   task automatic fail(input string message);
     errors++;
     if (errors <= 40)
-      $display("CHECK FAILED at %0t ns: %s", $realtime, message);
+      $display("CHECK FAILED at %0.1f ns: %s", $realtime, message);
+  endtask
+
+  // a beat that differs only in the TCP checksum is reported apart, so other faults stay visible
+  task automatic check_beat(input int id, input int beat, input logic [511:0] got, input logic [511:0] want,
+                            input int tcp_offset);
+    bit checksum_only;
+    checks++;
+    if (got === want)
+      return;
+    checksum_only = tcp_offset > 0;
+    for (int index = 0; index < 64; index++)
+      if (got[8 * index +: 8] !== want[8 * index +: 8] && 64 * beat + index != tcp_offset + 16
+          && 64 * beat + index != tcp_offset + 17)
+        checksum_only = 0;
+    if (checksum_only) begin
+      errors++;
+      checksum_errors++;
+      if (checksum_errors <= 5)
+        $display("CHECK FAILED at %0.1f ns: header %0d: checksum %04x, expected %04x", $realtime, id,
+                 {got[8 * (tcp_offset + 16 - 64 * beat) +: 8], got[8 * (tcp_offset + 17 - 64 * beat) +: 8]},
+                 {want[8 * (tcp_offset + 16 - 64 * beat) +: 8], want[8 * (tcp_offset + 17 - 64 * beat) +: 8]});
+    end else begin
+      fail($sformatf("header %0d: beat %0d data differs, bytes %s", id, beat, differing_bytes(got, want)));
+    end
   endtask
 
   task automatic check(input bit condition, input string message);
@@ -205,6 +230,7 @@ module tcp_splice_tb;
     int group;
     int group_index;
     int pair;
+    int tcp_offset;
   } header_t;
 
   typedef struct {
@@ -216,6 +242,7 @@ module tcp_splice_tb;
     int group;
     int group_index;
     longint accepted;
+    int tcp_offset;
   } expect_t;
 
   header_t jobs [$];
@@ -255,6 +282,7 @@ module tcp_splice_tb;
     header.group = int'(descriptor[119:112]);
     header.group_index = 0;
     header.pair = int'(descriptor[66:56]);
+    header.tcp_offset = overlay_length > 0 ? overlay_offset : 0;
     raw = '0;
     for (int word = 0; word < data_words; word++)
       raw[128 * word +: 128] = cases[position + 1 + word];
@@ -311,7 +339,6 @@ module tcp_splice_tb;
   int beat_index;
   int idle_left;
   bit gap_due;
-  bit abandon_current;
   longint accepted_headers;
   longint left_headers;
   longint first_accept_cycle;
@@ -341,6 +368,12 @@ module tcp_splice_tb;
   longint pair_accept_cycle [int][int];
   realtime pair_accept_time [int][int];
   int stall_pair;
+  bit flush_on_reset;
+  int flushed_headers;
+  bit cut_armed;
+  bit cut_fired;
+  bit cut_missed;
+  longint held_slots;
 
   initial begin
     driving = 0;
@@ -364,6 +397,12 @@ module tcp_splice_tb;
     next_header_id = 0;
     first_accept_cycle = -1;
     watch_clear = 0;
+    flush_on_reset = 0;
+    flushed_headers = 0;
+    cut_armed = 0;
+    cut_fired = 0;
+    cut_missed = 0;
+    held_slots = 0;
   end
 
   task automatic egress_step();
@@ -397,9 +436,7 @@ module tcp_splice_tb;
               $sformatf("header %0d: out_tuser %04x, expected %04x", egress_current.id, out_tuser,
                         egress_current.expected_tuser));
         expected_beat = egress_current.expected[511:0];
-        check(out_tdata == expected_beat,
-              $sformatf("header %0d: beat 0 data differs, bytes %s", egress_current.id,
-                        differing_bytes(out_tdata, expected_beat)));
+        check_beat(egress_current.id, 0, out_tdata, expected_beat, egress_current.tcp_offset);
       end
       check(out_tkeep == egress_current.keep[0], $sformatf("header %0d: beat 0 keep", egress_current.id));
       check(out_tlast == (egress_current.egress_beats == 1),
@@ -417,9 +454,7 @@ module tcp_splice_tb;
               $sformatf("header %0d: beat 1 out_tuser %04x, expected %04x", egress_current.id, out_tuser,
                         egress_current.expected_tuser));
         expected_beat = egress_current.expected[1023:512];
-        check(out_tdata == expected_beat,
-              $sformatf("header %0d: beat 1 data differs, bytes %s", egress_current.id,
-                        differing_bytes(out_tdata, expected_beat)));
+        check_beat(egress_current.id, 1, out_tdata, expected_beat, egress_current.tcp_offset);
       end
       check(out_tkeep == egress_current.keep[1], $sformatf("header %0d: beat 1 keep", egress_current.id));
       check(out_tlast == 1'b1, $sformatf("header %0d: beat 1 without tlast", egress_current.id));
@@ -457,8 +492,12 @@ module tcp_splice_tb;
     end
     check(kept.size() == 0, $sformatf("%0d headers accepted before R - 12 had not left at R", kept.size()));
     pending.delete();
-    if (driving) begin
-      abandon_current = 1;
+
+    // headers not yet sent are dropped with the traffic that the reset cut
+    if (flush_on_reset) begin
+      flushed_headers += jobs.size();
+      jobs.delete();
+      driving = 0;
     end
     phase_known = 0;
     due_second = 0;
@@ -477,12 +516,14 @@ module tcp_splice_tb;
       end
       return;
     end
-    if (!driving && abandon_current) begin
-      abandon_current = 0;
-    end
     if (!driving) begin
       if (jobs.size() == 0 || stall_pair != 0) begin
         in_tvalid = 0;
+        if (cut_armed) begin
+          cut_armed = 0;
+          cut_missed = 1;
+          cut_fired = 1;
+        end
         return;
       end
       current = jobs.pop_front();
@@ -506,12 +547,21 @@ module tcp_splice_tb;
     in_tkeep = current.keep[beat_index];
     in_tlast = beat_index == current.beats - 1;
     in_tuser = (beat_index == 1 && current.other_tuser) ? ~current.tuser : current.tuser;
+
+    // a first beat refused in phase 0 is a held slot
+    if (!in_tready && beat_index == 0 && phase_known && (cycle - phase_parity) % 2 == 0 && !owing && !due_second)
+      held_slots++;
+
     if (in_tready) begin
       transfer = 1;
       first_beat = beat_index == 0;
       beat_index++;
       if (first_beat && current.gap)
         gap_due = 1;
+      if (first_beat && cut_armed && current.beats == 2 && !current.gap) begin
+        cut_armed = 0;
+        cut_fired = 1;
+      end
       if (beat_index == current.beats)
         driving = 0;
     end
@@ -591,6 +641,7 @@ module tcp_splice_tb;
       entry.group = current.group;
       entry.group_index = current.group_index;
       entry.accepted = cycle;
+      entry.tcp_offset = current.tcp_offset;
       pending.push_back(entry);
       accepted_headers++;
       if (first_accept_cycle < 0) begin
@@ -632,6 +683,7 @@ module tcp_splice_tb;
     bit write;
     logic [2:0] size;
     logic [31:0] data;
+    logic [1:0] trans;
   } transfer_t;
 
   transfer_t ahb_queue [$];
@@ -644,6 +696,29 @@ module tcp_splice_tb;
   logic [31:0] result_data [int];
   int result_waits [int];
   bit result_done [int];
+  longint fabric_cycle;
+  longint ahb_hold_until;
+  longint fabric_release_cycle;
+  bit fabric_released;
+
+  always @(posedge fabric_clk)
+    fabric_cycle++;
+
+  function automatic void ahb_abort();
+    if (data_phase_valid) begin
+      result_resp[data_phase.id] = RESP_ABORTED;
+      result_done[data_phase.id] = 1;
+    end
+    foreach (ahb_queue[index]) begin
+      result_resp[ahb_queue[index].id] = RESP_ABORTED;
+      result_done[ahb_queue[index].id] = 1;
+    end
+    ahb_queue.delete();
+    data_phase_valid = 0;
+    error_first = 0;
+    ahb_htrans = 2'b00;
+    ahb_hsel = 0;
+  endfunction
 
   initial begin
     ahb_hsel = 0;
@@ -655,27 +730,21 @@ module tcp_splice_tb;
     data_phase_valid = 0;
     next_transfer = 1;
     error_first = 0;
+    fabric_cycle = 0;
+    ahb_hold_until = 0;
+    fabric_release_cycle = 0;
+    fabric_released = 0;
   end
 
   always @(negedge fabric_clk) begin
     bit ready;
     ready = ahb_hreadyout;
     if (!fabric_rst_n) begin
-      if (data_phase_valid) begin
-        result_resp[data_phase.id] = RESP_ABORTED;
-        result_done[data_phase.id] = 1;
-      end
-      foreach (ahb_queue[index]) begin
-        result_resp[ahb_queue[index].id] = RESP_ABORTED;
-        result_done[ahb_queue[index].id] = 1;
-      end
-      ahb_queue.delete();
-      data_phase_valid = 0;
-      error_first = 0;
-      ahb_htrans = 2'b00;
-      ahb_hsel = 0;
-      check(ahb_hreadyout === 1'b1, "ahb_hreadyout low in fabric reset");
+      ahb_abort();
     end else begin
+      if (fabric_released && fabric_cycle > fabric_release_cycle && fabric_cycle <= fabric_release_cycle + 2)
+        check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+              $sformatf("ahb_hreadyout %b ahb_hresp %b while the register port is in reset", ahb_hreadyout, ahb_hresp));
       if (data_phase_valid && data_phase.write)
         ahb_hwdata = data_phase.data;
       if (error_first)
@@ -689,18 +758,19 @@ module tcp_splice_tb;
         result_waits[data_phase.id] = data_phase_waits;
         result_done[data_phase.id] = 1;
         if (ahb_hresp)
-          check(ahb_hrdata == 0, "ERROR response with hrdata not 0");
+          check(ahb_hrdata == 0, $sformatf("ERROR response to %s of %03x with hrdata %08x", data_phase.write ? "write" : "read",
+                                           data_phase.address, ahb_hrdata));
         data_phase_valid = 0;
       end
       if (!data_phase_valid && !ready)
         check(!ahb_hresp, "hresp high with no transfer");
       if (ready) begin
-        if (ahb_queue.size() != 0) begin
+        if (ahb_queue.size() != 0 && fabric_cycle >= ahb_hold_until) begin
           data_phase = ahb_queue.pop_front();
           data_phase_valid = 1;
           data_phase_waits = 0;
           ahb_hsel = 1;
-          ahb_htrans = 2'b10;
+          ahb_htrans = data_phase.trans;
           ahb_haddr = data_phase.address;
           ahb_hwrite = data_phase.write;
           ahb_hsize = data_phase.size;
@@ -713,13 +783,14 @@ module tcp_splice_tb;
   end
 
   function automatic int ahb_post(input logic [11:0] address, input bit write, input logic [31:0] data,
-                                  input logic [2:0] size = 3'd2);
+                                  input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'b10);
     transfer_t item;
     item.id = next_transfer++;
     item.address = address;
     item.write = write;
     item.data = data;
     item.size = size;
+    item.trans = trans;
     result_done[item.id] = 0;
     ahb_queue.push_back(item);
     return item.id;
@@ -964,6 +1035,8 @@ module tcp_splice_tb;
     stall_pair = 0;
     #21.3;
     fabric_rst_n = 1;
+    fabric_release_cycle = fabric_cycle;
+    fabric_released = 1;
     #12.4;
     core_rst_n = 1;
     wait_core_ready();
@@ -1001,10 +1074,13 @@ module tcp_splice_tb;
     queue_replay(count);
     wait_headers_done(40000.0);
     mpps = real'(accepted_headers - start_accepted - 1) * 1000.0 / (last_accept_time - first_accept_time);
-    $display("FIGURE mpps %0d", int'(mpps + 0.5));
+    $display("FIGURE mpps %0.1f", mpps);
+    $display("FIGURE cycles %0d", cycle);
     expect_section();
     counter_section();
   endtask
+
+  int split_of_group [int];
 
   task automatic check_variants(input int group);
     int count;
@@ -1020,6 +1096,7 @@ module tcp_splice_tb;
     int overlay_offset;
     int overlay_length;
     int header_position;
+    int member;
     header_t header;
     int pair;
     logic [127:0] a;
@@ -1033,12 +1110,14 @@ module tcp_splice_tb;
     split = -1;
     position = cursor;
     header_position = header_section_start;
+    member = 0;
     for (int index = 0; index < header_section_count; index++) begin
       logic [127:0] descriptor;
       descriptor = cases[header_position];
       parse_header(header_position, header);
       if (int'(descriptor[119:112]) != group)
         continue;
+      header.group_index = member++;
       overlay_offset = int'(descriptor[95:88]);
       overlay_length = int'(descriptor[103:96]);
       for (int side = 0; side < 2; side++) begin
@@ -1077,8 +1156,6 @@ module tcp_splice_tb;
           $sformatf("group %0d: record after the window differs from the split-%0d record", group, split));
     cursor = position + 3 * (count + 1);
   endtask
-
-  int split_of_group [int];
 
   task automatic run_install();
     int count;
@@ -1177,6 +1254,550 @@ module tcp_splice_tb;
     counter_section();
   endtask
 
+  // reset helpers
+  task automatic fabric_reset_pulse(input realtime width);
+    realtime release_at;
+    fabric_rst_n = 0;
+    ahb_abort();
+    #(width);
+
+    // release away from a fabric edge, so the first taken edge is known
+    release_at = $realtime;
+    while (fabric_edge_near(release_at)) begin
+      #0.2;
+      release_at = $realtime;
+    end
+    fabric_rst_n = 1;
+    fabric_release_cycle = fabric_cycle;
+    fabric_released = 1;
+    ahb_hold_until = fabric_cycle + 2;
+  endtask
+
+  function automatic bit fabric_edge_near(input realtime moment);
+    real offset;
+    offset = moment - 1.3;
+    offset = offset - 2.0 * $floor(offset / 2.0);
+    return offset < 0.15 || offset > 1.85 || (offset > 0.85 && offset < 1.15);
+  endfunction
+
+  task automatic wait_transfer_started(input int id);
+    realtime start;
+    start = $realtime;
+    while (!(data_phase_valid && data_phase.id == id) && !result_done[id] && $realtime - start < 500.0)
+      @(negedge fabric_clk);
+    check(data_phase_valid && data_phase.id == id, $sformatf("AHB transfer %0d never reached its data phase", id));
+  endtask
+
+  task automatic expect_response(input int id, input int want, input string what);
+    ahb_wait(id);
+    check(result_resp[id] == want, $sformatf("%s: response %0d, expected %0d", what, result_resp[id], want));
+  endtask
+
+  task automatic check_status(input string what, input int core_ready, input int busy, input int cleared = -1,
+                              input int ignored = -1, input int locked = -1);
+    logic [31:0] status;
+    read_okay(A_STATUS, status);
+    if (core_ready >= 0)
+      check(status[0] == core_ready[0], $sformatf("%s: core_ready %0d", what, status[0]));
+    if (locked >= 0)
+      check(status[1] == locked[0], $sformatf("%s: pll_locked %0d", what, status[1]));
+    if (cleared >= 0)
+      check(status[2] == cleared[0], $sformatf("%s: table_cleared %0d", what, status[2]));
+    if (busy >= 0)
+      check(status[3] == busy[0], $sformatf("%s: cmd_busy %0d", what, status[3]));
+    if (ignored >= 0)
+      check(status[4] == ignored[0], $sformatf("%s: pll_write_ignored %0d", what, status[4]));
+    check(int'(status[13:8]) == stat_counters && status[31:14] == 0 && status[7:5] == 0,
+          $sformatf("%s: STATUS reads %08x", what, status));
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] want, input string what);
+    logic [31:0] value;
+    read_okay(address, value);
+    check(value == want, $sformatf("%s: %03x reads %08x, expected %08x", what, address, value, want));
+  endtask
+
+  task automatic check_period(input real want);
+    check(core_period > want - 0.02 && core_period < want + 0.02,
+          $sformatf("core clock period %0.3f ns, expected %0.3f", core_period, want));
+  endtask
+
+  task automatic take_table_cleared(input string what);
+    check_status(what, 1, -1, 1);
+    write_okay(A_STATUS, 32'h4);
+    check_status({what, ", after the W1C"}, 1, -1, 0);
+  endtask
+
+  function automatic logic [31:0] command_word(input int op, input int pair);
+    return {14'd0, 2'(op), 5'd0, 11'(pair)};
+  endfunction
+
+  // core reset cutting traffic between the two beats of a header
+  task automatic run_reset_sections(input bit bypass);
+    int count;
+    int resp;
+    longint base;
+    longint resets;
+    realtime start;
+
+    flush_on_reset = 1;
+    base = accepted_headers;
+    resets = reset_count;
+    queue_headers(count);
+    start = $realtime;
+    while (accepted_headers - base < 12 && $realtime - start < 2000.0)
+      #2.0;
+    cut_fired = 0;
+    cut_missed = 0;
+    cut_armed = 1;
+    wait (cut_fired);
+    check(!cut_missed, "no two-beat header left to cut with the core reset");
+    @(posedge core_clk_out);
+    #0.1;
+    core_rst_n = 0;
+
+    // an install issued during the core reset is refused
+    ahb_write(A_CMD, command_word(1, 16'h101), resp);
+    check(resp == RESP_ERROR, $sformatf("CMD write during core reset: response %0d", resp));
+    check_status("during core reset", 0, 0);
+    #30.0;
+    check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL in core reset");
+    core_rst_n = 1;
+
+    // the classifier starts again with a first beat once the reset is seen
+    start = $realtime;
+    while (reset_count == resets && $realtime - start < 5000.0)
+      #2.0;
+    check(reset_count > resets, "in_core_reset never rose after core_rst_n");
+    flush_on_reset = 0;
+    $display("core reset cut %0d headers, %0d not sent", count, flushed_headers);
+    queue_headers(count);
+
+    // an install issued during the table clear is refused
+    start = $realtime;
+    while (!(watch_clear && core_reset_fall_cycle >= 0) && $realtime - start < 5000.0)
+      #1.0;
+    check(watch_clear, "table clear not seen after the core reset");
+    ahb_write(A_CMD, command_word(1, 16'h101), resp);
+    check(resp == RESP_ERROR, $sformatf("CMD write during the table clear: response %0d", resp));
+    check(watch_clear, "table clear ended before the CMD write was answered");
+
+    wait_headers_done();
+    wait_core_ready();
+    take_table_cleared("after the clear");
+    expect_section();
+    install_section();
+    run_headers();
+    expect_section();
+    counter_section();
+  endtask
+
+  task automatic run_bypass();
+    int count;
+    install_section();
+    queue_headers(count);
+    queue_replay(count);
+    wait_headers_done();
+    expect_section();
+    counter_section();
+    check_period(period_ns);
+    run_reset_sections(1);
+    check_period(period_ns);
+  endtask
+
+  task automatic run_core_reset();
+    int count;
+    int extra;
+    int pair;
+    int command_id;
+    int counter_id;
+    int resp;
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [31:0] c;
+    logic [3:0] flags;
+
+    install_section();
+    run_reset_sections(0);
+    check_period(1.0);
+
+    // an install in progress when core_rst_n falls is carried out after the clear
+    section("R", count, extra);
+    record_at(cursor, pair, a, b, c, flags);
+    cursor += 3;
+    stage_record(a, b, c);
+    command_id = ahb_post(A_CMD, 1, command_word(1, pair));
+    counter_id = ahb_post(A_COUNTER, 0, 0);
+    wait_transfer_started(counter_id);
+    core_rst_n = 0;
+    expect_response(command_id, RESP_OKAY, "CMD write just before core_rst_n");
+    expect_response(counter_id, RESP_ERROR, "CNT0_LO read waiting when core_rst_n fell");
+    ahb_write(A_STAGE, 32'hFFFF_0000, resp);
+    check(resp == RESP_ERROR, $sformatf("STAGE write with an install held over a core reset: response %0d", resp));
+    check_status("install held over a core reset", 0, 1);
+    #30.0;
+    core_rst_n = 1;
+    wait_core_ready();
+    wait_not_busy();
+    take_table_cleared("after the clear with an install held");
+    check_register(A_CMD, command_word(1, pair), "CMD after the held install");
+    expect_section();
+    run_headers();
+    expect_section();
+    counter_section();
+  endtask
+
+  // fabric reset in mid-traffic, then in every cycle of an install
+  task automatic first_access(input int kind, input logic [31:0] stage_word, input string what);
+    int id;
+    int want;
+    logic [31:0] value;
+    case (kind)
+      0: id = ahb_post(A_ID, 0, 0);
+      1: id = ahb_post(A_STATUS, 0, 0);
+      2: id = ahb_post(A_PLL, 0, 0);
+      3: id = ahb_post(A_STAGE, 0, 0);
+      4: id = ahb_post(A_READBACK, 0, 0);
+      5: id = ahb_post(A_STAGE, 1, 32'h0BAD_0BAD);
+      6: id = ahb_post(A_CMD, 1, command_word(2, 16'h001));
+      7: id = ahb_post(A_COUNTER, 0, 0);
+      default: id = ahb_post(A_COUNTER + 12'd4, 0, 0);
+    endcase
+    ahb_wait(id);
+    want = (kind >= 5 && kind <= 7) ? RESP_ERROR : RESP_OKAY;
+    check(result_resp[id] == want,
+          $sformatf("%s: first access %0d after fabric reset: response %0d, expected %0d", what, kind,
+                    result_resp[id], want));
+    value = result_data.exists(id) ? result_data[id] : 32'hDEAD_0000;
+    case (kind)
+      0: check(value == ID_VALUE, $sformatf("%s: ID reads %08x", what, value));
+      1: check(value[0] == 0 && value[3] == 1 && value[2] == 0 && value[4] == 0,
+               $sformatf("%s: STATUS reads %08x in the first cycle after fabric reset", what, value));
+      2: check(value == 32'h0003_0A00, $sformatf("%s: PLL_CTRL reads %08x", what, value));
+      3: check(value == stage_word, $sformatf("%s: STAGE0 reads %08x, expected %08x", what, value, stage_word));
+      4, 8: check(value == 0, $sformatf("%s: first access %0d reads %08x, expected 0", what, kind, value));
+      default: ;
+    endcase
+  endtask
+
+  task automatic run_fabric_reset();
+    int count;
+    int extra;
+    int id;
+    int resp;
+    int steps;
+    int old_position;
+    int new_position;
+    int after_position;
+    int pair;
+    int took_new;
+    int kept_old;
+    longint base;
+    realtime start;
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [31:0] c;
+    logic [3:0] flags;
+    logic [127:0] got_a;
+    logic [127:0] got_b;
+    logic [31:0] got_c;
+    logic [127:0] new_a;
+    logic [127:0] new_b;
+    logic [31:0] new_c;
+
+    install_section();
+    write_okay(A_STAGE, 32'h1234_5678);
+    base = accepted_headers;
+    queue_headers(count);
+    queue_replay(count);
+    start = $realtime;
+    while (accepted_headers - base < 30 && $realtime - start < 2000.0)
+      #2.0;
+
+    // fabric reset with a counter read waiting, headers keep flowing
+    id = ahb_post(A_COUNTER, 0, 0);
+    wait_transfer_started(id);
+    #0.6;
+    fabric_reset_pulse(3.0);
+    check(jobs.size() > 20, "traffic ended before the fabric reset");
+    id = ahb_post(A_STAGE, 1, 32'hBAD0_BAD0);
+    ahb_hold_until = fabric_release_cycle + 1;
+    first_access(1, 0, "mid-traffic");
+    ahb_wait(id);
+    first_access(0, 0, "mid-traffic");
+    check_register(A_STAGE, 32'h1234_5678, "STAGE0 after a write in fabric reset");
+    check_register(A_READBACK + 12'd32, 0, "READBACK8 after fabric reset");
+    check_register(A_CMD, 0, "CMD after fabric reset");
+    check_register(A_COUNTER + 12'd4, 0, "CNT0_HI after fabric reset");
+    check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL after fabric reset");
+    wait_core_ready(400.0);
+    wait_not_busy();
+    check_status("after fabric reset", 1, 0, 0, 0, 1);
+    check(jobs.size() > 0, "traffic ended before the register port was back");
+    wait_headers_done();
+    expect_section();
+
+    // fabric reset at every step of an install, then another install
+    old_position = cursor + 1;
+    install_section();
+    section("R", steps, extra);
+    new_position = cursor;
+    cursor += 3 * steps;
+    section("R", steps, extra);
+    after_position = cursor;
+    cursor += 3 * steps;
+    took_new = 0;
+    kept_old = 0;
+    for (int step = 0; step < steps; step++) begin
+      record_at(new_position + 3 * step, pair, new_a, new_b, new_c, flags);
+      wait_not_busy();
+      stage_record(new_a, new_b, new_c);
+      id = ahb_post(A_CMD, 1, command_word(1, pair));
+      wait_transfer_started(id);
+      #(0.25 + 1.5 * step);
+      fabric_reset_pulse(1.2);
+      first_access(step % 9, new_a[31:0], $sformatf("install step %0d", step));
+      wait_not_busy();
+      read_back(pair, got_a, got_b, got_c);
+      record_at(old_position + 3 * step, pair, a, b, c, flags);
+      if (got_a == new_a && got_b == new_b && got_c == new_c)
+        took_new++;
+      else if (got_a == a && got_b == b && got_c == c)
+        kept_old++;
+      else
+        fail($sformatf("install step %0d: pair %03x holds neither the old nor the new record (C %08x)", step, pair,
+                       got_c));
+      record_at(after_position + 3 * step, pair, a, b, c, flags);
+      install(pair, a, b, c);
+      read_back(pair, got_a, got_b, got_c);
+      check(got_a == a && got_b == b && got_c == c,
+            $sformatf("install step %0d: the install after the fabric reset was not applied to pair %03x", step, pair));
+    end
+    $display("installs cut by a fabric reset: %0d applied, %0d never started", took_new, kept_old);
+    counter_section();
+  endtask
+
+  // PLL relock by its reset bit and by core_rst_n
+  task automatic run_pll_relock();
+    int id;
+    int counter_id;
+    int status_id;
+    int resp;
+    int waits;
+    logic [47:0] value;
+    logic [31:0] word;
+
+    install_section();
+    run_headers();
+    counter_section();
+    check_period(1.0);
+
+    // PLL reset bit set while the core runs, with a counter read waiting behind it
+    check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL before the relock");
+    id = ahb_post(A_PLL, 1, 32'h0003_0A01);
+    counter_id = ahb_post(A_COUNTER, 0, 0);
+    status_id = ahb_post(A_STATUS, 0, 0);
+    expect_response(id, RESP_OKAY, "PLL_CTRL write setting pll_reset");
+    expect_response(counter_id, RESP_ERROR, "CNT0_LO read behind the pll_reset write");
+    expect_response(status_id, RESP_OKAY, "STATUS read behind the pll_reset write");
+    check(result_data.exists(status_id) && result_data[status_id][0] == 0, "core_ready still 1 after pll_reset was set");
+
+    // accesses while the PLL is held in reset
+    #40.0;
+    check_status("PLL held in reset", 0, 0, -1, 0, 0);
+    ahb_write(A_CMD, command_word(2, 16'h0C3), resp);
+    check(resp == RESP_ERROR, $sformatf("CMD write while the PLL is in reset: response %0d", resp));
+    read_counter(1, value, resp, waits);
+    check(resp == RESP_ERROR && waits == 0,
+          $sformatf("CNT1_LO read while the PLL is in reset: response %0d after %0d wait states", resp, waits));
+    check_register(A_ID, ID_VALUE, "ID while the PLL is in reset");
+    write_okay(A_STAGE + 12'd4, 32'h5A5A_0001);
+    check_register(A_STAGE + 12'd4, 32'h5A5A_0001, "STAGE1 while the PLL is in reset");
+    read_okay(A_READBACK, word);
+
+    // legal divider change, then a release that also tries to change it
+    write_okay(A_PLL, 32'h0003_0801);
+    check_register(A_PLL, 32'h0003_0801, "PLL_CTRL after a legal divider change");
+    check_status("after a legal divider change", 0, 0, -1, 0);
+    write_okay(A_PLL, 32'h0003_0C00);
+    check_register(A_PLL, 32'h0003_0800, "PLL_CTRL after a release that also changes div");
+    check_status("after an ignored divider change", -1, -1, -1, 1);
+    wait_core_ready();
+    check_period(1.25);
+    take_table_cleared("after the relock");
+    check_status("after the relock", 1, 0, 0, 1, 1);
+
+    run_headers();
+    install_section();
+    run_headers();
+    expect_section();
+
+    // a lone core_rst_n pulse returns the divider only while the PLL is held in reset
+    write_okay(A_STAGE + 12'd4, 32'h5A5A_0001);
+    counter_id = ahb_post(A_COUNTER + 12'd8, 0, 0);
+    wait_transfer_started(counter_id);
+    core_rst_n = 0;
+    expect_response(counter_id, RESP_ERROR, "CNT1_LO read waiting when core_rst_n fell");
+    #30.0;
+    check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL in core reset");
+    check_status("core reset after the relock", 0, 0, -1, 1);
+    core_rst_n = 1;
+    wait_core_ready();
+    check_period(1.0);
+    check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL after core reset");
+    check_register(A_STAGE + 12'd4, 32'h5A5A_0001, "STAGE1 kept over a core reset");
+    check_status("after core reset", 1, 0, 1, 1, 1);
+    write_okay(A_STATUS, 32'h14);
+    check_status("after clearing the sticky bits", 1, 0, 0, 0, 1);
+
+    install_section();
+    run_headers();
+    expect_section();
+    counter_section();
+  endtask
+
+  // register port transfers, responses and read-backs under load
+  task automatic run_registers();
+    int count;
+    int extra;
+    int pair;
+    int resp;
+    int waits;
+    int id;
+    int ids [8];
+    longint held_before;
+    longint left_before;
+    logic [47:0] value;
+    logic [47:0] previous;
+    logic [31:0] word;
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [31:0] c;
+    logic [3:0] flags;
+    logic [127:0] got_a;
+    logic [127:0] got_b;
+    logic [31:0] got_c;
+
+    // identity, reset values and sizes
+    check_register(A_ID, ID_VALUE, "ID");
+    check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL reset value");
+    check_register(A_CMD, 0, "CMD reset value");
+    check_register(A_READBACK, 0, "READBACK0 reset value");
+    check_register(A_COUNTER + 12'd4, 0, "CNT0_HI reset value");
+    check_status("after start-up", 1, 0, -1, 0, 1);
+
+    // transfer errors
+    ahb_read(A_ID, word, resp, 3'd1);
+    check(resp == RESP_ERROR, "16-bit read did not end with ERROR");
+    ahb_write(A_STAGE, 32'h1, resp, 3'd0);
+    check(resp == RESP_ERROR, "8-bit write did not end with ERROR");
+    begin
+      logic [11:0] unmapped [10];
+      unmapped = '{12'h002, 12'h00E, 12'h034, 12'h03C, 12'h064, 12'h080, 12'h0FC, 12'h100 + 12'(8 * stat_counters),
+                   12'h104 + 12'(8 * stat_counters), 12'hFFC};
+      foreach (unmapped[index]) begin
+        ahb_read(unmapped[index], word, resp);
+        check(resp == RESP_ERROR, $sformatf("read of unmapped %03x: response %0d", unmapped[index], resp));
+      end
+      ahb_write(12'h070, 32'h1, resp);
+      check(resp == RESP_ERROR, $sformatf("write of unmapped 070: response %0d", resp));
+    end
+
+    // read-only registers ignore writes, idle and busy transfers do nothing
+    write_okay(A_ID, 32'h0);
+    check_register(A_ID, ID_VALUE, "ID after a write");
+    write_okay(A_READBACK, 32'hFFFF_FFFF);
+    check_register(A_READBACK, 0, "READBACK0 after a write");
+    write_okay(A_COUNTER, 32'hFFFF_FFFF);
+    id = ahb_post(A_CMD, 1, command_word(1, 16'h0A8), 3'd2, 2'b01);
+    ahb_wait(id);
+    check(result_resp[id] == RESP_OKAY && result_waits[id] == 0, "BUSY transfer not OKAY without wait states");
+    check_register(A_CMD, 0, "CMD after a BUSY transfer");
+    check_status("after a BUSY transfer", 1, 0);
+
+    // a read right after a write returns the written value
+    for (int index = 0; index < 9; index++) begin
+      ids[0] = ahb_post(A_STAGE + 12'(4 * index), 1, 32'hC0DE_0000 + index);
+      ids[1] = ahb_post(A_STAGE + 12'(4 * index), 0, 0);
+      ahb_wait(ids[1]);
+      check(result_resp[ids[0]] == RESP_OKAY && result_waits[ids[0]] == 0, "STAGE write not OKAY without wait states");
+      check(result_resp[ids[1]] == RESP_OKAY && result_data[ids[1]] == 32'hC0DE_0000 + index,
+            $sformatf("STAGE%0d read right after its write returns %08x", index, result_data[ids[1]]));
+    end
+
+    // PLL_CTRL writes that may not change div or bw
+    write_okay(A_PLL, 32'h0003_0C00);
+    check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL after a div write while running");
+    check_status("after a div write while running", 1, 0, -1, 1);
+    write_okay(A_STATUS, 32'h10);
+    check_status("after clearing pll_write_ignored", 1, 0, -1, 0);
+    write_okay(A_PLL, 32'h0005_0A00);
+    check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL after a bw write while running");
+    check_status("after a bw write while running", 1, 0, -1, 1);
+    write_okay(A_STATUS, 32'h10);
+    write_okay(A_PLL, 32'h0003_0A00);
+    check_status("after writing the same PLL values", 1, 0, -1, 0);
+    check_period(1.0);
+
+    // commands and their errors
+    install_section();
+    section("R", count, extra);
+    record_at(cursor, pair, a, b, c, flags);
+    cursor += 3;
+    install(pair, a, b, c);
+    ahb_write(A_CMD, command_word(0, pair), resp);
+    check(resp == RESP_ERROR, "CMD write with op 0 accepted");
+    ahb_write(A_CMD, command_word(3, pair), resp);
+    check(resp == RESP_ERROR, "CMD write with op 3 accepted");
+    check_register(A_CMD, command_word(1, pair), "CMD after refused writes");
+    ids[0] = ahb_post(A_CMD, 1, command_word(2, pair));
+    ids[1] = ahb_post(A_STATUS, 0, 0);
+    ids[2] = ahb_post(A_CMD, 1, command_word(1, 16'h0B0));
+    ids[3] = ahb_post(A_STAGE + 12'd32, 1, 32'h0);
+    ahb_wait(ids[3]);
+    check(result_resp[ids[0]] == RESP_OKAY && result_waits[ids[0]] == 1,
+          $sformatf("CMD read-back: response %0d after %0d wait states", result_resp[ids[0]], result_waits[ids[0]]));
+    check(result_resp[ids[1]] == RESP_OKAY && result_data[ids[1]][3] == 1, "STATUS right after CMD shows cmd_busy 0");
+    check(result_resp[ids[2]] == RESP_ERROR, "CMD write while busy accepted");
+    check(result_resp[ids[3]] == RESP_ERROR, "STAGE write while busy accepted");
+    wait_not_busy();
+    check_register(A_CMD, command_word(2, pair), "CMD after a read-back");
+    check_register(A_STAGE + 12'd32, c, "STAGE8 after a refused write");
+    read_readback(got_a, got_b, got_c);
+    check(got_a == a && got_b == b && got_c == c, "read-back of an idle pair differs from its install");
+
+    // read-backs of the bank-0 pair while headers of other banks fill every slot
+    queue_headers(count);
+    queue_replay(count);
+    queue_replay(count);
+    previous = 0;
+    for (int round = 0; round < 4; round++) begin
+      repeat (3 + 5 * round) @(posedge fabric_clk);
+      held_before = held_slots;
+      command(2, pair, resp);
+      check(resp == RESP_OKAY, "read-back under load refused");
+      check(jobs.size() > 4, "traffic ended before a read-back under load");
+      check(held_slots - held_before == 1,
+            $sformatf("read-back %0d under full load held %0d slots, expected 1", round, held_slots - held_before));
+      read_readback(got_a, got_b, got_c);
+      check(got_a == a && got_b == b && got_c == c,
+            $sformatf("read-back %0d of pair %03x under load: C %08x, expected %08x", round, pair, got_c, c));
+
+      // a counter snapshot while it counts
+      left_before = left_headers;
+      read_counter(0, value, resp, waits);
+      check(resp == RESP_OKAY && waits <= 16, $sformatf("CNT0_LO under load: response %0d, %0d wait states", resp, waits));
+      check(longint'(value) >= left_before && longint'(value) <= accepted_headers && value >= previous,
+            $sformatf("CNT0 under load is %0d, headers left %0d, taken %0d", value, left_before, accepted_headers));
+      previous = value;
+      read_counter(22 % stat_counters, value, resp, waits);
+      check(resp == RESP_OKAY, "counter read under load refused");
+    end
+    wait_headers_done();
+    expect_section();
+    counter_section();
+  endtask
+
   function automatic real period_now();
     return core_period > 0.0 ? core_period : 1.0;
   endfunction
@@ -1184,6 +1805,7 @@ module tcp_splice_tb;
   initial begin
     errors = 0;
     checks = 0;
+    checksum_errors = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "options";
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1202,6 +1824,11 @@ module tcp_splice_tb;
       "options", "framing": run_plain();
       "install": run_install();
       "workload": run_workload();
+      "bypass": run_bypass();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "pll_relock": run_pll_relock();
+      "registers": run_registers();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -1215,7 +1842,8 @@ module tcp_splice_tb;
     end
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
-    $display("%0d headers, %0d checks, %0d failed", accepted_headers, checks, errors);
+    $display("%0d headers, %0d checks, %0d failed, %0d of them checksum only", accepted_headers, checks, errors,
+             checksum_errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -1,0 +1,196 @@
+tcp_splice design review
+========================
+
+The design plan was reviewed before any design work by reviewers who had no part in it and who
+worked from the requirements and the plan alone. They worked concrete cases through the plan
+and reported only faults they could show. The changes that followed went through a second
+review of the same kind. Each finding below gives the failing case, its severity, the fix now
+in the specification and the test or run that covers it. Fixes are described in the design
+plan (tcp_splice design plan) and the interface description (tcp_splice interface), cited here
+by section.
+
+Runs named in the last column are runs of the top-level testbench, ``make model`` for the
+Murphi model of the pair-record pipeline, and stages of the implementation flow. A run marked
+"not run yet" has not been carried out, so the finding is open until it passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the whole delay line, the read mux, the state update, both rewrite stages and the
+       checksum in the middle band, cells fill about two thirds of it, and the nets that cross
+       it outnumber the usable M2, M4 and M6 tracks. Global routing overflows.
+     - high
+     - The band holds only the read mux, the state update, the cycle-6 rewrite and a few delay
+       stages. The delay line is split by byte lanes and crosses the macro tiers on M6. The
+       option locator is placed west, the cycle-7 rewrite, checksum patcher and merge east
+       (plan, Floorplan).
+     - floorplan and global placement stages, band density and global route congestion
+       (not run yet)
+   * - DR-2
+     - Two VLAN tags, IHL 15 and a 60-byte TCP header end at byte 142, beyond the two beats.
+       Either a third beat is taken as a new header, or SACK edges that travel with the
+       payload are rewritten and summed into the checksum, which is then wrong.
+     - high
+     - Every header must end within byte 128. A header whose TCP end is past byte 128 or
+       past its valid length is a header error. It passes unchanged with status bit 14,
+       is counted and does not update its pair (interface, Decode and Interface violations).
+     - ``framing`` (not run yet)
+   * - DR-3
+     - After a legal bandwidth change, a core reset alone returns the divider and bandwidth
+       to their reset values while the PLL is running. At power-up and in scan shift the PLL
+       inputs also move while it runs.
+     - high
+     - The PLL control registers have their own reset from ``core_rst_n`` in the fabric
+       domain, and the PLL reset pin is the OR of the reset bit, that reset and
+       ``test_mode``. A write may change ``div`` and ``bw`` only while the reset bit stays
+       set (plan, Clocks, resets and modes, and interface, PLL_CTRL).
+     - ``pll_relock`` and ``core_reset``, with the check that the PLL inputs change only while
+       its reset pin is high (not run yet)
+   * - DR-4
+     - A fabric reset just after an install request clears the staging registers while the
+       core has already seen the request. The core writes a zero record into pair 0, and a
+       later request takes the stale acknowledge as its own.
+     - high
+     - The staging registers have no reset. The core copies the staging record when it
+       accepts a command and always finishes it. After a fabric reset no request is raised
+       until the wait of R2-5 has ended (plan, Register port and crossings).
+     - ``fabric_reset``, a fabric reset at every step of an install (not run yet)
+   * - DR-5
+     - An install accepted shortly after a core reset lands in the 256-cycle table clear. The
+       clear then overwrites its C word with valid 0, or both write one macro at one edge.
+     - high
+     - The core accepts no command until the clear has ended, and a CMD write is answered
+       with ERROR while ``core_ready`` is 0. A command in progress when the reset starts is
+       carried out after the clear (plan, Table clear, and interface, Where requests meet).
+     - ``core_reset`` and ``bypass``, installs during the reset, during the clear and in
+       progress at the reset (not run yet)
+   * - DR-6
+     - Software sets the PLL reset bit, the core goes into reset for the relock, and a counter
+       read or a CMD write then holds ``ahb_hreadyout`` low for good. The write that releases
+       the PLL can never be issued.
+     - high
+     - A core-ready flag crosses into the fabric domain and can be read in STATUS. While it is
+       low, core-domain accesses end with ERROR and no wait state. PLL_CTRL and STATUS stay
+       reachable, and ``table_cleared`` reports the clear (interface, Core readiness). The
+       flag is made trustworthy by R2-2.
+     - ``pll_relock`` and ``registers`` (not run yet)
+   * - DR-7
+     - A read-back of pair P between the read and the write-back of a header of P either
+       cancels that header's update, as an install would, or returns the record without it,
+       although the header is ordered first.
+     - medium
+     - A read-back cancels nothing. It takes a read edge of its own, runs down the record path
+       as a header without an update, and so gets the previous header's record by forwarding
+       (plan, Read-back).
+     - ``make model`` finds no error, and its variant without forwarding fails. ``install``,
+       read-backs between headers of one pair in both directions (not run yet)
+   * - DR-8
+     - The classifier drops ``in_tvalid`` for one cycle between the two beats. The second
+       beat arrives in phase 0 and is taken as a new header, two headers are rewritten wrongly
+       and the deparser's schedule slips.
+     - medium
+     - ``in_tvalid`` must stay high from the first beat to ``tlast``. A missing second beat is
+       a header error, and the engine drops beats until the owed ``tlast`` beat (interface,
+       Interface violations).
+     - ``framing``, a gap between the beats (not run yet)
+   * - DR-9
+     - An SRAM clock lead of 40 ps set at the slow corner shrinks to about 24 ps at the fast
+       corner, and about 2,500 SRAM inputs then miss hold by up to 16 ps.
+     - medium
+     - The lead is set at the fast corner, at least 45 ps after derates, with room for one
+       hold buffer per SRAM input in each channel (plan, Clock tree).
+     - clock tree stage, hold at the fast corner on the SRAM inputs (not run yet)
+   * - DR-10
+     - The registers that the units need come to about 7,600 flip-flops outside the delay
+       line, not 4,600, and the merge needs about 7,500 two-input mux equivalents. The block
+       is near 52,000 cells, not 44,500.
+     - medium
+     - Unit table, flip-flop count and outline re-baselined. The trial synthesis sets the
+       figures, ``STAT_COUNTERS`` is then chosen within 8 to 32, and the planned size is
+       corrected if it is still off (plan, Sizes).
+     - synthesis stage, cell count by unit (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A read-back of a pair in bank 1 takes bank 1's idle read edge while a header of bank 0
+       reads at the same edge. Both records reach the single 288-bit read mux register, so
+       the header is rewritten with the wrong record or the read-back returns the header's.
+     - high
+     - A read-back takes only a read edge at which no bank has a header read. If none comes
+       within two slots, ``in_tready`` is held low for one slot to free one (plan, Slot
+       schedule and Read-back).
+     - ``make model`` finds no error, and its variant that checks only the read-back's own
+       bank fails. ``registers``, read-backs while headers of other banks fill every slot
+       (not run yet)
+   * - R2-2
+     - Software sets ``pll_reset``. The PLL holds its output low, so the core clock stops
+       before the core's synchronous reset can clear the ready flop, and the ready flag stays
+       1 in the fabric domain. A counter read then waits for a snapshot that never comes and
+       the bus hangs.
+     - high
+     - A hold-down in the fabric domain forces ``core_ready`` to 0 while the PLL control reset
+       is active, or in functional mode while ``pll_reset`` is set or lock is lost. It clears
+       only after the synchronized flag has read 0. A waiting counter read ends with ERROR
+       when ``core_ready`` falls (plan, Register port and crossings, and interface, Core
+       readiness).
+     - ``pll_relock``, a counter read waiting when the PLL reset bit is set (not run yet)
+   * - R2-3
+     - A header with a SACK option of a wrong length is found malformed by the last option
+       scan stage at the end of cycle 5. The state update took its sequence, acknowledgment
+       and FIN a cycle earlier, a following header of the pair has it by forwarding, and it
+       is written back at that same edge. The interface promises no update for such a
+       header.
+     - medium
+     - The record path starts two cycles later, with the bank address register in cycle 3 and
+       the state update in cycle 6, gated by the malformed flag registered at the end of
+       cycle 5. The latency stays 12 cycles (plan, Pipeline).
+     - ``options`` for the malformed cases and ``workload`` for the latency (not run yet).
+       ``make model``, in which header errors gate the update, finds no error
+   * - R2-4
+     - ``core_rst_n`` falls after the first beat of a two-beat header. After the clear the
+       classifier presents the held second beat, which the engine takes in phase 0 as a new
+       header, and the deparser joins the first beat it saw before the reset to the next
+       header.
+     - medium
+     - ``in_core_reset`` and ``out_core_reset`` are high while the core is in reset. The
+       classifier and deparser discard a partly transferred header when they see it, and the
+       classifier starts again with a first beat (interface, Core reset at the ports).
+     - ``core_reset`` and ``bypass``, a core reset between the two beats (not run yet)
+   * - R2-5
+     - The core has accepted an install, but its acknowledge has not yet reached the fabric
+       domain when a fabric reset comes. The low acknowledge is taken as an idle core, the
+       next request is raised at once, the acknowledge of the first install is taken as the
+       second one's, and the second install is lost.
+     - high
+     - A busy level crosses from the core along with the acknowledge. After a fabric reset the
+       register port waits 16 fabric cycles for the crossing round trip and then raises a
+       request only when busy and acknowledge both read 0. ``cmd_busy`` reads 1 until then
+       (plan, Register port and crossings, and interface, Reset of each domain alone).
+     - ``fabric_reset``, a fabric reset at every step of an install followed by another
+       install (not run yet)
+
+The first review also worked through these and found them sound: reads on phase-0 edges and
+write-backs on phase-1 edges, a single forwarding source, installs freed by one held slot, the
+same latency for one- and two-beat headers, the read path of about 435 ps from the farthest
+read pin, the macro area and the IR-drop arithmetic.

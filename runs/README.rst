@@ -1,0 +1,35 @@
+tcp_splice runs
+===============
+
+This folder keeps the table of implementation runs and a short record of each run that decided
+something, failed runs included. A record gives the tool's own lines, the diagnosis, the fix
+that followed and the figures before and after, and it says what was not checked.
+
+The figures are taken from the reports of the stage reached. WNS, TNS and hold are in
+picoseconds, for the worst mode and corner that the stage reports (setup at SS, hold at FF).
+Overflow is the global route overflow, the DRC count is that of detailed routing, and area is
+the standard-cell area in um². Every timing figure rests on the typical-only SRAM Liberty with
+its 10% derate, so it is an estimate until the macros have slow and fast corner views.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 14 9 9 9 10 9 12 14
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC count
+     - Area (um²)
+     - Record
+   * -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
