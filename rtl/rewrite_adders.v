@@ -160,14 +160,17 @@ module rewrite_adders (
 
     always @* begin : edges
         integer e;
+        reg     edge_present;
+        // Edges past the option length stay zero in both copies, so the checksum sees no change.
         for (e = 0; e < 8; e = e + 1) begin
-            if (sack_present && ({1'b0, sack_length} >= {e[6:0], 2'b00} + 9'd6))
+            edge_present = sack_present && ({1'b0, sack_length} >= {e[6:0], 2'b00} + 9'd6);
+            if (edge_present)
                 sack_edges[32*e +: 32] = {sack_bytes[32*e +: 8], sack_bytes[32*e+8 +: 8],
                                           sack_bytes[32*e+16 +: 8], sack_bytes[32*e+24 +: 8]};
             else
                 sack_edges[32*e +: 32] = 32'd0;
-            sack_edges_new[32*e +: 32] = sack_rewrite ? sack_edges[32*e +: 32] - sack_delta :
-                                                        sack_edges[32*e +: 32];
+            sack_edges_new[32*e +: 32] = (sack_rewrite && edge_present) ?
+                                         sack_edges[32*e +: 32] - sack_delta : sack_edges[32*e +: 32];
         end
         for (e = 0; e < 2; e = e + 1) begin
             if (ts_present)
