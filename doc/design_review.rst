@@ -1,13 +1,11 @@
 tcp_splice design review
 ========================
 
-The design plan was reviewed before any design work by reviewers who had no part in it and who
-worked from the requirements and the plan alone. They worked concrete cases through the plan
-and reported only faults they could show. The changes that followed went through a second
-review of the same kind. Each finding below gives the failing case, its severity, the fix now
-in the specification and the test or run that covers it. Fixes are described in the design
-plan (tcp_splice design plan) and the interface description (tcp_splice interface), cited here
-by section.
+The findings below come from two reviews of the design plan. Both worked concrete cases through
+the plan and the requirements, and nothing was run in them. Each finding gives the failing case,
+its severity, the fix now in the specification and the test or run that covers it. The fixes
+are described in the design plan (tcp_splice design plan) and the interface description
+(tcp_splice interface), cited here by section.
 
 Runs named in the last column are runs of the top-level testbench, ``make model`` for the
 Murphi model of the pair-record pipeline, and stages of the implementation flow. A run marked
