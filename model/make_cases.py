@@ -443,7 +443,7 @@ def framing_run():
                               keeps=[64] * extra + [len(data) - 64 if extra == 1 else 17], gap=True))
         headers.append(Header(spec_bytes(rng, **fields()), tuser_of(0x002, 0)))
     data = spec_bytes(rng, options=random_ts(rng), **fields())
-    headers.append(Header(data, tuser_of(0x3FA, 1), beats=2, keeps=[len(data), 64], gap=True))
+    headers.append(Header(data, tuser_of(0x3FA, 1), beats=2, keeps=[64, len(data) - 64], gap=True))
     headers.append(Header(spec_bytes(rng, **fields()), tuser_of(0x3FA, 0), idle=1))
 
     # more than two beats
@@ -526,9 +526,10 @@ def install_run():
             window_all = []
             for index, header in enumerate(window):
                 window_all.append(header)
-                other = Header(spec_bytes(rng, options=random_ts(rng), seq=rng.getrandbits(32)),
-                               tuser_of(neighbour, index & 1))
-                window_all.append(other)
+                for _ in range(3):
+                    other = Header(spec_bytes(rng, options=random_ts(rng), seq=rng.getrandbits(32)),
+                                   tuser_of(neighbour, index & 1))
+                    window_all.append(other)
         variants = []
         counts = None
         for split in range(len(window) + 1):
@@ -763,8 +764,8 @@ def registers_run():
         cases.engine.read_back(idle_pair)
     headers = mixed_headers(rng, pairs, 60, pairs)
     cases.headers(headers)
-    cases.replay(headers)
-    cases.replay(headers)
+    for _ in range(4):
+        cases.replay(headers)
     cases.expect(pairs + [idle_pair])
     cases.counters(ranges={model.EV_HELD_SLOT: (4, 4)})
     return cases

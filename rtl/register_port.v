@@ -73,6 +73,7 @@ module register_port #(
     reg         hold_down;
     reg         core_ready_fabric;
     reg         table_cleared;
+    reg         ready_low_seen;
     reg         pll_write_ignored;
     reg         command_request;
     reg [1:0]   command_op;
@@ -217,9 +218,9 @@ module register_port #(
     wire [5:0] pll_div_next       = (write_pll_ctrl && pll_take_write) ? ahb_hwdata[13:8] : pll_div;
     wire [2:0] pll_bw_next        = (write_pll_ctrl && pll_take_write) ? ahb_hwdata[18:16] : pll_bw;
 
-    // A clear that ends during a fabric reset cannot be seen, so the flag is also set when
-    // the ready flag rises after a fabric reset.
-    wire table_cleared_set = core_ready_next && !core_ready_fabric;
+    // The ready flag also rises at the end of the wait after a fabric reset alone. That rise is
+    // not a table clear, so the flag is set only after the ready flag was seen low past the wait.
+    wire table_cleared_set = core_ready_next && !core_ready_fabric && ready_low_seen;
     wire table_cleared_next = table_cleared_set ||
                               (table_cleared && !(write_status && ahb_hwdata[2]));
     wire pll_write_ignored_next = (write_pll_ctrl && !pll_take_write && pll_write_differs) ||
@@ -285,6 +286,7 @@ module register_port #(
                         if (address_error) begin
                             ahb_hreadyout <= 1'b0;
                             ahb_hresp     <= 1'b1;
+                            ahb_hrdata    <= 32'd0;
                             bus_state     <= BUS_ERROR;
                         end else if (ahb_hwrite && is_command) begin
                             ahb_hreadyout <= 1'b0;
@@ -309,8 +311,9 @@ module register_port #(
 
                 BUS_COMMAND: begin
                     if (command_error) begin
-                        ahb_hresp <= 1'b1;
-                        bus_state <= BUS_ERROR;
+                        ahb_hresp  <= 1'b1;
+                        ahb_hrdata <= 32'd0;
+                        bus_state  <= BUS_ERROR;
                     end else begin
                         ahb_hreadyout <= 1'b1;
                         bus_state     <= BUS_IDLE;
@@ -319,8 +322,9 @@ module register_port #(
 
                 BUS_SNAPSHOT: begin
                     if (!core_ready_fabric) begin
-                        ahb_hresp <= 1'b1;
-                        bus_state <= BUS_ERROR;
+                        ahb_hresp  <= 1'b1;
+                        ahb_hrdata <= 32'd0;
+                        bus_state  <= BUS_ERROR;
                     end else if (snapshot_request && snapshot_ack_sync) begin
                         ahb_hrdata    <= snapshot_value[31:0];
                         snapshot_high <= snapshot_value[47:32];
@@ -352,8 +356,8 @@ module register_port #(
     end
 
     // Command request
-    // A request still open when the core ready flag falls is dropped. The core is then in
-    // reset or about to be, and its table clear replaces whatever the command would have done.
+    // A request stays open over a core reset. The core takes it again after its table clear and
+    // carries it out from the staging record.
     wire command_start = (bus_state == BUS_COMMAND) && !command_error;
     wire command_end   = command_request && command_ack_sync;
 
@@ -367,21 +371,34 @@ module register_port #(
                 command_request     <= 1'b1;
                 command_op          <= ahb_hwdata[17:16];
                 command_pair_fabric <= ahb_hwdata[10:0];
-            end else if (command_end || !core_ready_fabric) begin
+            end else if (command_end) begin
                 command_request <= 1'b0;
             end
         end
     end
 
     // Staging and read-back records
-    always @(posedge fabric_clk) begin
+    // Staging keeps its contents over a fabric reset, so a command can be repeated after it.
+    always @(posedge fabric_clk)
         staging <= staging_next;
-        if (command_end && (command_op == OP_READBACK)) begin
+
+    always @(posedge fabric_clk) begin
+        if (!fabric_rst_n)
+            readback <= 288'd0;
+        else if (command_end && (command_op == OP_READBACK))
             readback <= command_record;
-        end
     end
 
     // Status bits
+    always @(posedge fabric_clk) begin
+        if (!fabric_rst_n)
+            ready_low_seen <= 1'b0;
+        else if (startup_done && !core_ready_next)
+            ready_low_seen <= 1'b1;
+        else if (core_ready_next)
+            ready_low_seen <= 1'b0;
+    end
+
     always @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
             table_cleared     <= 1'b0;

@@ -373,6 +373,7 @@ module tcp_splice_tb;
   bit cut_armed;
   bit cut_fired;
   bit cut_missed;
+  longint cut_cycle;
   longint held_slots;
 
   initial begin
@@ -561,6 +562,7 @@ module tcp_splice_tb;
       if (first_beat && cut_armed && current.beats == 2 && !current.gap) begin
         cut_armed = 0;
         cut_fired = 1;
+        cut_cycle = cycle;
       end
       if (beat_index == current.beats)
         driving = 0;
@@ -1169,6 +1171,7 @@ module tcp_splice_tb;
     int resp;
     int early;
     int late;
+    longint held_before;
     run_headers();
     expect_section();
     install_section();
@@ -1184,10 +1187,22 @@ module tcp_splice_tb;
       stage_record(a, b, c);
       queue_headers(count);
       repeat (2 * group) @(posedge fabric_clk);
+      held_before = held_slots;
       ahb_write(A_CMD, {14'd0, 2'd1, 5'd0, 11'(pair)}, resp);
       command_end = $realtime;
       check(resp == RESP_OKAY, "install during headers refused");
       wait_not_busy();
+      check($realtime - command_end <= 64.0,
+            $sformatf("group %0d: cmd_busy fell %0.1f ns after the install", group, $realtime - command_end));
+
+      // group 2 fills every slot with headers of the pair's bank, so the install must hold one
+      if (group == 2)
+        check(jobs.size() > 0 && held_slots - held_before == 1,
+              $sformatf("install under full load in one bank held %0d slots, %0d headers still queued at its end",
+                        held_slots - held_before, jobs.size()));
+      else
+        check(held_slots - held_before <= 1,
+              $sformatf("group %0d: install held %0d slots", group, held_slots - held_before));
       begin
         realtime idle_time;
         idle_time = $realtime;
@@ -1339,6 +1354,8 @@ module tcp_splice_tb;
     longint base;
     longint resets;
     realtime start;
+    int status_id;
+    int command_id;
 
     flush_on_reset = 1;
     base = accepted_headers;
@@ -1364,11 +1381,21 @@ module tcp_splice_tb;
     check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL in core reset");
     core_rst_n = 1;
 
+    // accesses in the first fabric cycle after core_rst_n rises
+    status_id = ahb_post(A_STATUS, 0, 0);
+    command_id = ahb_post(A_CMD, 1, command_word(2, 16'h101));
+    expect_response(status_id, RESP_OKAY, "STATUS read in the first cycle after core reset");
+    check(result_data.exists(status_id) && result_data[status_id][0] == 0 && result_data[status_id][3] == 0,
+          "STATUS in the first cycle after core reset shows core_ready 1 or cmd_busy 1");
+    expect_response(command_id, RESP_ERROR, "CMD write in the first cycle after core reset");
+
     // the classifier starts again with a first beat once the reset is seen
     start = $realtime;
     while (reset_count == resets && $realtime - start < 5000.0)
       #2.0;
     check(reset_count > resets, "in_core_reset never rose after core_rst_n");
+    check(reset_cycle == cut_cycle + 2,
+          $sformatf("core reset seen in cycle %0d, beat 0 of the cut header taken in cycle %0d", reset_cycle, cut_cycle));
     flush_on_reset = 0;
     $display("core reset cut %0d headers, %0d not sent", count, flushed_headers);
     queue_headers(count);
@@ -1579,6 +1606,7 @@ module tcp_splice_tb;
 
   // PLL relock by its reset bit and by core_rst_n
   task automatic run_pll_relock();
+    int count;
     int id;
     int counter_id;
     int status_id;
@@ -1620,6 +1648,9 @@ module tcp_splice_tb;
     check_register(A_PLL, 32'h0003_0801, "PLL_CTRL after a legal divider change");
     check_status("after a legal divider change", 0, 0, -1, 0);
     write_okay(A_PLL, 32'h0003_0C00);
+
+    // headers wait at ingress from the first cycle after the relock
+    queue_headers(count);
     check_register(A_PLL, 32'h0003_0800, "PLL_CTRL after a release that also changes div");
     check_status("after an ignored divider change", -1, -1, -1, 1);
     wait_core_ready();
@@ -1627,7 +1658,7 @@ module tcp_splice_tb;
     take_table_cleared("after the relock");
     check_status("after the relock", 1, 0, 0, 1, 1);
 
-    run_headers();
+    wait_headers_done();
     install_section();
     run_headers();
     expect_section();
@@ -1768,8 +1799,8 @@ module tcp_splice_tb;
 
     // read-backs of the bank-0 pair while headers of other banks fill every slot
     queue_headers(count);
-    queue_replay(count);
-    queue_replay(count);
+    repeat (4)
+      queue_replay(count);
     previous = 0;
     for (int round = 0; round < 4; round++) begin
       repeat (3 + 5 * round) @(posedge fabric_clk);
