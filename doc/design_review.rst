@@ -9,7 +9,9 @@ are described in the design plan (tcp_splice design plan) and the interface desc
 
 Runs named in the last column are runs of the top-level testbench, ``make model`` for the
 Murphi model of the pair-record pipeline, and stages of the implementation flow. A run marked
-"not run yet" has not been carried out, so the finding is open until it passes.
+"not run yet" has not been carried out, so the finding is open until it passes. Run bench2 is
+``signoff run --only design,bench`` at the commit that added the last five testbench runs, in
+which all nine runs passed (see the run table).
 
 First review
 ------------
@@ -42,7 +44,7 @@ First review
      - Every header must end within byte 128. A header whose TCP end is past byte 128 or
        past its valid length is a header error. It passes unchanged with status bit 14,
        is counted and does not update its pair (interface, Decode and Interface violations).
-     - ``framing`` (not run yet)
+     - ``framing`` (passes in run bench2)
    * - DR-3
      - After a legal bandwidth change, a core reset alone returns the divider and bandwidth
        to their reset values while the PLL is running. At power-up and in scan shift the PLL
@@ -52,8 +54,9 @@ First review
        domain, and the PLL reset pin is the OR of the reset bit, that reset and
        ``test_mode``. A write may change ``div`` and ``bw`` only while the reset bit stays
        set (plan, Clocks, resets and modes, and interface, PLL_CTRL).
-     - ``pll_relock`` and ``core_reset``, with the check that the PLL inputs change only while
-       its reset pin is high (not run yet)
+     - ``pll_relock`` and ``core_reset``, with a check that the core clock period changes only
+       across a stop of the clock (passes in run bench2). Only the divider can be seen this
+       way, so a change of ``bw`` while the PLL runs is not checked.
    * - DR-4
      - A fabric reset just after an install request clears the staging registers while the
        core has already seen the request. The core writes a zero record into pair 0, and a
@@ -62,7 +65,7 @@ First review
      - The staging registers have no reset. The core copies the staging record when it
        accepts a command and always finishes it. After a fabric reset no request is raised
        until the wait of R2-5 has ended (plan, Register port and crossings).
-     - ``fabric_reset``, a fabric reset at every step of an install (not run yet)
+     - ``fabric_reset``, a fabric reset at every step of an install (passes in run bench2)
    * - DR-5
      - An install accepted shortly after a core reset lands in the 256-cycle table clear. The
        clear then overwrites its C word with valid 0, or both write one macro at one edge.
@@ -71,7 +74,7 @@ First review
        with ERROR while ``core_ready`` is 0. A command in progress when the reset starts is
        carried out after the clear (plan, Table clear, and interface, Where requests meet).
      - ``core_reset`` and ``bypass``, installs during the reset, during the clear and in
-       progress at the reset (not run yet)
+       progress at the reset (passes in run bench2)
    * - DR-6
      - Software sets the PLL reset bit, the core goes into reset for the relock, and a counter
        read or a CMD write then holds ``ahb_hreadyout`` low for good. The write that releases
@@ -81,7 +84,7 @@ First review
        low, core-domain accesses end with ERROR and no wait state. PLL_CTRL and STATUS stay
        reachable, and ``table_cleared`` reports the clear (interface, Core readiness). The
        flag is made trustworthy by R2-2.
-     - ``pll_relock`` and ``registers`` (not run yet)
+     - ``pll_relock`` and ``registers`` (passes in run bench2)
    * - DR-7
      - A read-back of pair P between the read and the write-back of a header of P either
        cancels that header's update, as an install would, or returns the record without it,
@@ -91,7 +94,7 @@ First review
        as a header without an update, and so gets the previous header's record by forwarding
        (plan, Read-back).
      - ``make model`` finds no error, and its variant without forwarding fails. ``install``,
-       read-backs between headers of one pair in both directions (not run yet)
+       read-backs between headers of one pair in both directions (passes in run bench2)
    * - DR-8
      - The classifier drops ``in_tvalid`` for one cycle between the two beats. The second
        beat arrives in phase 0 and is taken as a new header, two headers are rewritten wrongly
@@ -100,7 +103,7 @@ First review
      - ``in_tvalid`` must stay high from the first beat to ``tlast``. A missing second beat is
        a header error, and the engine drops beats until the owed ``tlast`` beat (interface,
        Interface violations).
-     - ``framing``, a gap between the beats (not run yet)
+     - ``framing``, a gap between the beats (passes in run bench2)
    * - DR-9
      - An SRAM clock lead of 40 ps set at the slow corner shrinks to about 24 ps at the fast
        corner, and about 2,500 SRAM inputs then miss hold by up to 16 ps.
@@ -140,7 +143,7 @@ Second review
        schedule and Read-back).
      - ``make model`` finds no error, and its variant that checks only the read-back's own
        bank fails. ``registers``, read-backs while headers of other banks fill every slot
-       (not run yet)
+       (passes in run bench2)
    * - R2-2
      - Software sets ``pll_reset``. The PLL holds its output low, so the core clock stops
        before the core's synchronous reset can clear the ready flop, and the ready flag stays
@@ -152,7 +155,7 @@ Second review
        only after the synchronized flag has read 0. A waiting counter read ends with ERROR
        when ``core_ready`` falls (plan, Register port and crossings, and interface, Core
        readiness).
-     - ``pll_relock``, a counter read waiting when the PLL reset bit is set (not run yet)
+     - ``pll_relock``, a counter read waiting when the PLL reset bit is set (passes in run bench2)
    * - R2-3
      - A header with a SACK option of a wrong length is found malformed by the last option
        scan stage at the end of cycle 5. The state update took its sequence, acknowledgment
@@ -163,7 +166,7 @@ Second review
      - The record path starts two cycles later, with the bank address register in cycle 3 and
        the state update in cycle 6, gated by the malformed flag registered at the end of
        cycle 5. The latency stays 12 cycles (plan, Pipeline).
-     - ``options`` for the malformed cases and ``workload`` for the latency (not run yet).
+     - ``options`` for the malformed cases and ``workload`` for the latency (passes in run bench2).
        ``make model``, in which header errors gate the update, finds no error
    * - R2-4
      - ``core_rst_n`` falls after the first beat of a two-beat header. After the clear the
@@ -174,7 +177,7 @@ Second review
      - ``in_core_reset`` and ``out_core_reset`` are high while the core is in reset. The
        classifier and deparser discard a partly transferred header when they see it, and the
        classifier starts again with a first beat (interface, Core reset at the ports).
-     - ``core_reset`` and ``bypass``, a core reset between the two beats (not run yet)
+     - ``core_reset`` and ``bypass``, a core reset between the two beats (passes in run bench2)
    * - R2-5
      - The core has accepted an install, but its acknowledge has not yet reached the fabric
        domain when a fabric reset comes. The low acknowledge is taken as an idle core, the
@@ -186,7 +189,7 @@ Second review
        request only when busy and acknowledge both read 0. ``cmd_busy`` reads 1 until then
        (plan, Register port and crossings, and interface, Reset of each domain alone).
      - ``fabric_reset``, a fabric reset at every step of an install followed by another
-       install (not run yet)
+       install (passes in run bench2)
 
 The first review also worked through these and found them sound: reads on phase-0 edges and
 write-backs on phase-1 edges, a single forwarding source, installs freed by one held slot, the
