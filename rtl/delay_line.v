@@ -1,7 +1,9 @@
 // Beat delay from the ingress register to the merge, nine stages of one cycle. Beat 1 follows beat
 // 0 one stage behind, so one line serves both beats. Each stage is split into eight lane groups of
 // 64 data and 8 keep bits with a clock gate of their own, so that placement can spread a group
-// along its own byte lanes and each gate stays next to its flops.
+// along its own byte lanes and each gate stays next to its flops. Each stage holds the complement
+// of the one before, because the kit's flops have only an inverted output and a chain of plain
+// copies would need an inverter on every bit.
 module delay_line (
     input  wire         clk,
     input  wire         rst_n,
@@ -63,8 +65,8 @@ module delay_line (
                 );
 
                 always @(posedge group_clk) begin
-                    data_q <= data_in_stage[stage][64*group +: 64];
-                    keep_q <= keep_in_stage[stage][8*group +: 8];
+                    data_q <= ~data_in_stage[stage][64*group +: 64];
+                    keep_q <= ~keep_in_stage[stage][8*group +: 8];
                 end
 
                 assign data_in_stage[stage+1][64*group +: 64] = data_q;
@@ -79,15 +81,16 @@ module delay_line (
             );
 
             always @(posedge side_clk)
-                side_q <= side_in_stage[stage];
+                side_q <= ~side_in_stage[stage];
 
             assign side_in_stage[stage+1] = side_q;
         end
     endgenerate
 
-    assign out_data = data_in_stage[STAGES];
-    assign out_keep = keep_in_stage[STAGES];
-    assign {out_first, out_user} = side_in_stage[STAGES];
+    // nine complements
+    assign out_data = ~data_in_stage[STAGES];
+    assign out_keep = ~keep_in_stage[STAGES];
+    assign {out_first, out_user} = ~side_in_stage[STAGES];
     assign out_valid = valid_q[STAGES-1];
     assign next_valid = valid_q[STAGES-2];
 

@@ -28,9 +28,9 @@ module header_merge (
     input  wire         beat_first,
     input  wire         beat_valid,
     input  wire         next_valid,
-    output reg  [511:0] out_tdata,
-    output reg  [63:0]  out_tkeep,
-    output reg  [15:0]  out_tuser,
+    output wire [511:0] out_tdata,
+    output wire [63:0]  out_tkeep,
+    output wire [15:0]  out_tuser,
     output reg          out_tvalid,
     output reg          out_tlast
 );
@@ -212,7 +212,12 @@ module header_merge (
     end
 
     // egress register
-    wire egress_clk;
+    // Data, keep and tuser are held as complements, so the ports take the flops' inverted
+    // outputs directly.
+    reg  [511:0] egress_data_n_q;
+    reg  [63:0]  egress_keep_n_q;
+    reg  [15:0]  egress_user_n_q;
+    wire         egress_clk;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -232,9 +237,13 @@ module header_merge (
     );
 
     always @(posedge egress_clk) begin
-        out_tdata <= merged_data_q;
-        out_tkeep <= merged_keep_q;
-        out_tuser <= merged_user_q;
+        egress_data_n_q <= ~merged_data_q;
+        egress_keep_n_q <= ~merged_keep_q;
+        egress_user_n_q <= ~merged_user_q;
     end
+
+    assign out_tdata = ~egress_data_n_q;
+    assign out_tkeep = ~egress_keep_n_q;
+    assign out_tuser = ~egress_user_n_q;
 
 endmodule

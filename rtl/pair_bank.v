@@ -1,4 +1,6 @@
 // One bank channel of the pair table: access and write-data registers next to the bank's macros.
+// The row and write data are held as complements, so the macro pins take the flops' inverted
+// outputs directly and need no inverter per bit.
 module pair_bank (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,10 +23,10 @@ module pair_bank (
     reg         enable_b_q;
     reg         enable_c_q;
     reg         write_q;
-    reg [7:0]   row_q;
-    reg [127:0] data_a_q;
-    reg [127:0] data_b_q;
-    reg [31:0]  data_c_q;
+    reg [7:0]   row_n_q;
+    reg [127:0] data_a_n_q;
+    reg [127:0] data_b_n_q;
+    reg [31:0]  data_c_n_q;
     wire        data_clk;
 
     // access registers
@@ -43,7 +45,7 @@ module pair_bank (
     end
 
     always @(posedge clk) begin
-        row_q <= row;
+        row_n_q <= ~row;
     end
 
     // write data
@@ -55,9 +57,9 @@ module pair_bank (
     );
 
     always @(posedge data_clk) begin
-        data_a_q <= data_a;
-        data_b_q <= data_b;
-        data_c_q <= data_c;
+        data_a_n_q <= ~data_a;
+        data_b_n_q <= ~data_b;
+        data_c_n_q <= ~data_c;
     end
 
     // macros
@@ -65,8 +67,8 @@ module pair_bank (
         .clk   (clk),
         .ce    (enable_a_q),
         .we    (write_q),
-        .addr  (row_q),
-        .wdata (data_a_q),
+        .addr  (~row_n_q),
+        .wdata (~data_a_n_q),
         .rdata (read_a)
     );
 
@@ -74,8 +76,8 @@ module pair_bank (
         .clk   (clk),
         .ce    (enable_b_q),
         .we    (write_q),
-        .addr  (row_q),
-        .wdata (data_b_q),
+        .addr  (~row_n_q),
+        .wdata (~data_b_n_q),
         .rdata (read_b)
     );
 
@@ -83,8 +85,8 @@ module pair_bank (
         .clk   (clk),
         .ce    (enable_c_q),
         .we    (write_q),
-        .addr  (row_q),
-        .wdata (data_c_q),
+        .addr  (~row_n_q),
+        .wdata (~data_c_n_q),
         .rdata (read_c)
     );
 

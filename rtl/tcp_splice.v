@@ -3,7 +3,7 @@
 // the slot phase and in_tready, and wires the header path, the pair-record path and the control
 // units. A first beat is taken only in phase 0 and a second beat only in the phase 1 after it.
 module tcp_splice #(
-    parameter STAT_COUNTERS = 16
+    parameter STAT_COUNTERS = 8
 ) (
     input  wire [511:0] in_tdata,
     input  wire [63:0]  in_tkeep,
