@@ -266,6 +266,102 @@ def malformed_layouts(rng):
     ]
 
 
+OTHER_KINDS = (2, 3, 4, 6, 7, 9, 19, 30, 0x80, 0xFE, 0xFF)
+# first bytes of the option locator's six walk segments, and the end of the option area
+SEGMENT_STARTS = (0, 4, 10, 17, 25, 33, 40)
+
+
+def other_option(rng, length):
+    return bytes([rng.choice(OTHER_KINDS), length]) + rng.randbytes(max(0, length - 2))
+
+
+def option_at(rng, kind, start, limit=40):
+    """One option of the given kind at a start byte, malformed where it runs past the limit."""
+    if kind == "ts":
+        return random_ts(rng)
+    if kind in ("sack1", "sack2", "sack3", "sack4"):
+        return random_sack(rng, int(kind[4:]))
+    if kind == "end":
+        return bytes([0]) + random_ts(rng) + bytes([5, 3])
+    if kind == "short":
+        return bytes([rng.choice(OTHER_KINDS + (5, 8)), start % 2])
+    if kind == "crossing":
+        return other_option(rng, limit - start + 1)[:limit - start]
+    if kind == "ts_length":
+        return bytes([8, 9 + 2 * (start % 2)]) + rng.randbytes(8)
+    if kind == "sack_length":
+        return bytes([5, (11, 17, 25, 33)[start % 4]]) + rng.randbytes(8)
+    raise ValueError(kind)
+
+
+def entry_prefix(rng, entry, start):
+    """Bytes that bring the walk to the entry byte in one jump, then NOPs up to the start."""
+    if entry < 2:
+        return nops(start)
+    return other_option(rng, entry) + nops(start - entry)
+
+
+def option_sweep(rng):
+    """Option layouts that bring the walk to every start byte with every kind of option."""
+    layouts = []
+
+    # every kind at every start after a NOP run
+    for start in range(40):
+        for kind in ("ts", "sack1", "sack2", "sack3", "sack4", "end", "short", "crossing"):
+            layouts.append((nops(start) + option_at(rng, kind, start), None))
+
+    # other kinds of every length at every start, then an option at the byte the length leads to
+    for start in range(39):
+        for length in range(2, 41 - start):
+            after = start + length
+            body = nops(start) + other_option(rng, length)
+            if after + 10 <= 40:
+                body += option_at(rng, ("ts", "sack1", "ts_length", "end")[(start + length) % 4], after)
+            elif after < 40:
+                body += option_at(rng, ("short", "crossing", "end")[(start + length) % 3], after)
+            layouts.append((body, None))
+
+    # every entry byte of a segment with every later start of that segment
+    for segment in range(6):
+        first = SEGMENT_STARTS[segment]
+        last = SEGMENT_STARTS[segment + 1] - 1
+        for entry in range(first, last + 1):
+            for start in range(entry, last + 1):
+                hit = "ts" if start + 10 <= 40 else "crossing"
+                if start + 10 <= 40 and (entry + start) % 2:
+                    hit = "sack%d" % (1 + min((40 - start - 2) // 8 - 1, (entry + start) % 4))
+                bad = ("short", "ts_length", "sack_length", "crossing")[(entry + start) % 4]
+                for kind in (hit, bad):
+                    layouts.append((entry_prefix(rng, entry, start) + option_at(rng, kind, start), None))
+                if entry >= 2:
+                    # the jump into the entry byte starts two bytes before it
+                    body = nops(entry - 2) + other_option(rng, 2) + nops(start - entry)
+                    layouts.append((body + option_at(rng, hit, start), None))
+
+    # shorter option areas: options that end at or run past 4 x doff, and bytes beyond it
+    for doff in range(6, 15):
+        limit = 4 * (doff - 5)
+        beyond = random_ts(rng) + bytes([5, 1])
+        for start in range(limit):
+            for extra in (0, 1):
+                length = limit - start + extra
+                body = nops(start) + other_option(rng, length)[:limit - start]
+                layouts.append((body + beyond, doff))
+        for kind, size in (("ts", 10), ("sack1", 10), ("sack2", 18), ("sack3", 26)):
+            if size <= limit:
+                layouts.append((nops(limit - size) + option_at(rng, kind, limit - size) + beyond, doff))
+
+    # The full option area is kept, padded alternately with NOPs and with end of list.
+    padded = []
+    for index, (body, doff) in enumerate(layouts):
+        if doff is None:
+            body = body[:40]
+            body += bytes([index % 2]) * (40 - len(body))
+            doff = 15
+        padded.append((body, doff))
+    return padded
+
+
 def headers_for(rng, pair, layouts, **fields):
     headers = []
     for index, options in enumerate(layouts):
@@ -296,6 +392,11 @@ def options_run():
         0x404: random_record(rng, valid=0, sack_en=1),
         0x046: random_record(rng),
     }
+    sweep_rng = random.Random("options-sweep-%d" % SEED)
+    sweep_pairs = [0x6C0 + bank for bank in range(8)]
+    for pair in sweep_pairs:
+        pairs[pair] = random_record(sweep_rng, wscale_in=(sweep_rng.randint(0, 9), sweep_rng.randint(0, 9)),
+                                    wscale_out=(sweep_rng.randint(0, 9), sweep_rng.randint(0, 9)))
     cases.records(list(pairs.items()))
 
     headers = []
@@ -401,6 +502,14 @@ def options_run():
     for direction in (0, 1):
         data = spec_bytes(rng, seq=hi_seq[direction] + 0x800, ack=rng.getrandbits(32), options=random_ts(rng))
         headers.append(Header(data, tuser_of(fin_pair, direction)))
+
+    # option walk sweep, back to back over all banks and header offsets
+    for index, (options, doff) in enumerate(option_sweep(sweep_rng)):
+        fields = random_seq_fields(sweep_rng)
+        fields["flags"] = FLAG_ACK if index % 7 else 0
+        data = spec_bytes(sweep_rng, options=options, doff=doff, vlans=index % 3, ipv6=bool(index // 3 % 2),
+                          **fields)
+        headers.append(Header(data[:128], tuser_of(sweep_pairs[index % 8], index // 8 % 2)))
     cases.headers(headers)
     cases.expect(sorted(pairs))
     cases.expect([0x555], check_a=False, check_b=False)

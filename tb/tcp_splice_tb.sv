@@ -3,7 +3,7 @@
 
 module tcp_splice_tb;
 
-  localparam int WORDS = 8192;
+  localparam int WORDS = 32768;
   localparam int LATENCY = 12;
   localparam logic [31:0] ID_VALUE = 32'h5443_5053;
 
@@ -1332,6 +1332,25 @@ module tcp_splice_tb;
     check(value == want, $sformatf("%s: %03x reads %08x, expected %08x", what, address, value, want));
   endtask
 
+  // CNTi_LO writes while the core is not ready, first and last counter
+  task automatic counter_writes_ignored(input string what);
+    logic [31:0] high;
+    logic [31:0] status;
+    int resp;
+    read_okay(A_COUNTER + 12'd4, high);
+    read_okay(A_STATUS, status);
+    check(!status[0], $sformatf("%s: core_ready 1 before the CNTi_LO writes", what));
+    for (int round = 0; round < 2; round++) begin
+      int counter;
+      counter = round == 0 ? 0 : stat_counters - 1;
+      ahb_write(A_COUNTER + 12'(8 * counter), 32'hFFFF_FFFF, resp);
+      check(resp == RESP_OKAY, $sformatf("%s: write of CNT%0d_LO while core_ready is 0: response %0d", what, counter, resp));
+    end
+    check_register(A_COUNTER + 12'd4, high, {what, ", CNT0_HI after the CNTi_LO writes"});
+    check_register(A_COUNTER + 12'(8 * stat_counters - 4), high, {what, ", last CNTi_HI after the CNTi_LO writes"});
+    check_status({what, ", after the CNTi_LO writes"}, -1, -1, status[2], status[4], -1);
+  endtask
+
   task automatic check_period(input real want);
     check(core_period > want - 0.02 && core_period < want + 0.02,
           $sformatf("core clock period %0.3f ns, expected %0.3f", core_period, want));
@@ -1377,6 +1396,7 @@ module tcp_splice_tb;
     ahb_write(A_CMD, command_word(1, 16'h101), resp);
     check(resp == RESP_ERROR, $sformatf("CMD write during core reset: response %0d", resp));
     check_status("during core reset", 0, 0);
+    counter_writes_ignored("during core reset");
     #30.0;
     check_register(A_PLL, 32'h0003_0A00, "PLL_CTRL in core reset");
     core_rst_n = 1;
@@ -1639,6 +1659,7 @@ module tcp_splice_tb;
     check(resp == RESP_ERROR && waits == 0,
           $sformatf("CNT1_LO read while the PLL is in reset: response %0d after %0d wait states", resp, waits));
     check_register(A_ID, ID_VALUE, "ID while the PLL is in reset");
+    counter_writes_ignored("PLL held in reset");
     write_okay(A_STAGE + 12'd4, 32'h5A5A_0001);
     check_register(A_STAGE + 12'd4, 32'h5A5A_0001, "STAGE1 while the PLL is in reset");
     read_okay(A_READBACK, word);
