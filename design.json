@@ -87,9 +87,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/sdc/func.sdc",
-      "flow/sdc/bypass.sdc",
-      "flow/sdc/shift.sdc"
+      "flow/sdc/func.sdc"
     ]
   },
   "goal": {

@@ -27,7 +27,7 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
     $(PLL_VIEWS)/pll_core.lef
-export PLATFORM_DIR TOP FLOW_DIR THREADS
+export PLATFORM_DIR TOP FLOW_DIR THREADS MODES
 
 $(FLOW_DIR)/lib/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
@@ -38,10 +38,10 @@ $(FLOW_DIR)/lib/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 export DONT_USE := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
 # Synthesis
-export SYNTH_PARAMS ?= STAT_COUNTERS=16
+export SYNTH_PARAMS ?= STAT_COUNTERS=8
 export SYNTH_PERIOD_PS ?= 850
 export SYNTH_UNITS := header_aligner option_locator rewrite_adders checksum_patcher delay_line \
-    header_merge pair_table pair_bank bank_read_mux state_update register_port statistics clock_reset
+    header_merge pair_table bank_read_mux state_update register_port statistics clock_reset
 export RTL_FILES
 
 # Scan
@@ -78,7 +78,7 @@ openroad_stage = @mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && echo "openroa
     || { tail -n 20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
 FORCE:
-.PHONY: FORCE synth scan floorplan macros pdn place flow clean-flow
+.PHONY: FORCE synth scan constraints floorplan macros pdn place flow clean-flow
 
 $(FLOW_DIR)/stamps/synth: $(SCRIPTS)/synth.tcl $(RTL_FILES) $(PLL_VIEWS)/pll_core_ss.lib FORCE
 	$(call stamp,$(TOP) $(SYNTH_PARAMS) $(SYNTH_PERIOD_PS) $(SYNTH_UNITS) $(DONT_USE))
@@ -95,10 +95,32 @@ $(FLOW_DIR)/stamps/scan: $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/open.tcl $(PLL_VIEW
 $(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/stamps/scan $(FLOW_DIR)/1_synth.v $(call kit_libs,FF)
 	$(call openroad_stage,scan_swap)
 
-$(FLOW_DIR)/stamps/floorplan: $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN))
+# Constraints
+# Each mode is read in a session of its own, since OpenSTA cannot drop an SDC once read. The
+# three run side by side, one thread each.
+MODES := func bypass shift
 
-$(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan $(FLOW_DIR)/2_1_scan.odb
+$(FLOW_DIR)/stamps/constraints: $(SCRIPTS)/constraints.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(MODES))
+
+$(FLOW_DIR)/reports/constraints.done: $(FLOW_DIR)/stamps/constraints $(FLOW_DIR)/2_1_scan.odb
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@echo "openroad constraints $(MODES)"
+	@jobs=""; for mode in $(MODES); do \
+	    MODE=$$mode openroad -exit -no_init -threads 1 -log $(FLOW_DIR)/logs/constraints_$$mode.log \
+	        $(SCRIPTS)/constraints.tcl > /dev/null & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for mode in $(MODES); do \
+	    grep -q "FLW-0006" $(FLOW_DIR)/logs/constraints_$$mode.log || { tail -n 20 $(FLOW_DIR)/logs/constraints_$$mode.log; status=1; }; \
+	done; \
+	test $$status -eq 0
+	@touch $@
+
+$(FLOW_DIR)/stamps/floorplan: $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MODES))
+
+$(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan $(FLOW_DIR)/2_1_scan.odb $(FLOW_DIR)/reports/constraints.done
 	$(call openroad_stage,floorplan)
 
 $(FLOW_DIR)/stamps/macro_place: $(SCRIPTS)/macro_place.tcl $(SCRIPTS)/open.tcl FORCE
@@ -121,6 +143,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place $(FLOW_DIR)/2_4_pdn.odb
 
 synth: $(FLOW_DIR)/1_synth.v
 scan: $(FLOW_DIR)/2_1_scan.odb
+constraints: $(FLOW_DIR)/reports/constraints.done
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 macros: $(FLOW_DIR)/2_3_macro.odb
 pdn: $(FLOW_DIR)/2_4_pdn.odb

@@ -20,35 +20,123 @@ proc set_parasitics {} {
 }
 
 # Constraints of one mode
-# OpenSTA only warns when a name matches nothing, so the warnings are caught here and stop
-# the flow.
+# OpenSTA only warns when a name matches nothing, so every warning while the SDC is read stops
+# the flow. The one exception is STA-1554 on the PLL's lock pin: it has no timing arc, so OpenSTA
+# calls it no valid start point, yet the set_max_delay from it is applied and timed.
 proc read_mode {mode} {
-    tee -variable text -quiet {read_sdc flow/sdc/$mode.sdc}
+    tee -variable ::sdc_messages -quiet [list read_sdc flow/sdc/$mode.sdc]
+    set text $::sdc_messages
     puts $text
     set unmatched {}
     foreach line [split $text \n] {
-        if {[regexp -nocase {not found|no valid|ignored|unknown|matches no} $line]} {
+        if {[regexp {STA-1554.*'u_pll/lock'} $line]} {
+            continue
+        }
+        if {[regexp -nocase {warning|error|not found|no valid|ignored|unknown|matches no} $line]} {
             lappend unmatched $line
         }
     }
     if {[llength $unmatched]} {
-        utl::error FLW 1 "$mode.sdc names objects that do not exist:\n[join $unmatched \n]"
+        utl::error FLW 1 "$mode.sdc names objects that do not exist or cannot start a path:\n[join $unmatched \n]"
     }
 }
 
-# Complete constraints
-# check_setup lists unconstrained endpoints, unclocked registers, ports without delays,
-# combinational loops and broken generated clocks. Any of them stops the flow.
-proc check_constraints {mode stage} {
-    set file $::report_dir/${stage}_check_setup_$mode.txt
+# Constraint gaps of one mode
+# check_setup lists them by heading. Loops, broken generated clocks and registers with several
+# clocks stop the flow at once. The other gaps are written out as kind and name, because a pin
+# that one mode leaves untimed can be timed in another, and only gaps common to every mode
+# count (check_modes). An endpoint that a set_max_delay times has a finite slack and is not a gap.
+proc write_constraint_gaps {mode} {
+    set file $::report_dir/check_setup_$mode.txt
     check_setup -verbose > $file
     set handle [open $file]
-    set text [string trim [read $handle]]
+    set text [read $handle]
     close $handle
-    if {$text ne ""} {
-        puts $text
-        utl::error FLW 2 "the $mode constraints leave paths unconstrained (see $file)"
+    set kinds {
+        {input ports? missing} input
+        {output ports? missing} output
+        {unconstrained endpoints?} endpoint
+        {unclocked register} unclocked
+        {multiple clocks} fatal
+        {combinational loops?} fatal
+        {generated clocks?} fatal
     }
+    set gaps {}
+    set fatal {}
+    set kind ""
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: (.*)$} $line -> heading]} {
+            set kind unknown
+            foreach {pattern name} $kinds {
+                if {[regexp -nocase $pattern $heading]} {
+                    set kind $name
+                    break
+                }
+            }
+            if {$kind in {fatal unknown}} {
+                lappend fatal $heading
+            }
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq "" || $kind in {"" fatal unknown}} {
+            continue
+        }
+        if {$kind eq "endpoint"} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] && [get_property $pin slack_max] ne "INF"} {
+                continue
+            }
+        }
+        lappend gaps "$kind $name"
+    }
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend gaps "clock_source [get_full_name $source]"
+        }
+    }
+    set handle [open $::report_dir/constraint_gaps_$mode.txt w]
+    puts $handle [join $gaps \n]
+    close $handle
+    if {[llength $fatal]} {
+        utl::error FLW 2 "$mode: [join $fatal {; }] (see $file)"
+    }
+}
+
+# Gaps common to every mode
+# Ports that are a clock source in some mode need no delay. Anything else left untimed in all
+# modes stops the flow.
+proc check_modes {modes} {
+    set common {}
+    set sources {}
+    foreach mode $modes {
+        set file $::report_dir/constraint_gaps_$mode.txt
+        if {![file readable $file]} {
+            utl::error FLW 3 "no constraint check for mode $mode ($file)"
+        }
+        set handle [open $file]
+        set lines [split [string trim [read $handle]] \n]
+        close $handle
+        set gaps {}
+        foreach line $lines {
+            lassign $line kind name
+            if {$kind eq "clock_source"} {
+                lappend sources $name
+            } elseif {$kind ne ""} {
+                lappend gaps "$kind $name"
+            }
+        }
+        if {$mode eq [lindex $modes 0]} {
+            set common $gaps
+        } else {
+            set common [lmap gap $common {expr {$gap in $gaps ? $gap : [continue]}}]
+        }
+    }
+    set common [lmap gap $common {expr {[lindex $gap 1] in $sources ? [continue] : $gap}}]
+    if {[llength $common]} {
+        utl::error FLW 4 "untimed in every mode ([llength $common]):\n[join [lrange $common 0 19] \n]"
+    }
+    utl::info FLW 5 "constraints of [join $modes {, }] leave nothing untimed in every mode"
 }
 
 # Stage figures
@@ -151,8 +239,35 @@ proc stitch_chain {index flops} {
     set old [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
-    if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-        odb::dbNet_destroy $old
+    if {$old ne "NULL"} {
+        remove_tie_off $old
+    }
+}
+
+# The port net that synthesis tied low keeps its tie cell and buffer after the port moves to
+# a chain. They would drive a net of the port's name, so they are removed with their nets.
+proc remove_tie_off {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_tie_off $input
     }
 }
 
@@ -195,24 +310,29 @@ proc macro_columns {} {
     set core [[ord::get_db_block] getCoreArea]
     set core_x [ord::dbu_to_microns [$core xMin]]
     set core_width [ord::dbu_to_microns [$core dx]]
-    set wide [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
-    set narrow [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_256x32] getWidth]]
-    set pll [ord::dbu_to_microns [[[ord::get_db] findMaster pll_core] getWidth]]
-    set channel $::env(CHANNEL_WIDTH)
+    set site 0.054
+    set wide [on_sites [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]] $site]
+    set narrow [on_sites [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_256x32] getWidth]] $site]
+    set pll [on_sites [ord::dbu_to_microns [[[ord::get_db] findMaster pll_core] getWidth]] $site]
+    set channel [on_sites $::env(CHANNEL_WIDTH) $site]
+    set halo [on_sites $::env(PLL_HALO) $site]
     set bank_width [expr {2 * $wide + $channel}]
-    set pll_gap [expr {$pll + 2 * $::env(PLL_HALO)}]
+    set pll_gap [expr {$pll + 2 * $halo}]
     set tier_width [expr {4 * $bank_width + $pll_gap + 2 * $narrow + $channel}]
     set spare [expr {$core_width - $tier_width}]
     if {$spare < 0} {
         utl::error FLW 30 "the core is [format %.1f $core_width] um wide and the tiers need [format %.1f $tier_width]"
     }
-    set x [expr {$core_x + $::env(WEST_SHARE) * $spare}]
+    set x [expr {$core_x + [on_sites [expr {$::env(WEST_SHARE) * $spare}] $site]}]
+    dict set columns wide $wide
+    dict set columns narrow $narrow
+    dict set columns channel $channel
     dict set columns west_end $x
     foreach bank {0 1} {
         dict set columns bank$bank $x
         set x [expr {$x + $bank_width}]
     }
-    dict set columns pll [expr {$x + $::env(PLL_HALO)}]
+    dict set columns pll [expr {$x + $halo}]
     set x [expr {$x + $pll_gap}]
     dict set columns c $x
     set x [expr {$x + 2 * $narrow + $channel}]
@@ -222,4 +342,9 @@ proc macro_columns {} {
     }
     dict set columns east_start $x
     return $columns
+}
+
+# A length rounded up to whole sites, so that every column starts on the placement grid
+proc on_sites {microns site} {
+    return [expr {ceil($microns / $site - 1e-6) * $site}]
 }

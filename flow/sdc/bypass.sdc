@@ -7,6 +7,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 1 [get_ports test_pll_bypass]
 set_case_analysis 0 [get_ports scan_en]
 
+# PLL reference
+# The reference keeps running in every mode, although the mux does not select the PLL here.
+create_clock -name pll_ref_clk -period 10000 [get_ports pll_ref_clk]
+set_clock_uncertainty -setup 30 [get_clocks pll_ref_clk]
+set_clock_uncertainty -hold 10 [get_clocks pll_ref_clk]
+
 # Core clock
 create_clock -name core_clk -period 1000 [get_ports test_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -88,8 +94,8 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}] ;# asynchronous
 # PLL lock
 # Lock is asynchronous and goes through sync_2ff into the fabric domain and through the core
 # reset_sync into the core domain. One core period bounds the wire to the first stages.
-set_max_delay 1000 -ignore_clock_latency -through [get_pins u_pll/lock]
-set_false_path -hold -through [get_pins u_pll/lock] ;# an asynchronous source has no hold relation
+set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]
+set_false_path -hold -from [get_pins u_pll/lock] ;# an asynchronous source has no hold relation
 
 # Core and fabric crossings
 # The clocks are asynchronous. Single bits cross through sync_2ff, and the staging, read-back and

@@ -6,6 +6,12 @@
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# PLL reference
+# The reference keeps running in every mode, although the mux does not select the PLL here.
+create_clock -name pll_ref_clk -period 10000 [get_ports pll_ref_clk]
+set_clock_uncertainty -setup 30 [get_clocks pll_ref_clk]
+set_clock_uncertainty -hold 10 [get_clocks pll_ref_clk]
+
 # Core clock
 create_clock -name core_clk -period 10000 [get_ports test_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -68,8 +74,8 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 # PLL lock
 # The PLL is held in reset throughout test mode, but its lock output stays asynchronous to both
 # clocks. One shift period bounds it.
-set_max_delay 10000 -ignore_clock_latency -through [get_pins u_pll/lock]
-set_false_path -hold -through [get_pins u_pll/lock] ;# an asynchronous source has no hold relation
+set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/lock]
+set_false_path -hold -from [get_pins u_pll/lock] ;# an asynchronous source has no hold relation
 
 # Core and fabric crossings
 # The tester drives test_clk and fabric_clk independently, so the domains stay asynchronous in

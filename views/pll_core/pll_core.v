@@ -36,7 +36,7 @@ module pll_core (
 
     // Lock after 100 reference edges out of reset
     always @(posedge ref_clk or posedge reset) begin
-        if (reset) begin
+        if (reset !== 1'b0) begin
             lock_count <= 0;
             lock       <= 1'b0;
         end else if (lock_count < LOCK_EDGES) begin
@@ -48,16 +48,20 @@ module pll_core (
     end
 
     // Output clock, held low in reset
+    // An unknown reset or divider counts as reset, so a four-state simulation never runs the
+    // oscillator with an undefined period.
+    wire stopped = (reset !== 1'b0) || (div == 6'd0) || (^div === 1'bx);
+
     always begin
-        if (reset || div == 6'd0) begin
+        if (stopped) begin
             oscillator = 1'b0;
-            wait (!reset && div != 6'd0);
+            wait (!stopped);
         end
         half_period = ref_period / div / 2.0;
         #(half_period);
         oscillator = !oscillator;
     end
 
-    assign clk_out = oscillator && !reset;
+    assign clk_out = oscillator && !stopped;
 
 endmodule

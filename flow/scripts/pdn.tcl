@@ -1,0 +1,137 @@
+# Power grid
+source flow/scripts/open.tcl
+
+read_db $flow_dir/2_3_macro.odb
+set block [ord::get_db_block]
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDPLL -inst_pattern {^u_pll$} -pin_pattern {^VDDPLL$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDPLL
+
+# Core grid
+# Rails on M1 and M2, straps on M5 and M6, and a mesh on M7, M8 and M9 up to the bumps. VDDPLL
+# belongs to the domain only for the PLL grid, so the core straps name their nets.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD VSS}
+
+# The deck's via spacing needs these cut pitches between M6 and M7 and between M8 and M9.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM grid
+# The SRAMs' supply pins run on M4 and take vias from the M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
+    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# PLL grid
+# The core mesh is cut out over the PLL and its halo. Over the PLL, alternating M9 straps of
+# VDDPLL and VSS take the PLL's own M8 pins up to its bump.
+set halo $::env(PLL_HALO)
+define_pdn_grid -name pll -voltage_domains CORE -macro -instances u_pll -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0 -nets {VDDPLL VSS}
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+pdngen
+
+# PLL ground
+# pdngen keeps the PLL's straps inside its grid, so its VSS straps end at the halo. Each is
+# extended north on M9 to the first core M8 VSS strap beyond the halo and joined to it with a
+# copy of the grid's own M8 to M9 via.
+set vss [$block findNet VSS]
+set pll_box [[$block findInst u_pll] getBBox]
+set m8 [[[ord::get_db] getTech] findLayer M8]
+set m9 [[[ord::get_db] getTech] findLayer M9]
+set pll_straps {}
+set m8_straps {}
+set via ""
+foreach swire [$vss getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia]} {
+            if {$via eq "" && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getBottomLayer] eq $m8} {
+                set via [$box getBlockVia]
+            }
+            continue
+        }
+        if {[$box getTechLayer] eq $m9 && [$box xMin] >= [$pll_box xMin] && [$box xMax] <= [$pll_box xMax]} {
+            lappend pll_straps [list $swire $box]
+        } elseif {[$box getTechLayer] eq $m8 && [$box yMin] > [$pll_box yMax]} {
+            lappend m8_straps $box
+        }
+    }
+}
+if {$via eq "" || ![llength $pll_straps]} {
+    utl::error FLW 62 "no VSS straps over the PLL or no M8 to M9 via to join them to the core"
+}
+foreach strap $pll_straps {
+    lassign $strap swire box
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set target ""
+    foreach m8_box $m8_straps {
+        if {[$m8_box xMin] <= [$box xMin] && [$m8_box xMax] >= [$box xMax] && ($target eq "" || [$m8_box yMin] < [$target yMin])} {
+            set target $m8_box
+        }
+    }
+    if {$target eq ""} {
+        utl::error FLW 63 "no core M8 VSS strap north of the PLL strap at x [ord::dbu_to_microns $centre]"
+    }
+    odb::dbSBox_create $swire $m9 [$box xMin] [$box yMax] [$box xMax] [$target yMax] STRIPE
+    odb::dbSBox_create $swire $via $centre [expr {([$target yMin] + [$target yMax]) / 2}] STRIPE
+}
+utl::info FLW 64 "joined [llength $pll_straps] PLL VSS straps to the core mesh"
+
+# PLL supply pin
+# VDDPLL is fed from its own bump above the PLL, so each of its M9 straps becomes a pin of the
+# block, as the core grid's M9 straps are for VDD and VSS.
+set vddpll [$block findNet VDDPLL]
+$vddpll setSpecial
+set bterm [odb::dbBTerm_create $vddpll VDDPLL]
+$bterm setSigType POWER
+$bterm setIoType INOUT
+foreach swire [$vddpll getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m9} {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
+
+# Supply connectivity
+# Every supply pin must be on its net, and every net must reach its top-layer pins without
+# floating pieces.
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unconnected]} {
+    utl::error FLW 60 "[llength $unconnected] supply pins on no net: [lrange $unconnected 0 9]"
+}
+foreach net {VDD VSS VDDPLL} {
+    if {[$block findNet $net] eq "NULL"} {
+        utl::error FLW 61 "no supply net $net"
+    }
+    check_power_grid -net $net -error_file $report_dir/2_4_pdn_$net.rpt
+}
+
+report_stage 2_4_pdn
+write_db $flow_dir/2_4_pdn.odb
