@@ -778,6 +778,12 @@ high.
   for at least 256 cycles and is high in a phase 0 within 260 cycles of the first cycle in
   which ``in_core_reset`` is low.
 
+At power-up in ``func``, the PLL is held in reset while ``core_rst_n`` is low, so the core clock
+does not run and the core-domain outputs (``in_tready``, ``in_core_reset``, ``out_tvalid``,
+``out_tlast``, ``out_core_reset``) are undefined until the first core clock edges after the
+release. The classifier and deparser must ignore them while ``core_rst_n`` is low. In ``bypass``
+they are defined from the first ``test_clk`` edge in reset.
+
 The classifier must discard a partly transferred header when it sees ``in_core_reset`` high,
 and start again with a first beat once ``in_core_reset`` is low. A header whose last beat was
 transferred in cycle R - 1 is lost as well. The deparser must discard a header whose first beat

@@ -679,44 +679,96 @@ Flip-flops and clock buffers are LVT, with SLVT on at most 25% of cells.
 Sizes
 -----
 
-The unit estimates add up to about 49,000 cells before timing and hold buffers, and about
-52,000 with them, near 8,100 um². That is above the 48,000 estimate. The trial synthesis
-replaces these figures, ``STAT_COUNTERS`` is then set within 8 to 32 to come nearest 48,000,
-and if the count is still off the planned size is corrected rather than the function cut. Each
-counter costs about 280 cells (48 flip-flops, an incrementer and its share of the snapshot
-mux), so the allowed range moves the total by -2,250 to +4,500 cells from the planned 16.
+The unit estimates of this plan added up to about 49,000 cells before timing and hold buffers.
+The trial synthesis of run flow2 (SS libraries, ``STAT_COUNTERS`` = 8) gives 63,396 standard
+cells and 10,283 um² after the scan flop swap, well above that. ``STAT_COUNTERS`` is therefore
+set to 8, the bottom of its range, which saves about 2,100 cells against 16. The planned size
+is corrected to the synthesized one rather than cutting function, and the floorplan is derived
+from it.
 
-.. list-table:: Flip-flops (estimate)
+.. list-table:: Cells by unit, trial synthesis of run flow2
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Plan estimate
+     - Main cause of the difference
+   * - ``header_merge``
+     - 13,012
+     - with the delay line, 14,500
+     - two byte-shifters for SACK and TS and the 128-byte image shift
+   * - ``delay_line``
+     - 5,998
+     -
+     - 9 stages x 589 bits
+   * - ``rewrite_adders``
+     - 10,564
+     - 4,000
+     - two option-byte extraction shifters, eight 32-bit SACK subtractors
+   * - ``option_locator``
+     - 6,909
+     - 8,000
+     -
+   * - ``header_aligner``
+     - 6,106
+     - 4,000
+     - 94-byte TCP header shifter
+   * - ``register_port``
+     - 5,213
+     - 3,000
+     - staging and read-back records with their read mux
+   * - ``checksum_patcher``
+     - 4,939
+     - 4,000
+     -
+   * - ``pair_table`` with its banks and ``bank_read_mux``
+     - 5,866
+     - 4,500
+     - 288-bit read mux
+   * - ``statistics`` (8 counters)
+     - 2,131
+     - 4,500 (16 counters)
+     -
+   * - ``state_update``
+     - 1,901
+     - 2,000
+     -
+   * - top level and ``clock_reset``
+     - 1,297
+     - 500
+     - ingress register
+   * - total
+     - 63,936 (with the 25 macros)
+     - 49,000
+     -
+
+The kit's flip-flops have only an inverted output, so every flop whose output goes straight to
+another flop or to a macro pin costs an inverter. The delay line, the bank row and write-data
+registers and the egress register therefore hold complements, which removed about 7,000
+inverters before this run.
+
+With 10,283 um² of standard cells, the macros (25,533 um² with the PLL) and 53% starting
+utilization, the core is 67,576 um² and the die at 1.6:1 is 334.4 x 209.0 um (run flow2,
+floorplan stage). The tiers, channels and pin sides of the floorplan above keep their
+dimensions, and the end regions grow with the die.
+
+.. list-table:: Flip-flops, trial synthesis of run flow2
    :header-rows: 1
    :widths: 34 16 50
 
    * - Group
      - Flops
-     - Derivation
+     - Note
+   * - all scan flops after the swap
+     - 16,129
+     - 16 core chains of about 965 and a fabric chain of 682
+   * - flops kept out of the chains
+     - 13
+     - the synchronizers and reset synchronizers with asynchronous clear
    * - delay line
-     - 6,400
-     - 11 stages x 576 bits, plus sideband
-   * - bank channels
-     - 2,370
-     - 8 banks x (8 address + 288 write data)
-   * - record path
-     - 550
-     - 288 read mux, 160 record register, pair indices and control
-   * - header path
-     - 2,700
-     - TCP header and option stages, rewritten fields held two cycles, checksum
-   * - statistics
-     - 820
-     - 16 x 48 counters and the 48-bit snapshot
-   * - register port
-     - 700
-     - staging 288, read-back 288, command, PLL control, snapshot, status
-   * - control, synchronizers
-     - 200
-     - ingress and egress control, slot phase, clear counter, resets
-   * - total
-     - about 13,700
-     -
+     - 5,310
+     - 9 stages x 590 bits, the merge and egress registers are in ``header_merge``
 
 Test
 ----

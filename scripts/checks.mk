@@ -29,3 +29,14 @@ $(CHECKS_DIR)/netlist/%.v: checks-always
 	    || { tail -n 20 $(@D)/$*.log; rm -f $@; exit 1; }
 
 checks-always:
+
+# Floorplan, scan and layer targets on the placed database, and the SLVT share
+.PHONY: check-floorplan check-slvt
+
+check-floorplan:
+	@test -f $(FLOW_DIR)/3_place.odb || { echo "check-floorplan: no database $(FLOW_DIR)/3_place.odb, run the flow to placement first"; exit 1; }
+	ODB=$(FLOW_DIR)/3_place.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+check-slvt:
+	@test -f $(FLOW_DIR)/3_place.odb || { echo "check-slvt: no database $(FLOW_DIR)/3_place.odb, run the flow to placement first"; exit 1; }
+	ODB=$(FLOW_DIR)/3_place.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl

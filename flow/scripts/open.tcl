@@ -239,7 +239,7 @@ proc stitch_chain {index flops} {
     set old [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
-    if {$old ne "NULL"} {
+    if {$old ne "NULL" && [string match "scan_out*" [$old getName]]} {
         remove_tie_off $old
     }
 }
@@ -252,6 +252,10 @@ proc remove_tie_off {net} {
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
+            return
+        }
+        if {![string match {TIE*} [[[$iterm getInst] getMaster] getName]] &&
+            ![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
             return
         }
     }

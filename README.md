@@ -1,42 +1,78 @@
 # TCP splice engine
 
 The TCP splice engine rewrites one TCP header every two core cycles for a load-balancing DPU.
-It looks up a pair of connections in a table of 2,048 records, rewrites sequence, acknowledgment,
-SACK edges, timestamps and window, patches the checksum, and sends the header out a fixed number
-of cycles later. It is built flat in ASAP7 at 1.0 GHz, with 24 SRAM macros and a PLL black box.
+The classifier hands it the first 128 bytes of each packet in one or two 512-bit beats, with the
+pair index and direction in the sideband. The engine reads that pair's record from a table of
+2,048 records in 24 SRAM macros, adds the sequence delta, subtracts the opposite delta from the
+acknowledgment and the SACK edges, offsets the timestamps, rescales the window, patches the
+checksum incrementally, and raises the highest sequence and acknowledgment of the pair and its
+close state. Every header leaves exactly 12 core cycles after its first beat. Software installs
+and reads records and reads 48-bit statistics counters over an AHB-Lite port, and a PLL black box
+makes the 1.0 GHz core clock. The block is built flat in ASAP7 with Yosys and OpenROAD.
+
+![Placed design](runs/flow2-place.png)
+
+The picture shows the placed design of run flow2: the two macro tiers, the middle band between
+them and the PLL at the south edge.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | the design plan and specification: pipeline, pair table, clocks and resets, floorplan, power grid, sizes |
+| `doc/interface.rst` | every port and register, and what happens where requests meet |
+| `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
+| `runs/README.rst` | the table of implementation runs, with one record per run that decided something |
 
 ## Status
 
-This checkout holds the start of the work and is not signed off. No layout exists yet, so there is
-no layout picture and no measured figure.
+The design is not signed off. Every check that needs only the sources passes, and the flow runs
+from synthesis through placement. Clock tree synthesis, routing and the full sign-off run have
+not been done yet, and placed timing misses the target (see below).
 
-| Target | Specification | Measured |
-|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | not built |
-| Throughput | 500 Mpps | not measured (bench not finished) |
-| Latency | at most 14 cycles, same for every packet | not measured |
-| Cells | about 48,000 | not synthesized |
-| SLVT share | at most 25% | not synthesized |
-| IR drop | 2.5% VDD, 2% VDDPLL | not built |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | 500 Mpps | 500 Mpps | src4 (testbench run `workload`) |
+| Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | src4 |
+| Cells | about 48,000 | 63,396 standard cells | flow2, synthesis |
+| Starting utilization | 53% at 1.6:1 | 53.0%, die 334.4 x 209.0 um | flow2, floorplan |
+| Setup at SS, placed, 5% OCV | WNS no worse than -50 ps | see runs/README.rst | flow2, placement |
+| SLVT share | at most 25% | not measured yet | |
+| IR drop | 2.5% VDD, 2% VDDPLL | not measured yet | |
+| Coverage | 90% of lines and branches | pass | src4 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | src4 |
 
-What is here:
-
-| Part | State |
-|---|---|
-| `doc/interface.rst` | ports and registers, first version |
-| `model/splice_model.py` | reference model of the rewrite, with a self-test against full checksum recomputation (runs in CI) |
-| `model/make_cases.py`, `tests/cases/` | generator of the bench's vectors, and its output |
-| `model/pair_record.m` | Murphi model of the pair-record pipeline (not yet run in the project's make) |
-| `rtl/` | part of the units: pair table, banks, read mux, state update, option locator, register port, statistics, clock and reset, wrappers. The top level, the header aligner, rewrite adders, checksum patcher, delay line and merge are not written yet, so the RTL does not elaborate |
-| `scripts/check_floorplan.tcl` | floorplan target check, not yet run on a database |
-| `signoff/` | sign-off configuration and the specification's locked limits |
-
-Open: the top level and the rest of the header path, the testbench, design.json, constraints, the
-flow and every sign-off check past `lock`.
+What is closed and what is open is listed in `runs/README.rst` and in the review table.
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off), Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog and Python 3.11. CI runs `.ci/run`, which is the test command:
+The project needs these tools on the machine:
+
+* `signoff`, the installed sign-off command. Only its SIGNOFF PASS counts as signed off.
+* Yosys with read_slang, OpenROAD with the ASAP7 platform of OpenROAD-flow-scripts under
+  `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3.11.
+* rumur (Debian package) for `make model`, which runs outside CI.
+
+## Building
+
+`build/` holds every output and is not committed. The main targets are:
+
+| Target | What it does |
+|---|---|
+| `make place` | synthesis, scan flop swap and stitching, constraints, floorplan, macros, power grid, placement |
+| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and routing layers of the placed database |
+| `make reset-sim` | four-state reset simulation of the RTL and the synthesized netlist in func and bypass |
+| `make scan-sim SCAN_NETLIST=...` | scan shift through every chain of a stitched netlist |
+| `make model` | Murphi model check of the pair-record protocol |
+
+A stage reruns when the content of its inputs or settings changes, not their dates. `THREADS`
+(default 8) pins the thread count of every OpenROAD stage, so runs repeat exactly.
+
+## Tests
+
+The test command is `.ci/run`. It runs `signoff run --only lock,design,bench,mutants`, the
+reference model's self-test, the flow through placement (each stage stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
+`signoff run --early` on the placed database and the floorplan check.
 
     bash .ci/run
