@@ -39,7 +39,9 @@ export DONT_USE := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
 # Synthesis
 export SYNTH_PARAMS ?= STAT_COUNTERS=8
-export SYNTH_PERIOD_PS ?= 850
+# ABC maps for 650 ps. At 850 ps it left ripple carries in the cycle-7 SACK subtractors, which
+# missed by 107 ps once placed (run flow2).
+export SYNTH_PERIOD_PS ?= 650
 export SYNTH_UNITS := header_aligner option_locator rewrite_adders checksum_patcher delay_line \
     header_merge pair_table bank_read_mux state_update register_port statistics clock_reset
 export RTL_FILES
@@ -135,10 +137,16 @@ $(FLOW_DIR)/stamps/pdn: $(SCRIPTS)/pdn.tcl $(SCRIPTS)/open.tcl FORCE
 $(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/stamps/pdn $(FLOW_DIR)/2_3_macro.odb
 	$(call openroad_stage,pdn)
 
-$(FLOW_DIR)/stamps/place: $(SCRIPTS)/place.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/place_global: $(SCRIPTS)/place_global.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(PLACE_DENSITY))
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place $(FLOW_DIR)/2_4_pdn.odb
+$(FLOW_DIR)/3_1_place_gp.odb: $(FLOW_DIR)/stamps/place_global $(FLOW_DIR)/2_4_pdn.odb
+	$(call openroad_stage,place_global)
+
+$(FLOW_DIR)/stamps/place: $(SCRIPTS)/place.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place $(FLOW_DIR)/3_1_place_gp.odb
 	$(call openroad_stage,place)
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -152,3 +160,45 @@ flow: place
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Clock tree, routing and final views
+
+$(FLOW_DIR)/stamps/cts: $(SCRIPTS)/cts.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb
+	$(call openroad_stage,cts)
+
+$(FLOW_DIR)/stamps/grt: $(SCRIPTS)/grt.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/4_cts.odb
+	$(call openroad_stage,grt)
+
+$(FLOW_DIR)/stamps/drt: $(SCRIPTS)/drt.tcl $(SCRIPTS)/open.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/drt $(FLOW_DIR)/5_1_grt.odb
+	$(call openroad_stage,drt)
+
+$(FLOW_DIR)/stamps/finish: $(SCRIPTS)/finish.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
+	$(call stamp)
+
+# The database, netlist, DEF and GDS are written together by one session.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish $(FLOW_DIR)/5_2_route.odb
+	$(call openroad_stage,finish)
+
+$(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
+
+# Sign-off
+# It reads the committed configuration from the checkout's root and always runs anew.
+SIGNOFF_DIR ?= build/signoff/full
+
+.PHONY: cts grt route finish signoff
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+finish: $(FLOW_DIR)/6_final.odb
+
+signoff: $(FLOW_DIR)/6_final.odb
+	signoff run signoff/tcp_splice.toml --out $(SIGNOFF_DIR)

@@ -40,3 +40,11 @@ check-floorplan:
 check-slvt:
 	@test -f $(FLOW_DIR)/3_place.odb || { echo "check-slvt: no database $(FLOW_DIR)/3_place.odb, run the flow to placement first"; exit 1; }
 	ODB=$(FLOW_DIR)/3_place.odb openroad -exit -no_init -threads 1 scripts/check_slvt.tcl
+
+# Layout picture of the placed database for the README
+.PHONY: picture
+
+picture:
+	@test -f $(FLOW_DIR)/3_place.odb || { echo "picture: no database $(FLOW_DIR)/3_place.odb"; exit 1; }
+	ODB=$(FLOW_DIR)/3_place.odb PICTURE=$(abspath runs/flow2-place.png) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_init flow/scripts/picture.tcl

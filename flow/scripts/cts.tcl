@@ -10,8 +10,7 @@ foreach pattern $::env(DONT_USE) {
 set block [ord::get_db_block]
 
 # Clock root
-# The tree starts at the bypass mux, which the core clock reaches from the PLL. The mux output
-# also drives core_clk_out through its own buffer, which must stay on the root net.
+# The tree starts at the bypass mux, which the core clock reaches from the PLL.
 set pll_net [get_nets -of_objects [get_property [get_clocks core_clk] sources]]
 set root_pin ""
 foreach pin [get_pins -of_objects $pll_net -filter "direction == input"] {
@@ -25,36 +24,319 @@ if {$root_pin eq ""} {
 }
 set root_net [$block findNet [get_full_name [get_nets -of_objects $root_pin]]]
 set forward_inst [[[[$block findBTerm core_clk_out] getNet] getFirstOutput] getInst]
-utl::info FLW 81 "clock root [get_full_name $root_pin], forwarded clock buffer [$forward_inst getName]"
+set forward_pin [$forward_inst findITerm A]
+if {[$forward_pin getNet] ne $root_net} {
+    utl::error FLW 81 "core_clk_out is not driven from [$root_net getName]"
+}
+utl::info FLW 82 "clock root [get_full_name $root_pin], forwarded clock buffer [$forward_inst getName]"
 
-# SRAM clock pins
-# The SRAMs come off the tree and are hung on it again after it is built, higher than their
-# channel registers, so that they are clocked early enough for the SRAMs' 50 ps hold.
+# Sinks kept off the tree
+# The SRAMs come off the tree and are hung on it again higher than their channel registers,
+# so that they are clocked early enough for their 50 ps hold. The forwarded clock buffer stays
+# on the root net, where the tree builder would make it a leaf.
 set sram_pins {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$inst getName] eq "u_pll"} {
+    if {![[$inst getMaster] isBlock] || [$inst getName] eq "u_pll"} {
         continue
     }
     set clock [$inst findITerm clk]
     if {$clock eq "NULL" || [$clock getNet] ne $root_net} {
-        utl::error FLW 82 "SRAM [$inst getName] is not clocked from [$root_net getName]"
+        utl::error FLW 83 "SRAM [$inst getName] is not clocked from [$root_net getName]"
     }
     $clock disconnect
     lappend sram_pins $clock
 }
-utl::info FLW 83 "[llength $sram_pins] SRAM clock pins taken off the tree"
+$forward_pin disconnect
+utl::info FLW 84 "[llength $sram_pins] SRAM clock pins and the forwarded clock buffer taken off the tree"
 
 # Tree
 # The tree builder cannot start at the PLL, a block whose output it does not take for a driver,
 # and crashes while balancing latencies. For the build alone the core clock is defined at the
-# mux output, and the SDC is read again once the tree stands.
+# mux output, and the SDC is read again once the tree stands. The mux is locked beside the PLL,
+# since the builder would move it to the middle of its sinks. Clock wires are estimated on M5,
+# where the trunks are routed, and clock gates are clustered as tightly as registers, because
+# the builder's default for them reaches across half the core.
 create_generated_clock -name core_clk -source [get_ports pll_ref_clk] -multiply_by 10 $root_pin
+set root_inst [$block findInst [get_full_name [get_cells -of_objects $root_pin]]]
+$root_inst setPlacementStatus LOCKED
 
-# Clock wires are estimated on M5, where the tree is routed, rather than at the platform's
-# average of the lower layers.
+# Root buffer
+# The mux is a weak AO22 cell, so a strong buffer beside it drives the trunk. It is locked too.
+lassign [$root_inst getLocation] x y
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$root_net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_root -net_name clock_root
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root_buffer [$iterm getInst]
+    }
+}
+$root_buffer setPlacementStatus LOCKED
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
+    -repair_clock_nets
+$root_inst setPlacementStatus PLACED
+$root_buffer setPlacementStatus PLACED
+$forward_pin connect $root_net
+
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+
+# Clock arrivals
+# Arrivals are those of the sign-off's port budgets, in ps at each corner. Each register belongs
+# to the clock gate above it, or to the ungated tree.
+proc latency {pin corner} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times core_clk $corner]} {
+        utl::error FLW 85 "no core_clk arrival at [get_full_name $pin]"
+    }
+    return [expr {1e12 * [dict get $times core_clk $corner]}]
+}
+
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        }
+        if {![string match BUF* $master]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return tree
+}
+
+proc register_arrivals {} {
+    set arrivals {}
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    dict for {pin corners} [dict get $latencies core_clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set arrivals [$iterm getInst] [list [clock_gate_of $iterm] \
+            [expr {1e12 * [dict get $corners ss]}] [expr {1e12 * [dict get $corners ff]}]]
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+proc group_means {arrivals} {
+    set groups {}
+    dict for {inst arrival} $arrivals {
+        lassign $arrival group ss ff
+        dict lappend groups $group [list $ss $ff]
+    }
+    set means {}
+    dict for {group values} $groups {
+        dict set means $group [list [mean [lmap v $values {lindex $v 0}]] [mean [lmap v $values {lindex $v 1}]] [llength $values]]
+    }
+    return $means
+}
+
+# Delay ahead of a clock gate, one buffer at a time
+proc delay_gate {gate count} {
+    set inst [[ord::get_db_block] findInst $gate]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set clock [$inst findITerm CLK]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+            -load_pins [get_pins "$gate/CLK"] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_delay -net_name clock_delay
+    }
+}
+
+# Gated branches
+# The builder balances the gated branches coarsely. A branch that arrives more than 25 ps ahead
+# of the mean at the slow corner gets delay buffers ahead of its gate, about 20 ps each. Port
+# registers sit behind the ingress and egress gates, so this also brings them to the mean.
+for {set round 0} {$round < 2} {incr round} {
+    set arrivals [register_arrivals]
+    set overall [mean [lmap {inst arrival} $arrivals {lindex $arrival 1}]]
+    set added 0
+    dict for {group figures} [group_means $arrivals] {
+        lassign $figures ss ff count
+        set early [expr {$overall - $ss}]
+        if {$group ne "tree" && $early > 25.0} {
+            set buffers [expr {max(1, int(round(($early - 5.0) / 20.0)))}]
+            delay_gate $group $buffers
+            incr added $buffers
+        }
+    }
+    utl::info FLW 86 [format "gated branches, round %d: mean %.1f ps at ss, %d delay buffers added" $round $overall $added]
+    estimate_parasitics -placement
+}
+
+# SRAM clocks
+# Each SRAM gets its own buffer on the tree net that reaches it 70 ps at the fast corner ahead
+# of the earliest register that drives its inputs, leaving 25 ps for the buffer and its wire
+# and 45 ps of lead. A buffer that still arrives late is moved one level up.
+proc clock_path_up {iterm stop} {
+    set path {}
+    set net [$iterm getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+        set driver [$net getFirstOutput]
+        set inst [$driver getInst]
+        lappend path [list $net [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]]
+        if {[$inst getName] eq $stop} {
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        set net [$input getNet]
+    }
+    return $path
+}
+
+proc sram_launch {sram arrivals} {
+    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+    set earliest ""
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $arrivals $inst]} {
+            set ff [lindex [dict get $arrivals $inst] 2]
+            if {$earliest eq "" || $ff < [lindex $earliest 1]} {
+                set earliest [list $inst $ff]
+            }
+        }
+    }
+    if {$earliest eq ""} {
+        utl::error FLW 87 "no register drives SRAM [$sram getName]"
+    }
+    return $earliest
+}
+
+set sram_lead 45.0
+set root_name [get_full_name [get_cells -of_objects $root_pin]]
+set arrivals [register_arrivals]
+set sram_plan {}
+foreach clock $sram_pins {
+    set sram [$clock getInst]
+    lassign [sram_launch $sram $arrivals] register launch_ff
+    set path [clock_path_up [$register findITerm CLK] $root_name]
+    set level [expr {[llength $path] - 1}]
+    for {set i 0} {$i < [llength $path]} {incr i} {
+        if {[latency [lindex $path $i 1] ff] <= $launch_ff - $sram_lead - 25.0} {
+            set level $i
+            break
+        }
+    }
+    lassign [$clock getAvgXY] ok x y
+    set buffer "sram_clock_[llength [dict keys $sram_plan]]"
+    make_instance $buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+    make_net $buffer
+    connect_pin $buffer $buffer/Y
+    connect_pin $buffer [get_pins "[$sram getName]/clk"]
+    connect_pin [get_nets [[lindex $path $level 0] getName]] $buffer/A
+    [$block findInst $buffer] setLocation $x $y
+    [$block findInst $buffer] setPlacementStatus PLACED
+    dict set sram_plan $sram [list $register $launch_ff $path $level]
+}
+estimate_parasitics -placement
+
+for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    dict for {sram plan} $sram_plan {
+        lassign $plan register launch_ff path level
+        set lead [expr {$launch_ff - [latency [get_pins "[$sram getName]/clk"] ff]}]
+        if {$lead < $sram_lead && $level < [llength $path] - 1} {
+            incr level
+            set buffer [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
+            disconnect_pin [get_nets [[[$buffer findITerm A] getNet] getName]] [$buffer getName]/A
+            connect_pin [get_nets [[lindex $path $level 0] getName]] [$buffer getName]/A
+            dict set sram_plan $sram [list $register $launch_ff $path $level]
+            incr moved
+        }
+    }
+    if {!$moved} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# Timing repair
+# Hold is repaired with scan_en free, so that the shift paths into the scan inputs get their hold
+# buffers too. The fast corner sets the hold repair.
+repair_design
+repair_timing -setup -repair_tns 10 -max_passes 4
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+
+# Legal placement
+detailed_placement
+tee -variable ::placement_messages -quiet {check_placement -verbose}
+if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
+    utl::error FLW 88 "check_placement failed:\n$::placement_messages"
+}
+estimate_parasitics -placement
+
+# Clock figures
+# Insertion is counted from the mux output. A port register more than 30 ps from the mean
+# arrival, or an SRAM with less than 45 ps of lead at the fast corner, stops the stage.
+set arrivals [register_arrivals]
+set handle [open $report_dir/4_cts_clock.txt w]
+set mux_ss [latency $root_pin ss]
+set mux_ff [latency $root_pin ff]
+foreach corner {ss ff} column {1 2} root [list $mux_ss $mux_ff] {
+    set values [lmap {inst arrival} $arrivals {lindex $arrival $column}]
+    set mean_$corner [mean $values]
+    puts $handle [format "%s registers %d mean_ps %.1f min_ps %.1f max_ps %.1f spread_ps %.1f insertion_from_mux_ps %.1f" \
+        $corner [llength $values] [set mean_$corner] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [expr {[set mean_$corner] - $root}]]
+}
+
+set port_cells [concat \
+    [get_fanout -from [get_ports {in_*}] -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports {in_tready in_core_reset out_*}] -startpoints_only -only_cells -flat]]
+set worst_port 0.0
+set port_count 0
+foreach cell $port_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![dict exists $arrivals $inst]} {
+        continue
+    }
+    lassign [dict get $arrivals $inst] group ss ff
+    set off [expr {max(abs($ss - $mean_ss), abs($ff - $mean_ff))}]
+    set worst_port [expr {max($worst_port, $off)}]
+    incr port_count
+}
+puts $handle [format "port registers %d worst_offset_from_mean_ps %.1f" $port_count $worst_port]
+
+set worst_lead ""
+dict for {sram plan} $sram_plan {
+    lassign $plan register launch_ff path level
+    set launch_ff [lindex [dict get $arrivals $register] 2]
+    set lead [expr {$launch_ff - [latency [get_pins "[$sram getName]/clk"] ff]}]
+    puts $handle [format "sram %s lead_ff_ps %.1f level %d" [$sram getName] $lead $level]
+    if {$worst_lead eq "" || $lead < $worst_lead} {
+        set worst_lead $lead
+    }
+}
+puts $handle [format "sram worst_lead_ff_ps %.1f" $worst_lead]
+close $handle
+report_clock_skew -setup > $report_dir/4_cts_skew.txt
+report_clock_skew -hold >> $report_dir/4_cts_skew.txt
+
+report_stage 4_cts
+set handle [open $report_dir/4_cts.txt a]
+puts $handle [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -corner ff]]
+close $handle
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_hold.txt
+write_db $flow_dir/4_cts.odb
+
+if {$worst_port > 30.0} {
+    utl::error FLW 89 [format "a port register is %.1f ps from the mean clock arrival" $worst_port]
+}
+if {$worst_lead < $sram_lead} {
+    utl::error FLW 90 [format "an SRAM clock leads its registers by %.1f ps at the fast corner" $worst_lead]
+}

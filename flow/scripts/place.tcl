@@ -1,37 +1,20 @@
-# Global and detailed placement
+# Repair and detailed placement
 source flow/scripts/open.tcl
 
-read_db $flow_dir/2_4_pdn.odb
+# The global placement and the chain stitching run in a session of their own, because the
+# timer of a session that has rewired the chains crashed in repair_design.
+read_db $flow_dir/3_1_place_gp.odb
 read_mode func
 set_parasitics
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells -quiet */$pattern]
 }
 
-# Global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
-# Scan chains by location
-# The chains were stitched in name order at the scan swap. They are cut again from the flops
-# sorted by row and then by x, so each chain covers one horizontal band of the core.
-proc by_location {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    set band_a [expr {$ay / 10000}]
-    set band_b [expr {$by / 10000}]
-    if {$band_a != $band_b} {
-        return [expr {$band_a - $band_b}]
-    }
-    return [expr {$band_a % 2 ? $bx - $ax : $ax - $bx}]
-}
-lassign [scan_domains] core fabric
-stitch_chains [lsort -command by_location $core] [lsort -command by_location $fabric]
-
 # Electrical and setup repair
 # Slew, capacitance and fanout first, so the setup repair starts from buffered nets.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 20 -max_passes 4
+repair_timing -setup -repair_tns 50 -max_passes 4
 
 # Detailed placement
 detailed_placement

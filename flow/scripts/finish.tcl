@@ -1,0 +1,51 @@
+# Fill, final views and reports
+source flow/scripts/open.tcl
+
+read_db $flow_dir/5_2_route.odb
+
+# Filler
+# Plain filler only, because decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+tee -variable ::placement_messages -quiet {check_placement -verbose}
+if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
+    utl::error FLW 120 "check_placement failed after fill:\n$::placement_messages"
+}
+
+# Database, netlist and DEF
+# They are written before extraction, which drops the router's patches.
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+write_verilog $flow_dir/6_final.v
+
+# GDS
+# KLayout merges the kit's cell layouts into the DEF. The SRAMs and the PLL have no layout and
+# stay empty cells. The technology file names its LEFs by absolute path, so the DEF may be read
+# from any folder.
+set util_dir [file normalize $::env(PLATFORM_DIR)/../../util]
+set layout_tech $flow_dir/objects/klayout.lyt
+file mkdir $flow_dir/objects
+exec python3 $util_dir/generate_klayout_tech.py --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $layout_tech --lef-files $::env(TECH_LEF) {*}$::env(LEFS) --reference-dir $flow_dir
+set cell_layouts [glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds]
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*|pll_core}
+exec klayout -zz -rd design_name=$top -rd in_def=$flow_dir/6_final.def -rd in_files=[join $cell_layouts] \
+    -rd seal_file= -rd out_file=$flow_dir/6_final.gds -rd tech_file=$layout_tech -rd layer_map= \
+    -r $util_dir/def2stream.py > $flow_dir/logs/finish_gds.log 2>@1
+if {![file exists $flow_dir/6_final.gds]} {
+    utl::error FLW 121 "KLayout wrote no GDS (see $flow_dir/logs/finish_gds.log)"
+}
+
+# Timing on extracted parasitics
+set ::clock_tree_built 1
+read_mode func
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage 6_final
+set handle [open $report_dir/6_final.txt a]
+puts $handle [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -corner ff]]
+close $handle
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/6_final_hold.txt
+report_clock_skew -setup > $report_dir/6_final_skew.txt
+report_clock_skew -hold >> $report_dir/6_final_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.txt
