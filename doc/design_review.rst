@@ -34,8 +34,11 @@ First review
        stages. The delay line is split by byte lanes and crosses the macro tiers on M6. The
        option locator is placed west, the cycle-7 rewrite, checksum patcher and merge east
        (plan, Floorplan).
-     - floorplan and global placement stages, band density and global route congestion
-       (not run yet)
+     - floorplan and global placement stages, band density and global route congestion.
+       Run flow3 places 54% of the band's free area with cells, against the third the fix
+       assumed, because the placer is not yet held to the plan's regions and leaves the end
+       regions nearly empty. Global routing has not been run, so the congestion is not known
+       yet (open).
    * - DR-2
      - Two VLAN tags, IHL 15 and a 60-byte TCP header end at byte 142, beyond the two beats.
        Either a third beat is taken as a new header, or SACK edges that travel with the
@@ -119,7 +122,9 @@ First review
      - Unit table, flip-flop count and outline re-baselined. The trial synthesis sets the
        figures, ``STAT_COUNTERS`` is then chosen within 8 to 32, and the planned size is
        corrected if it is still off (plan, Sizes).
-     - synthesis stage, cell count by unit (not run yet)
+     - synthesis stage, cell count by unit. Run flow2 gives 63,396 standard cells, so
+       ``STAT_COUNTERS`` is 8 and the plan's sizes are corrected to the synthesis (plan,
+       Sizes). Open: the block stays 32% above the 48,000 of the requirements.
 
 Second review
 -------------

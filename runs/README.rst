@@ -24,12 +24,48 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - DRC count
      - Area (um²)
      - Record
-   * -
+   * - src4
+     - sources (lock, design, bench, coverage, mutants)
      -
      -
      -
      -
      -
      -
+     - ``src4-sources.rst``
+   * - flow1
+     - placement, no repair
+     - -210.4
+     - -74,410.7
+     - not run
+     - not run
+     - not run
+     - 10,947
+     - ``flow1-place.rst``
+   * - flow2
+     - crash in ``repair_design`` at placement
      -
      -
+     -
+     -
+     -
+     - 10,283
+     - ``flow2-place.rst``
+   * - flow2c
+     - placement with repair
+     - -107.1
+     - -1,943.3
+     - not run
+     - not run
+     - not run
+     - 11,307
+     - ``flow2-place.rst``
+   * - flow3
+     - placement with repair, synthesis for 650 ps
+     - -77.5
+     - -1,137.1
+     - not run
+     - not run
+     - not run
+     - 11,221
+     - ``flow3-place.rst``

@@ -46,5 +46,5 @@ check-slvt:
 
 picture:
 	@test -f $(FLOW_DIR)/3_place.odb || { echo "picture: no database $(FLOW_DIR)/3_place.odb"; exit 1; }
-	ODB=$(FLOW_DIR)/3_place.odb PICTURE=$(abspath runs/flow2-place.png) QT_QPA_PLATFORM=offscreen \
+	ODB=$(FLOW_DIR)/3_place.odb PICTURE=$(abspath runs/flow3-place.png) QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -no_init flow/scripts/picture.tcl

@@ -60,17 +60,6 @@ create_generated_clock -name core_clk -source [get_ports pll_ref_clk] -multiply_
 set root_inst [$block findInst [get_full_name [get_cells -of_objects $root_pin]]]
 $root_inst setPlacementStatus LOCKED
 
-# Root buffer
-# The mux is a weak AO22 cell, so a strong buffer beside it drives the trunk. It is locked too.
-lassign [$root_inst getLocation] x y
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$root_net getName]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_root -net_name clock_root
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        set root_buffer [$iterm getInst]
-    }
-}
-$root_buffer setPlacementStatus LOCKED
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
@@ -78,7 +67,6 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
     -repair_clock_nets
 $root_inst setPlacementStatus PLACED
-$root_buffer setPlacementStatus PLACED
 $forward_pin connect $root_net
 
 set ::clock_tree_built 1
@@ -89,6 +77,7 @@ estimate_parasitics -placement
 # Arrivals are those of the sign-off's port budgets, in ps at each corner. Each register belongs
 # to the clock gate above it, or to the ungated tree.
 proc latency {pin corner} {
+    sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $times core_clk $corner]} {
         utl::error FLW 85 "no core_clk arrival at [get_full_name $pin]"
@@ -229,16 +218,18 @@ foreach clock $sram_pins {
             break
         }
     }
-    lassign [$clock getAvgXY] ok x y
-    set buffer "sram_clock_[llength [dict keys $sram_plan]]"
-    make_instance $buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
-    make_net $buffer
-    connect_pin $buffer $buffer/Y
-    connect_pin $buffer [get_pins "[$sram getName]/clk"]
-    connect_pin [get_nets [[lindex $path $level 0] getName]] $buffer/A
-    [$block findInst $buffer] setLocation $x $y
-    [$block findInst $buffer] setPlacementStatus PLACED
     dict set sram_plan $sram [list $register $launch_ff $path $level]
+}
+dict for {sram plan} $sram_plan {
+    lassign $plan register launch_ff path level
+    [$sram findITerm clk] connect [lindex $path $level 0]
+}
+utl::info FLW 91 "[dict size $sram_plan] SRAM clock pins hung on the tree"
+estimate_parasitics -placement
+dict for {sram plan} $sram_plan {
+    lassign [[$sram findITerm clk] getAvgXY] ok x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "[$sram getName]/clk"] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock -net_name sram_clock
 }
 estimate_parasitics -placement
 
@@ -250,8 +241,9 @@ for {set round 0} {$round < 3} {incr round} {
         if {$lead < $sram_lead && $level < [llength $path] - 1} {
             incr level
             set buffer [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
-            disconnect_pin [get_nets [[[$buffer findITerm A] getNet] getName]] [$buffer getName]/A
-            connect_pin [get_nets [[lindex $path $level 0] getName]] [$buffer getName]/A
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [lindex $path $level 0]
             dict set sram_plan $sram [list $register $launch_ff $path $level]
             incr moved
         }

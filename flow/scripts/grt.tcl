@@ -15,6 +15,37 @@ foreach pattern $::env(DONT_USE) {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# PLL pin access
+# The routing obstructions over the PLL end at its north edge on M4 to M7, which covers its M5
+# pins, so the router finds no access point for them. They are cut back to the pins' lower
+# edge, which opens a strip of 0.2 um over the PLL for the pin wires alone.
+set block [ord::get_db_block]
+set pll [$block findInst u_pll]
+set pll_box [$pll getBBox]
+set pin_bottom [$pll_box yMax]
+foreach iterm [$pll getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach box [[$iterm getMTerm] getMPins] {
+        foreach shape [$box getGeometry] {
+            set pin_bottom [expr {min($pin_bottom, [$pll_box yMin] + [$shape yMin])}]
+        }
+    }
+}
+set trimmed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box yMax] == [$pll_box yMax] && [$box xMin] <= [$pll_box xMin] && [$box xMax] >= [$pll_box xMax]} {
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax]] x0 y0 x1
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $pin_bottom
+        incr trimmed
+    }
+}
+utl::info FLW 104 "$trimmed obstructions over the PLL cut back to [ord::dbu_to_microns $pin_bottom] um"
+
 # Overflow of the last global route, from the router's congestion table
 proc route_overflow {command} {
     tee -variable ::route_messages -quiet $command

@@ -1,9 +1,11 @@
 # Layout picture of a database (env ODB, PICTURE), without the power grid
 read_db $::env(ODB)
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
 
 set box [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \

@@ -10,10 +10,11 @@ close state. Every header leaves exactly 12 core cycles after its first beat. So
 and reads records and reads 48-bit statistics counters over an AHB-Lite port, and a PLL black box
 makes the 1.0 GHz core clock. The block is built flat in ASAP7 with Yosys and OpenROAD.
 
-![Placed design](runs/flow2-place.png)
+![Placed design](runs/flow3-place.png)
 
-The picture shows the placed design of run flow2: the two macro tiers, the middle band between
-them and the PLL at the south edge.
+The picture is the placement density of run flow3: the two macro tiers (orange), the middle band
+between them, the channels, and the PLL at the south edge. Most logic sits in the middle band
+and the channels, and the end regions are still nearly empty.
 
 ## Documents
 
@@ -27,19 +28,23 @@ them and the PLL at the south edge.
 ## Status
 
 The design is not signed off. Every check that needs only the sources passes, and the flow runs
-from synthesis through placement. Clock tree synthesis, routing and the full sign-off run have
-not been done yet, and placed timing misses the target (see below).
+from synthesis through placement. Placed timing misses its target by 27.5 ps, and clock tree
+synthesis, routing and the full sign-off run have not been done yet. CI takes about 40 minutes
+on this machine (run of `.ci/run` on a clean clone: 5 passed, 0 failed), against the 20 it aims
+at, mostly for global placement and the power grid.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 500 Mpps | 500 Mpps | src4 (testbench run `workload`) |
 | Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | src4 |
-| Cells | about 48,000 | 63,396 standard cells | flow2, synthesis |
-| Starting utilization | 53% at 1.6:1 | 53.0%, die 334.4 x 209.0 um | flow2, floorplan |
-| Setup at SS, placed, 5% OCV | WNS no worse than -50 ps | see runs/README.rst | flow2, placement |
+| Cells | about 48,000 | 63,396 standard cells | flow3, synthesis |
+| Starting utilization | 53% at 1.6:1 | 53.0%, die 334.4 x 209.0 um | flow3, floorplan |
+| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS -77.5 ps, TNS -1,137 ps (missed) | flow3, placement |
+| Middle band density at placement | about a third (plan) | 54.1% | flow3, placement |
 | SLVT share | at most 25% | not measured yet | |
 | IR drop | 2.5% VDD, 2% VDDPLL | not measured yet | |
 | Coverage | 90% of lines and branches | pass | src4 |
+| Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | `make reset-sim` on the trial synthesis |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | src4 |
 
 What is closed and what is open is listed in `runs/README.rst` and in the review table.
