@@ -48,3 +48,10 @@ picture:
 	@test -f $(FLOW_DIR)/3_place.odb || { echo "picture: no database $(FLOW_DIR)/3_place.odb"; exit 1; }
 	ODB=$(FLOW_DIR)/3_place.odb PICTURE=$(abspath runs/flow3-place.png) QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -no_init flow/scripts/picture.tcl
+
+# Fanout of the PLL lock, the proof behind its hold false paths
+.PHONY: check-lock
+
+check-lock:
+	@test -f $(FLOW_DIR)/3_place.odb || { echo "check-lock: no database $(FLOW_DIR)/3_place.odb, run the flow to placement first"; exit 1; }
+	ODB=$(FLOW_DIR)/3_place.odb openroad -exit -no_init -threads 1 scripts/check_lock_fanout.tcl

@@ -1269,7 +1269,7 @@ module tcp_splice_tb;
     counter_section();
   endtask
 
-  // reset helpers
+  // reset tasks
   task automatic fabric_reset_pulse(input realtime width);
     realtime release_at;
     fabric_rst_n = 0;

@@ -96,7 +96,7 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}] ;# asynchronous
 # Lock is asynchronous and goes through sync_2ff into the fabric domain and through the core
 # reset_sync into the core domain. One core period bounds the wire to the first stages.
 set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]
-set_false_path -hold -from [get_pins u_pll/lock] ;# an asynchronous source has no hold relation
+set_false_path -hold -from [get_pins u_pll/lock] ;# an asynchronous source has no hold relation, and it reaches only synchronizers (make check-lock)
 
 # Core and fabric crossings
 # The clocks are asynchronous. Single bits cross through sync_2ff, and the staging, read-back and

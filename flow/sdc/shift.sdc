@@ -75,7 +75,7 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 # The PLL is held in reset throughout test mode, but its lock output stays asynchronous to both
 # clocks. One shift period bounds it.
 set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/lock]
-set_false_path -hold -from [get_pins u_pll/lock] ;# an asynchronous source has no hold relation
+set_false_path -hold -from [get_pins u_pll/lock] ;# an asynchronous source has no hold relation, and it reaches only synchronizers (make check-lock)
 
 # Core and fabric crossings
 # The tester drives test_clk and fabric_clk independently, so the domains stay asynchronous in
