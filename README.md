@@ -66,6 +66,8 @@ The project needs these tools on the machine:
 |---|---|
 | `make place` | synthesis, scan flop swap and stitching, constraints, floorplan, macros, power grid, placement |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and routing layers of the placed database |
+| `make check-lock` | fanout of the PLL lock, the proof behind its hold false paths in the SDCs |
+| `make picture` | placement density picture of the placed database |
 | `make reset-sim` | four-state reset simulation of the RTL and the synthesized netlist in func and bypass |
 | `make scan-sim SCAN_NETLIST=...` | scan shift through every chain of a stitched netlist |
 | `make model` | Murphi model check of the pair-record protocol |
@@ -78,6 +80,6 @@ A stage reruns when the content of its inputs or settings changes, not their dat
 The test command is `.ci/run`. It runs `signoff run --only lock,design,bench,mutants`, the
 reference model's self-test, the flow through placement (each stage stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed database and the floorplan check.
+`signoff run --early` on the placed database, the floorplan check and the lock fanout check.
 
     bash .ci/run
