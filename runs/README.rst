@@ -69,3 +69,12 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - not run
      - 11,221
      - ``flow3-place.rst``
+   * - cts1
+     - clock tree trial, global route stopped
+     - -181.0
+     - -71,082.5
+     - not measured
+     - not measured
+     - not run
+     -
+     - ``cts1-trial.rst``
