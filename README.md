@@ -29,9 +29,10 @@ and the channels, and the end regions are still nearly empty.
 
 The design is not signed off. Every check that needs only the sources passes, and the flow runs
 from synthesis through placement. Placed timing misses its target by 27.5 ps, and clock tree
-synthesis, routing and the full sign-off run have not been done yet. CI takes about 40 minutes
-on this machine (run of `.ci/run` on a clean clone: 5 passed, 0 failed), against the 20 it aims
-at, mostly for global placement and the power grid.
+synthesis, routing and the full sign-off run have not been done yet. CI takes about 31 minutes
+on this machine (`.ci/run` on a clean clone of commit 2eccacc: 6 passed, 0 failed, and the same
+WNS and TNS as run flow3), against the 20 it aims at, mostly for global placement and the power
+grid.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
