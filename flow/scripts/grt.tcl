@@ -46,6 +46,21 @@ if {[llength $off_track]} {
 }
 utl::info FLW 106 "every PLL signal pin lies on a routing track"
 
+# Clock rules
+# The tree builder gives the root net of every tree a double-spacing rule, the trees below the
+# clock gates included (233 nets in run flow4). Where a rule's net crosses an overflowing gcell,
+# the router drops that one rule and runs all its rip-up rounds again (GRT-0273), so the route
+# of run flow4 had not ended after 108 minutes. Without the rules it ended in 2 min 22 s with 3 rounds. The
+# clock nets keep default width and spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+utl::info FLW 107 "non-default rules taken off $ndr_nets clock nets"
+
 # Routing layers
 # Signals route on M2 to M7 and reach their M1 pins through vias. The clock keeps to M4 and
 # above, as its tree was estimated. M8 and M9 carry only power.
