@@ -117,25 +117,24 @@ proc route_overflow {command} {
 # Global route
 # The router's own rip-up rounds cost about a minute each at this size and cannot remove an
 # overflow that the placement leaves, so they are capped. What overflow remains is reported,
-# and detailed routing and sign-off judge the result.
+# and detailed routing and sign-off judge the result. Timing-driven routing is off: with it the
+# first route of run route2 took about 20 minutes against 13 without, for the same rounds.
 set iterations $::env(GRT_ITERATIONS)
 set first_overflow [route_overflow [list global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt \
-    -congestion_iterations $iterations -allow_congestion]]
+    -congestion_iterations $iterations -critical_nets_percentage 0 -allow_congestion]]
 if {$first_overflow ne "0"} {
     utl::warn FLW 101 "global route leaves an overflow of $first_overflow (see $report_dir/5_1_grt_congestion.rpt)"
 }
 
 # Repair on global route parasitics
-# Moved and new cells are routed again incrementally after each repair.
+# One incremental window holds every repair, and the moved and new cells are routed once at its
+# end with 3 rip-up rounds. In run route2 an incremental route after each repair, with the
+# router's default rounds, had not ended after 29 minutes. Setup repair works on the worst path
+# of each endpoint once, and hold repair is capped at 5% of the cells, so that the stage ends in
+# bounded time. What is left is reported.
 estimate_parasitics -global_routing
-repair_design
 global_route -start_incremental
-detailed_placement
-set design_overflow [route_overflow [list global_route -end_incremental -allow_congestion]]
-
-# Setup repair works on the worst path of each endpoint once, and hold repair is capped at 5% of
-# the cells, so that the stage ends in bounded time. What is left is reported.
-estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -repair_tns 0 -max_passes 1
 unset_case_analysis [get_ports scan_en]
 # Hold repair stops with RSZ-0060 when it reaches its buffer limit. The buffers it inserted
@@ -144,9 +143,9 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} 
     utl::warn FLW 191 "hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 detailed_placement
-set overflow [route_overflow [list global_route -end_incremental -allow_congestion]]
+set overflow [route_overflow [list global_route -end_incremental -congestion_iterations 3 \
+    -critical_nets_percentage 0 -allow_congestion]]
 
 tee -variable ::placement_messages -quiet {check_placement -verbose}
 if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
@@ -163,7 +162,6 @@ report_stage 5_1_grt
 set handle [open $report_dir/5_1_grt.txt a]
 puts $handle [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -corner ff]]
 puts $handle "overflow_first $first_overflow"
-puts $handle "overflow_design_repair $design_overflow"
 puts $handle "overflow $overflow"
 close $handle
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
