@@ -613,6 +613,12 @@ register clock to output, 55 ps derated SRAM hold and 10 ps uncertainty, that ne
 hold buffer per SRAM input, and each channel keeps room for one. The read path and the SRAM
 input paths both afford the lead.
 
+The tree builder sets the lead itself. It balances the SRAMs on a macro tree of their own
+against the register tree and clocks a macro early by the insertion delay that the Liberty view
+gives its clock pin. The kit's SRAM views give none, so the clock tree stage reads run-time
+copies with an insertion delay of 0.120 ns on the clock pin, and every other stage and the
+sign-off read the kit's views.
+
 Power grid and IR drop
 ----------------------
 

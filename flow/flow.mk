@@ -166,11 +166,29 @@ clean-flow:
 
 # Clock tree, routing and final views
 
-$(FLOW_DIR)/stamps/cts: $(SCRIPTS)/cts.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
-	$(call stamp)
+# SRAM clock lead (DR-9)
+# The tree builder clocks a macro early by the insertion delay that its Liberty view gives the
+# clock pin, and the kit's SRAM views give none. The clock tree stage alone reads run-time copies
+# with SRAM_CTS_DELAY_NS on the clock pin. In trial cts6 a delay of 0.120 ns moved the SRAM leads
+# at the fast corner from -48.1..+24.7 ps to +19.3..+91.6 ps.
+export SRAM_CTS_DELAY_NS ?= 0.120
+SRAM_CTS_LIBS := $(FLOW_DIR)/lib/fakeram_256x128_cts.lib $(FLOW_DIR)/lib/fakeram7_256x32_cts.lib
+CTS_SS_LIBS := $(call kit_libs,SS) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ss.lib
+CTS_FF_LIBS := $(call kit_libs,FF) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ff.lib
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb
-	$(call openroad_stage,cts)
+$(FLOW_DIR)/lib/%_cts.lib: $(KIT_LIB_DIR)/%.lib $(SCRIPTS)/sram_clock_lib.py $(FLOW_DIR)/stamps/cts
+	@mkdir -p $(@D)
+	python3 $(SCRIPTS)/sram_clock_lib.py $< $@ $(SRAM_CTS_DELAY_NS)
+
+$(FLOW_DIR)/stamps/cts: $(SCRIPTS)/cts.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SCRIPTS)/sram_clock_lib.py \
+    $(SDC_FILES) FORCE
+	$(call stamp,$(SRAM_CTS_DELAY_NS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb $(SRAM_CTS_LIBS)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && echo "openroad cts"
+	@SS_LIBS="$(CTS_SS_LIBS)" FF_LIBS="$(CTS_FF_LIBS)" openroad -exit -no_init -threads $(THREADS) \
+	    -log $(FLOW_DIR)/logs/cts.log $(SCRIPTS)/cts.tcl > /dev/null \
+	    || { tail -n 20 $(FLOW_DIR)/logs/cts.log; exit 1; }
 
 # Global route
 # Each rip-up round of the router takes about a minute at this size.

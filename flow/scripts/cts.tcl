@@ -32,7 +32,10 @@ if {[$forward_pin getNet] ne $root_net} {
 utl::info FLW 82 "clock root [get_full_name $root_pin], forwarded clock buffer [$forward_inst getName]"
 
 # SRAMs and the forwarded clock
-# The SRAMs stay on the tree, where the builder gives them a branch of their own. Hung on the
+# The SRAMs stay on the tree, where the builder gives them a branch of their own. The stage reads
+# run-time copies of their Liberty views that give the clock pin an insertion delay
+# (SRAM_CTS_DELAY_NS, flow/scripts/sram_clock_lib.py), and the builder clocks them that much
+# ahead of the registers (DR-9). Hung on the
 # tree by hand above their channel registers instead, the south tier was clocked up to 108 ps
 # after its registers at the fast corner (run cts2). The forwarded clock buffer stays on the
 # root net, where the tree builder would make it a leaf.
