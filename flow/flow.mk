@@ -209,7 +209,10 @@ grt-picture: $(FLOW_DIR)/5_1_grt.odb
 	    openroad -gui -exit -no_init $(SCRIPTS)/congestion_picture.tcl
 
 # Detailed route
-export DRT_END_ITER ?= 64
+# The router's iterations are capped so that the stage ends in bounded time on a global route
+# that still overflows. The violations left are counted in the stage report and judged by
+# sign-off.
+export DRT_END_ITER ?= 30
 
 $(FLOW_DIR)/stamps/drt: $(SCRIPTS)/drt.tcl $(SCRIPTS)/open.tcl FORCE
 	$(call stamp,$(DRT_END_ITER))

@@ -127,25 +127,11 @@ if {$first_overflow ne "0"} {
 }
 
 # Repair on global route parasitics
-# One incremental window holds every repair, and the moved and new cells are routed once at its
-# end with 3 rip-up rounds. In run route2 an incremental route after each repair, with the
-# router's default rounds, had not ended after 29 minutes. Setup repair works on the worst path
-# of each endpoint once, and hold repair is capped at 5% of the cells, so that the stage ends in
-# bounded time. What is left is reported.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 0 -max_passes 1
-unset_case_analysis [get_ports scan_en]
-# Hold repair stops with RSZ-0060 when it reaches its buffer limit. The buffers it inserted
-# stay, and the misses left are reported with the stage.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
-    utl::warn FLW 191 "hold repair stopped: $message"
-}
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-set overflow [route_overflow [list global_route -end_incremental -congestion_iterations 3 \
-    -critical_nets_percentage 0 -allow_congestion]]
+# Not run. Inside an incremental window the resizer has every new buffer's net routed again at
+# once (updateDirtyRoutes under ensureWireParasitic in a debugger backtrace), and the electrical
+# repair of run route3 had not ended after 40 minutes. Before the window it took 21 minutes in
+# run route2, and the incremental route after it had not ended after 29. The clock tree stage
+# repairs on placement parasitics, and what the routed design misses stands in the sign-off.
 
 tee -variable ::placement_messages -quiet {check_placement -verbose}
 if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
@@ -161,14 +147,10 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt
 set handle [open $report_dir/5_1_grt.txt a]
 puts $handle [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -corner ff]]
-puts $handle "overflow_first $first_overflow"
-puts $handle "overflow $overflow"
+puts $handle "overflow $first_overflow"
 close $handle
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/5_1_grt_hold.txt
 name_port_nets
 write_db $flow_dir/5_1_grt.odb
 
-if {$overflow ne "0"} {
-    utl::warn FLW 103 "global route after repair leaves an overflow of $overflow"
-}
