@@ -240,5 +240,8 @@ grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 finish: $(FLOW_DIR)/6_final.odb
 
+# SIGNOFF_ARGS passes more options, such as --record to renew runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(FLOW_DIR)/6_final.odb
-	signoff run signoff/tcp_splice.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_DIR)
+	signoff run signoff/tcp_splice.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS)

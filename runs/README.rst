@@ -123,3 +123,22 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - not run
      -
      - ``flow4-backend.rst``
+   * - route2
+     - global route and clock tree trials on the flow4 databases; ``make signoff`` stopped in
+       global route
+     - -1.6 (cts6)
+     - -1.6 (cts6)
+     - -42.6 (cts6)
+     - 526 (grtA)
+     - not run
+     - 12,047 (cts6)
+     - ``route2-trials.rst``
+   * - route3
+     - ``make signoff`` stopped in the global route stage's repair after 40 minutes
+     -
+     -
+     -
+     - not read
+     - not run
+     -
+     - ``route2-trials.rst``
