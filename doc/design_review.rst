@@ -39,7 +39,11 @@ First review
        route1, no clock tree) overflowed by 211 after 10 rounds, mostly horizontal over the
        north C-macro column and the PLL gap and on into the band. Run flow4 places at a lower
        density and fills the band to 39.8%. The placer is still not held to the plan's regions.
-       The congestion of run flow4 is in its run record once global routing has run (open).
+       With the clock tree and its hold buffers the global route of the flow4 placement
+       overflowed by 526 (trial grtA of run route2, against 218 without the tree), and by 452
+       in run route4, almost all horizontal over the north tier's C-macro group and bank 2,
+       where M6 is the only horizontal layer over the macros. The nets named there are mostly
+       repair and hold buffer nets and the SRAM read data on its way to the read mux (open).
    * - DR-2
      - Two VLAN tags, IHL 15 and a 60-byte TCP header end at byte 142, beyond the two beats.
        Either a third beat is taken as a new header, or SACK edges that travel with the
@@ -119,7 +123,11 @@ First review
        their channel registers, the south tier's SRAMs were clocked up to 108 ps after those
        registers, and left on the builder's tree up to 58 ps after them. In run flow4 every SRAM
        leads by less than 45 ps (-48.1 to +24.7 ps), and hold at FF ends at -64.4 ps after
-       8,119 hold buffers (open).
+       8,119 hold buffers. Since run route4 the tree builder reads SRAM views with a 0.120 ns
+       clock insertion delay: the leads are +19.3 to +91.6 ps, 7 of 24 SRAMs still under 45 ps,
+       and hold at FF after the tree is -42.6 ps, its worst paths between delay line stages.
+       Hold at the SRAM inputs on routed parasitics is not measured, since no run has been
+       routed (open).
    * - DR-10
      - The registers that the units need come to about 7,600 flip-flops outside the delay
        line, not 4,600, and the merge needs about 7,500 two-input mux equivalents. The block

@@ -142,3 +142,22 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - not run
      -
      - ``route2-trials.rst``
+   * - route4
+     - clock tree with SRAM insertion delay, global route; detailed route ended in its first
+       iteration
+     - -286.5 (global route, no repair)
+     - -20,863.3
+     - -163.2
+     - 452
+     - not known
+     - 12,047
+     - ``route4-backend.rst``
+   * - route4b
+     - detailed route of route4 again with 6 threads; ended the same way
+     -
+     -
+     -
+     - 452
+     - not known
+     - 12,047
+     - ``route4-backend.rst``

@@ -28,14 +28,18 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 ## Status
 
-The design is not signed off. Every check that needs only the sources passes, the RTL is
-frozen at commit c116102, and placed timing meets its target with 21 ps to spare (run flow4).
-The clock tree stage runs but misses its skew, insertion and SRAM lead targets, and leaves hold
-misses at the fast corner. Global and detailed routing of run flow4 had not finished when
-this was written, so there is no sign-off run of the whole design yet. CI takes about 29 minutes
-on this machine (`.ci/run` on a clean clone of commit 5ac9199, with a global route running
-beside it: 9 passed, 0 failed, and the same placed WNS and TNS as run flow4), against the 20 it
-aims at. Global placement alone takes 13 of them.
+The design is not signed off, and no sign-off run of the whole design exists yet. Every check
+that needs only the sources passes, the RTL is frozen at commit c116102, and placed timing
+meets its target with 21 ps to spare (run flow4). Run route4 (commit 1ce03d0) built the clock
+tree with SRAM views that carry a clock insertion delay, which brought most SRAM leads over
+45 ps, and routed globally with an overflow of 452. Detailed routing then ended in its first
+iteration, twice (runs route4 and route4b, with 8 and 6 threads): the router could not reach
+43 SRAM pins of the first channel from the west (DRT-0255), and the stage ended after that
+without another message. Detailed route, antennas, filler, GDS and `make signoff` have no result, so
+signoff/pending has no rows yet: its rows and figures come with the first whole sign-off run.
+CI takes about 28 minutes on this machine (`.ci/run` on a clean clone of commit 1ce03d0: 9
+passed, 0 failed, and the same placed WNS and TNS as run flow4), against the 20 it aims at.
+Global placement alone takes 13 of them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,11 +49,14 @@ aims at. Global placement alone takes 13 of them.
 | Starting utilization | 53% at 1.6:1 | 53.0%, die 330.9 x 206.8 um | flow4, floorplan |
 | Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS +21.0 ps, TNS 0 | flow4, placement |
 | Middle band density at placement | about a third (plan) | 39.8% | flow4, placement |
-| Setup at SS after the clock tree | WNS 0 | WNS -3.2 ps, TNS -7.5 ps (missed) | flow4, clock tree |
-| Hold at FF after the clock tree | 0 | WNS -64.4 ps after 8,119 hold buffers (missed) | flow4, clock tree |
-| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 472 ps (stage report) | flow4, clock tree |
-| Port registers from the mean clock arrival | at most 30 ps | 52.3 ps (missed) | flow4, clock tree |
-| SRAM clock lead at FF (DR-9) | at least 45 ps | -48.1 ps (missed) | flow4, clock tree |
+| Setup at SS after the clock tree | WNS 0 | WNS -1.6 ps, TNS -1.6 ps (missed) | route4, clock tree |
+| Hold at FF after the clock tree | 0 | WNS -42.6 ps, 11,908 hold buffers (missed) | route4, clock tree |
+| Setup and hold at global route, no repair | WNS 0, hold 0 | WNS -286.5 ps, TNS -20,863 ps, hold -163.2 ps (missed) | route4, global route |
+| Global route overflow | 0 | 452 after 10 rounds (missed) | route4, global route |
+| Detailed route, DRC, GDS, sign-off | SIGNOFF PASS | not reached: detailed route ended in its first iteration | route4 |
+| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 490 ps (stage report) | route4, clock tree |
+| Port registers from the mean clock arrival | at most 30 ps | 34.0 ps (missed) | route4, clock tree |
+| SRAM clock lead at FF (DR-9) | at least 45 ps | +19.3 to +91.6 ps, 7 of 24 under 45 (missed) | route4, clock tree |
 | SLVT share | at most 25% of cells | 3.97% | flow4, placement (CI) |
 | VDDPLL drop | at most 2% | 0.05% on the placed grid | flow4, placement (CI) |
 | IR drop, VDD | 2.5% | not measured yet | |
@@ -60,8 +67,8 @@ aims at. Global placement alone takes 13 of them.
 
 "flow4 sources" is `signoff run --only bench,coverage,mutants` on the frozen RTL, as CI runs it.
 The clock figures are those of the stage's own report. `make check-clock-tree` estimates the
-clock wires with the platform's resistance, not the M5 that the stage uses, and reads worse
-(port registers 77.8 ps from the mean, SRAM lead -67.5 ps). What is closed and what is open is
+clock wires with the platform's resistance, not the M5 that the stage uses, and on the tree of
+run flow4 read worse (port registers 77.8 ps from the mean, SRAM lead -67.5 ps). What is closed and what is open is
 listed in `runs/README.rst` and in the review table.
 
 ## Tools
