@@ -37,8 +37,9 @@ iteration, twice (runs route4 and route4b, with 8 and 6 threads): the router cou
 43 SRAM pins of the first channel from the west (DRT-0255), and the stage ended after that
 without another message. Detailed route, antennas, filler, GDS and `make signoff` have no result, so
 signoff/pending has no rows yet: its rows and figures come with the first whole sign-off run.
-CI takes about 28 minutes on this machine (`.ci/run` on a clean clone of commit 1ce03d0: 9
-passed, 0 failed, and the same placed WNS and TNS as run flow4), against the 20 it aims at.
+CI takes 24 to 28 minutes on this machine (`.ci/run` on clean clones of commits 1ce03d0 and
+655e4f0: 9 passed, 0 failed, 27 min 49 s and 24 min 24 s, the same placed WNS and TNS as run
+flow4), against the 20 it aims at.
 Global placement alone takes 13 of them.
 
 | Target | Specification | Measured | Run |
