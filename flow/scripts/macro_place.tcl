@@ -92,6 +92,51 @@ dict for {bank letters} $banks {
     place_macro [dict get $letters c] $x $y $orient
 }
 
+# SRAM pins on their tracks
+# The SRAMs' signal pins are M4 squares one track wide at their pin edge, inside the macro's M4
+# obstruction, and the tier rows put them 24 or 36 nm off the M4 tracks. The detailed router then
+# reaches them only through off-track shapes, and in run route4 it could not route 43 of them
+# (DRT-0255) where a worker boundary or an M5 track fell on the pin edge. Each tier is moved
+# toward the middle band by the smallest step that puts every SRAM pin on an M4 track: all SRAM
+# masters hold their pins on one 48 nm pattern and have heights that are whole tracks, so one step
+# serves a whole tier and keeps the C stacks abutted.
+set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+foreach side {north south} {
+    set shifts {}
+    dict for {bank letters} $banks {
+        if {($bank < 4) != ($side eq "north")} {
+            continue
+        }
+        dict for {letter inst} $letters {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set box [$iterm getBBox]
+                set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_step}]
+                lappend shifts [expr {$side eq "north" ? -$offset : ($m4_step - $offset) % $m4_step}]
+            }
+        }
+    }
+    set shifts [lsort -unique -integer $shifts]
+    if {[llength $shifts] != 1} {
+        utl::error FLW 58 "SRAM pins of the $side tier need different steps onto the M4 tracks: $shifts"
+    }
+    dict for {bank letters} $banks {
+        if {($bank < 4) != ($side eq "north")} {
+            continue
+        }
+        dict for {letter inst} $letters {
+            lassign [$inst getLocation] x y
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x [expr {$y + $shifts}]
+            $inst setPlacementStatus FIRM
+        }
+    }
+    utl::info FLW 59 "$side tier moved [ord::dbu_to_microns $shifts] um to put its SRAM pins on the M4 tracks"
+}
+
 # PLL
 # The PLL abuts the south core edge in the gap of the south tier, pins to the north.
 set pll {}
