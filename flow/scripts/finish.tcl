@@ -5,7 +5,7 @@ read_db $flow_dir/5_2_route.odb
 
 # Filler
 # Plain filler only, because decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 tee -variable ::placement_messages -quiet {check_placement -verbose}
 if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
