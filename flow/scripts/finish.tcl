@@ -46,6 +46,29 @@ puts $handle [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -corner ff]]
 close $handle
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/6_final_hold.txt
+# Hold at the SRAM inputs (DR-9)
+# The worst hold slack over each SRAM's inputs, over both corners.
+set handle [open $report_dir/6_final_sram_hold.txt w]
+puts $handle "# SRAM worst input hold slack (ps), over corners ss and ff"
+foreach cell [get_cells -hierarchical *] {
+    if {![string match fakeram* [get_property $cell ref_name]]} {
+        continue
+    }
+    set worst ""
+    set worst_pin ""
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack eq "INF"} {
+            continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $handle [format "%s %s %s" [get_full_name $cell] $worst $worst_pin]
+}
+close $handle
 report_clock_skew -setup > $report_dir/6_final_skew.txt
 report_clock_skew -hold >> $report_dir/6_final_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.txt
