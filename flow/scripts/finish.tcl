@@ -12,6 +12,26 @@ if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
     utl::error FLW 120 "check_placement failed after fill:\n$::placement_messages"
 }
 
+# Net names
+# A Verilog module holds nets and instances in one name space, and OpenROAD names them from
+# separate counters: the clock tree stage's delay buffers (buffer and net prefix clock_delay)
+# gave an instance and a net the same name, and Yosys refused the netlist in run route5b. A net
+# that shares its name with an instance takes the suffix _net.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new_name ${name}_net
+        if {[$block findNet $new_name] ne "NULL"} {
+            utl::error FLW 122 "cannot rename net $name: $new_name exists"
+        }
+        $net rename $new_name
+        incr renamed
+    }
+}
+utl::info FLW 123 "renamed $renamed nets that shared an instance's name"
+
 # Database, netlist and DEF
 # They are written before extraction, which drops the router's patches.
 write_db $flow_dir/6_final.odb
