@@ -37,6 +37,56 @@ lef = "views/pll_core/pll_core.lef"
 lib = { slow = "views/pll_core/pll_core_ss.lib", typical = "views/pll_core/pll_core_tt.lib", fast = "views/pll_core/pll_core_ff.lib" }
 model = ["views/pll_core/pll_core.v"]
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave with zero-wait OKAY for IDLE and BUSY needs only HTRANS[1] (interface, AHB-Lite port)"
+
+# Clock-domain crossings
+# The fabric and core domains meet only in the register port, by request and acknowledge
+# handshakes through two-flop synchronisers; the data of each handshake is held while its
+# request or acknowledge is high (interface, register port and clocks, resets and modes).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.lock"]
+to = ["u_clock_reset.u_lock_sync.stage1"]
+reason = "PLL lock into the core domain's two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pair_table.clear_done_q", "u_register_port.command_ack", "u_register_port.command_busy", "u_register_port.command_request", "u_register_port.snapshot_ack", "u_register_port.snapshot_request"]
+reason = "handshake levels and the table-clear flag, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "asynchronous resets, asserted at once and released through reset synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll.lock"]
+to = ["u_clock_reset.u_core_reset_sync.stage1", "u_clock_reset.u_core_reset_sync.stage2"]
+reason = "in func, loss of lock resets the core domain at once; release goes through its reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.staging", "u_register_port.command_op", "u_register_port.command_pair_fabric"]
+to = ["u_register_port.command_record", "u_register_port.command_readback", "u_register_port.command_pair"]
+reason = "install and read-back command, held in the fabric domain while the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.snapshot_index"]
+to = ["u_register_port.stat_select"]
+reason = "counter index, held in the fabric domain while the synchronised snapshot request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.command_record", "u_register_port.snapshot_value"]
+to = ["u_register_port.readback", "u_register_port.ahb_hrdata", "u_register_port.snapshot_high"]
+reason = "read-back record and counter snapshot, held in the core domain while the synchronised acknowledge is high"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
