@@ -96,3 +96,12 @@ CLOCK_TREE_ODB ?= $(FLOW_DIR)/4_cts.odb
 check-clock-tree:
 	@test -f $(CLOCK_TREE_ODB) || { echo "check-clock-tree: no database $(CLOCK_TREE_ODB), run the flow to the clock tree first"; exit 1; }
 	ODB=$(CLOCK_TREE_ODB) openroad -exit -no_init -threads 1 scripts/check_clock_tree.tcl
+
+# Layout picture of the routed database
+ROUTED_PICTURE ?= build/routed.png
+.PHONY: routed-picture
+
+routed-picture:
+	@test -f $(ROUTED_ODB) || { echo "routed-picture: no database $(ROUTED_ODB)"; exit 1; }
+	ODB=$(ROUTED_ODB) PICTURE=$(abspath $(ROUTED_PICTURE)) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_init flow/scripts/picture_routed.tcl
