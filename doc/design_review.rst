@@ -43,7 +43,11 @@ First review
        overflowed by 526 (trial grtA of run route2, against 218 without the tree), and by 452
        in run route4, almost all horizontal over the north tier's C-macro group and bank 2,
        where M6 is the only horizontal layer over the macros. The nets named there are mostly
-       repair and hold buffer nets and the SRAM read data on its way to the read mux (open).
+       repair and hold buffer nets and the SRAM read data on its way to the read mux. Run
+       route5 (SRAM tiers moved onto the M4 tracks, placed anew) overflowed by 639, in the same
+       place; the congestion report names mostly ``u_pair_table.bank_record``, the read mux's
+       output, and the rewrite buses. Its one-iteration detailed route (run route5b) left
+       36,007 markers and 2,340 shorts there (open).
    * - DR-2
      - Two VLAN tags, IHL 15 and a 60-byte TCP header end at byte 142, beyond the two beats.
        Either a third beat is taken as a new header, or SACK edges that travel with the
@@ -126,8 +130,10 @@ First review
        8,119 hold buffers. Since run route4 the tree builder reads SRAM views with a 0.120 ns
        clock insertion delay: the leads are +19.3 to +91.6 ps, 7 of 24 SRAMs still under 45 ps,
        and hold at FF after the tree is -42.6 ps, its worst paths between delay line stages.
-       Hold at the SRAM inputs on routed parasitics is not measured, since no run has been
-       routed (open).
+       In run route5b, routed and extracted by OpenROAD, the worst input of every SRAM holds
+       at both corners, by +29.4 ps (bank 3 A) to +63.6 ps, and no sign-off hold miss ends on
+       an SRAM pin; the lead itself is still under 45 ps for bank 4 A (+26.4 ps, ``make
+       check-clock-tree`` on the routed database) and for 6 SRAMs at the tree stage (open).
    * - DR-10
      - The registers that the units need come to about 7,600 flip-flops outside the delay
        line, not 4,600, and the merge needs about 7,500 two-input mux equivalents. The block

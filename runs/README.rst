@@ -161,3 +161,22 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - not known
      - 12,047
      - ``route4-backend.rst``
+   * - route5
+     - detailed route of the flow with the SRAM tiers on the M4 tracks, stopped after its
+       first iteration
+     - -7.1 (tree)
+     - -9.5 (tree)
+     - -56.2 (tree)
+     - 639
+     - 40,195 (first iteration)
+     - 11,985
+     - ``route5-backend.rst``
+   * - route5b
+     - detailed route of one iteration, finish, GDS, whole sign-off
+     - -290.6 (sign-off)
+     - -76,260 (sign-off)
+     - -101.6 (sign-off)
+     - 639
+     - 36,007 markers
+     - 11,985
+     - ``route5-backend.rst``
