@@ -148,3 +148,63 @@ Own checks on the routed database
    * - ``make scan-sim SCAN_NETLIST=build/flow/6_final.v``
      - 17 of 17 chains shift from ``scan_in`` to ``scan_out``, 14,195 of 14,195 scan flops on
        chains
+
+Sign-off
+--------
+
+``signoff run signoff/tcp_splice.toml`` on run route5b's final database took 129 minutes:
+``SIGNOFF FAIL``, 18 checks passed; failed: rtl, structure, crossings, routing, ir, drc, lvs,
+slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in run route5b
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv
+     - passed; gate-level simulation passed on the final netlist (18 of 18 items)
+   * - placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions, goals
+     - passed; power 131.84 mW
+   * - structure, crossings
+     - failed: the configuration listed no crossing and not the unread ``ahb_htrans[0]``. With
+       the entries of commit 994f5a7, ``signoff run --only crossings,structure`` on the same
+       netlist passed 11 of 11 and 7 of 7 items (run cx).
+   * - rtl
+     - 1 of 632 outputs and 450 of 14,704 registers differ by name pairing: synthesis merged
+       ``in_core_reset_q`` into its equal ``out_core_reset_q``, and the netlist numbers the
+       option locator's array ``ahead_b_exit_reg`` from 0 where the RTL declares it from 4.
+       Whether any difference is real was not checked.
+   * - slack
+     - setup -290.6 ps at SS (700 of 31,001 endpoints, 76.26 ns in all, worst
+       ``u_state_update.header6_seq_q[12]`` to ``record_b_q[33]``); hold -101.6 ps at FF in
+       func (3,134 endpoints, worst into a scan input SI) and -115.6 ps at SS in shift
+   * - clocks
+     - clock slew 375.7 ps at TT on 139 of 14,208 clock pins (at most 60)
+   * - electrical
+     - 1,355 slew misses at SS, worst 1.136 ns; one load of 46.23 fF against 46.08
+   * - ir
+     - static drop 3.55% on VSS (at x 171.0, y 2.7 um, east of the PLL on the south edge, where
+       the nearest VSS bumps stand at y 48.5 um) and 2.80% on VDD, against 2.5%
+   * - drc, lvs, routing
+     - 17 deck rules broken (M4.AUX.3 755, M4.S.1 666, M4.S.2 399 markers, on 143 of 714
+       windows), 2,340 shorts and no open, 38 of 42 routing rule items failed
+   * - record
+     - no row in ``runs/signoff.csv`` yet
+
+Every failure stands in ``signoff/pending`` with its figure. Run route5c repeats the sign-off
+with ``--record`` on the committed configuration; it had not ended when this record was written.
+
+What this leaves open
+---------------------
+
+* DR-1: overflow 639 over the north C-macro group; detailed routing needs the global route
+  clean, or near it, before its 30 iterations can end in a working day. Candidates from the
+  report: keep the read mux output ``bank_record`` out of the channels next to the C macros
+  (soft blockages or a region), and more horizontal room over the C group.
+* Setup after routing (-290.6 ps) and hold, mostly on scan inputs (-101.6 ps at FF), with no
+  repair after the clock tree: an ECO stage on the routed database is not written yet.
+* Static drop on the south edge east of the PLL: the bump pattern leaves it 48 um from a VSS
+  bump.
+* The rtl check's pairing: equal registers merged by synthesis and arrays numbered from 0.
+* DR-9: SRAM leads under 45 ps for 6 SRAMs, although hold at every SRAM input is met.
+* Port registers 37.6 ps from the mean clock arrival (at most 30).

@@ -28,19 +28,27 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 ## Status
 
-The design is not signed off, and no sign-off run of the whole design exists yet. Every check
-that needs only the sources passes, the RTL is frozen at commit c116102, and placed timing
-meets its target with 21 ps to spare (run flow4). Run route4 (commit 1ce03d0) built the clock
-tree with SRAM views that carry a clock insertion delay, which brought most SRAM leads over
-45 ps, and routed globally with an overflow of 452. Detailed routing then ended in its first
-iteration, twice (runs route4 and route4b, with 8 and 6 threads): the router could not reach
-43 SRAM pins of the first channel from the west (DRT-0255), and the stage ended after that
-without another message. Detailed route, antennas, filler, GDS and `make signoff` have no result, so
-signoff/pending has no rows yet: its rows and figures come with the first whole sign-off run.
-CI takes 24 to 28 minutes on this machine (`.ci/run` on clean clones of commits 1ce03d0 and
-655e4f0: 9 passed, 0 failed, 27 min 49 s and 24 min 24 s, the same placed WNS and TNS as run
-flow4), against the 20 it aims at.
-Global placement alone takes 13 of them.
+The design is not signed off. Run route5b (commits d35005d to 9d340c1, `make signoff
+THREADS=8 DRT_END_ITER=0`) is the first to reach the GDS and a whole sign-off run in all three
+modes. Its detailed route ran one iteration only, because the full 30 would not have ended
+within a working day on a global route that overflows by 639, so the layout is dirty:
+36,007 router markers, 2,340 shorts in the sign-off's LVS, 17 DRC rules broken. Every failing
+sign-off item stands in `signoff/pending` with its figure and cause. Function (bench,
+coverage, mutants, gate-level simulation of the final netlist), equivalence of the final and
+synthesized netlists, placement, macros, grid, corners, parasitics and power pass. The RTL is
+frozen at commit c116102. Runs route4 and route4b had ended in their first detailed routing
+iteration on 43 SRAM pins that lay off their tracks (DRT-0255); the macro placement now puts
+every SRAM pin on an M4 track, and the router reached them all. The crossings and structure
+items, which failed in run route5b's sign-off for want of entries in the configuration, passed
+on the same netlist with the entries of commit 994f5a7 (`signoff run --only
+crossings,structure`). CI took 31 min 14 s on a clean clone of 994f5a7 (9 passed, 0 failed),
+with a sign-off run beside it on the same machine, against the 20 it aims at.
+
+![Routed design](runs/route5b-layout.png)
+
+The picture is the signal routing of run route5b (M1 to M7; power, M8 and M9 hidden): M6
+(light blue) carries nearly all horizontal wiring over the SRAM tiers, and the dense
+vertical bundles (pink, M5 and M7) run in the channels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,22 +56,26 @@ Global placement alone takes 13 of them.
 | Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | flow4 sources |
 | Cells | about 48,000 | 61,310 (synthesis) | flow4 |
 | Starting utilization | 53% at 1.6:1 | 53.0%, die 330.9 x 206.8 um | flow4, floorplan |
-| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS +21.0 ps, TNS 0 | flow4, placement |
+| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS -25.0 ps, TNS -27.9 ps (+21.0 in run flow4, before the SRAM tiers moved by tens of nanometres) | route5, placement |
 | Middle band density at placement | about a third (plan) | 39.8% | flow4, placement |
-| Setup at SS after the clock tree | WNS 0 | WNS -1.6 ps, TNS -1.6 ps (missed) | route4, clock tree |
-| Hold at FF after the clock tree | 0 | WNS -42.6 ps, 11,908 hold buffers (missed) | route4, clock tree |
-| Setup and hold at global route, no repair | WNS 0, hold 0 | WNS -286.5 ps, TNS -20,863 ps, hold -163.2 ps (missed) | route4, global route |
-| Global route overflow | 0 | 452 after 10 rounds (missed) | route4, global route |
-| Detailed route, DRC, GDS, sign-off | SIGNOFF PASS | not reached: detailed route ended in its first iteration | route4 |
-| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 490 ps (stage report) | route4, clock tree |
-| Port registers from the mean clock arrival | at most 30 ps | 34.0 ps (missed) | route4, clock tree |
-| SRAM clock lead at FF (DR-9) | at least 45 ps | +19.3 to +91.6 ps, 7 of 24 under 45 (missed) | route4, clock tree |
+| Setup at SS after the clock tree | WNS 0 | WNS -7.1 ps, TNS -9.5 ps (missed) | route5, clock tree |
+| Hold at FF after the clock tree | 0 | WNS -56.2 ps, 11,415 hold buffers (missed) | route5, clock tree |
+| Setup and hold at global route, no repair | WNS 0, hold 0 | WNS -215.1 ps, TNS -49,481 ps, hold -83.7 ps (missed) | route5, global route |
+| Global route overflow | 0 | 639 after 10 rounds (missed) | route5, global route |
+| Detailed route | no violation | 36,007 markers after one iteration (missed) | route5b |
+| Setup at SS, sign-off | WNS 0 | WNS -290.6 ps, TNS -76,260 ps, 700 endpoints (missed) | route5b, sign-off |
+| Hold at FF, sign-off | 0 | WNS -101.6 ps, 3,134 endpoints, mostly scan inputs (missed) | route5b, sign-off |
+| Hold at the SRAM inputs (DR-9) | 0 | +29.4 ps least, all 24 SRAMs | route5b, finish stage |
+| Static drop | 2.5% | VDD 2.80%, VSS 3.55% (missed) | route5b, sign-off |
+| DRC and LVS | clean | 17 rules broken, 2,340 shorts (missed) | route5b, sign-off |
+| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 478.6 ps (stage report) | route5, clock tree |
+| Port registers from the mean clock arrival | at most 30 ps | 37.6 ps (missed) | route5, clock tree |
+| SRAM clock lead at FF (DR-9) | at least 45 ps | +28.9 to +95.1 ps, 6 of 24 under 45 (missed) | route5, clock tree |
 | SLVT share | at most 25% of cells | 3.97% | flow4, placement (CI) |
-| VDDPLL drop | at most 2% | 0.05% on the placed grid | flow4, placement (CI) |
-| IR drop, VDD | 2.5% | not measured yet | |
+| VDDPLL drop | at most 2% | 0.049% on the routed grid | route5b, `make check-vddpll-drop` |
 | Coverage | 90% of lines and branches | 99.56% of lines, 98.69% of branches | flow4 sources |
 | Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | `make reset-sim` on the flow4 synthesis |
-| Scan shift | every chain shifts | 17 chains, 20 passed | `make scan-sim` on the flow4 placement |
+| Scan shift | every chain shifts | 17 chains, 20 passed | `make scan-sim` on the route5b final netlist |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | flow4 sources |
 
 "flow4 sources" is `signoff run --only bench,coverage,mutants` on the frozen RTL, as CI runs it.
@@ -98,6 +110,7 @@ The project needs these tools on the machine:
 | `make check-clock-tree` | insertion, port register skew and SRAM clock lead of the database with the tree |
 | `make grt-picture` | overflow markers of the global route |
 | `make picture` | placement density picture of the placed database |
+| `make routed-picture` | signal routing picture of the routed database |
 | `make reset-sim` | four-state reset simulation of the RTL and the synthesized netlist in func and bypass |
 | `make scan-sim` | scan shift through every chain of the placed netlist |
 | `make model` | Murphi model check of the pair-record protocol |
