@@ -561,7 +561,10 @@ At 1.6:1 that is a core of about 319 x 199 um (199 = sqrt(63,458 / 1.6)).
    * - end regions about 90 um together
      - 319 - 200.5 - 28 in the south tier
 
-Both tiers are flush with their core edges. Each macro keeps its M4 pin edge on a channel of
+Both tiers are flush with their core edges, less the step of at most one M4 track (36 nm north,
+24 nm south) that puts every SRAM pin on an M4 track: the pins are one-track squares inside the
+macro's M4 obstruction, and off their tracks the detailed router failed to reach some of them
+(run route4). Each macro keeps its M4 pin edge on a channel of
 10 um, shared face to face by two macros and holding the bank's address and enable
 registers and the hold buffers. The north tier uses R0 and MY and the south tier MX and R180,
 so the read-data pins (the lower 37 um of the pin edge) face the middle band in both tiers. The
