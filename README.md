@@ -41,8 +41,9 @@ iteration on 43 SRAM pins that lay off their tracks (DRT-0255); the macro placem
 every SRAM pin on an M4 track, and the router reached them all. The crossings and structure
 items, which failed in run route5b's sign-off for want of entries in the configuration, passed
 on the same netlist with the entries of commit 994f5a7 (`signoff run --only
-crossings,structure`). CI took 31 min 14 s on a clean clone of 994f5a7 (9 passed, 0 failed),
-with a sign-off run beside it on the same machine, against the 20 it aims at.
+crossings,structure`). CI passed on clean clones of 994f5a7 and 1307ca7 (9 passed, 0 failed), in 31 min 14 s and
+39 min 54 s with a sign-off run beside it on the same machine, against the 20 it aims at; the
+later commits change documents, records and `signoff/pending` only.
 
 ![Routed design](runs/route5b-layout.png)
 
