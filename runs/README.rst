@@ -180,3 +180,21 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 36,007 markers
      - 11,985
      - ``route5-backend.rst``
+   * - cx
+     - ``signoff run --only crossings,structure`` on route5b's netlist with the crossing entries
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route5-backend.rst``
+   * - route5c
+     - sign-off of route5b again with ``--record``, stopped after 58 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route5-backend.rst``

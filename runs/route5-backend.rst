@@ -191,8 +191,11 @@ slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, lev
    * - record
      - no row in ``runs/signoff.csv`` yet
 
-Every failure stands in ``signoff/pending`` with its figure. Run route5c repeats the sign-off
-with ``--record`` on the committed configuration; it had not ended when this record was written.
+Every failure stands in ``signoff/pending`` with its figure. Run route5c repeated the sign-off
+with ``--record`` on the committed configuration (``make signoff THREADS=8 DRT_END_ITER=0
+SIGNOFF_ARGS=--record``). It was stopped after 58 minutes, before its rtl, drc, lvs, routing,
+timing and drop checks had ended, so that the work could land; it wrote no ``runs/signoff.csv``. Its
+structure and crossings items passed (11 of 11 crossings), as in run cx.
 
 What this leaves open
 ---------------------
