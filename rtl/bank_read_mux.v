@@ -10,17 +10,24 @@ module bank_read_mux (
     output reg  [287:0]  record
 );
 
-    reg  [287:0] merged;
+    // West and east halves of the AND-OR, kept as nets so that each half is placed beside its
+    // own banks and only 288 nets of each side cross the middle band to the register (DR-1).
+    // West banks 0, 1, 4 and 5; east banks 2, 3, 6 and 7 (floorplan of the plan).
+    (* keep *) wire [287:0] merged_west;
+    (* keep *) wire [287:0] merged_east;
+    wire [287:0] merged;
     wire         record_clk;
-    integer      bank;
 
+    assign merged_west = (bank_record[288 * 0 +: 288] & {288{select[0]}})
+                       | (bank_record[288 * 1 +: 288] & {288{select[1]}})
+                       | (bank_record[288 * 4 +: 288] & {288{select[4]}})
+                       | (bank_record[288 * 5 +: 288] & {288{select[5]}});
+    assign merged_east = (bank_record[288 * 2 +: 288] & {288{select[2]}})
+                       | (bank_record[288 * 3 +: 288] & {288{select[3]}})
+                       | (bank_record[288 * 6 +: 288] & {288{select[6]}})
+                       | (bank_record[288 * 7 +: 288] & {288{select[7]}});
     // one-hot select
-    always @* begin
-        merged = 288'd0;
-        for (bank = 0; bank < 8; bank = bank + 1) begin
-            merged = merged | (bank_record[288 * bank +: 288] & {288{select[bank]}});
-        end
-    end
+    assign merged = merged_west | merged_east;
 
     clock_gate u_record_gate (
         .clk         (clk),
