@@ -573,7 +573,10 @@ pin is about 190 um from the read mux register.
 
 The middle band holds only the read mux, the state update, the cycle-6 rewrite and a few delay
 stages, at about a third of its area, because the cut across it has about 1,180 usable tracks on
-M2, M4 and M6. The delay line is split by byte lanes and crosses the tiers on M6 (macro
+M2, M4 and M6. The read mux's AND-OR is built in two halves, kept as nets through synthesis: the
+west half ORs banks 0, 1, 4 and 5 and the east half banks 2, 3, 6 and 7, so each half is placed
+beside its own four banks and only 288 nets of each side run to the read mux register, in place
+of 1,152 (run route8). The delay line is split by byte lanes and crosses the tiers on M6 (macro
 obstruction ends at M4), with its stage registers in the channels and end regions. The option
 locator sits in the west region, and the cycle-7 rewrite, checksum patcher, merge, register port
 and statistics in the east region. The PLL abuts the south edge west of center in a gap of the
@@ -622,10 +625,23 @@ gives its clock pin. The kit's SRAM views give none, so the clock tree stage rea
 copies with an insertion delay of 0.120 ns on the clock pin, and every other stage and the
 sign-off read the kit's views.
 
+The builder balances gated branches coarsely, so the stage corrects the tree in two steps
+before its timing repair. A gated branch more than 25 ps early at SS gets delay buffers ahead of
+its gate. Then, round by round, a clock pin that arrives late moves up one level of the tree, to
+the input net of the buffer that drives it: the clock pin of a gate whose registers arrive more
+than 25 ps after the mean (12 ps for the ingress and egress gates), an ungated port register
+more than 20 ps late, and an SRAM clock pin whose lead at FF is under 50 ps. In run route8 that
+moved 19 gate clock pins and one SRAM clock pin. The read mux register's gate, 146 ps late at SS
+in the first tree of that netlist (which cost the state update path 123 ps of skew), ended
+11.8 ps early; the port registers came within 17.7 ps of the mean and every SRAM led by 55.5 ps
+or more. Some delay line gates stay up to 35.6 ps late.
+
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails, M5 and M6 straps and an M7, M8, M9 mesh. VDD and VSS come from
+The grid has M1 and M2 rails, M5 and M6 straps and an M7, M8, M9 mesh, with the M8 and M9
+straps of each rail 12.5 um apart (25 um until run route6, whose drop between bumps was 2.86% on
+VDD and 3.01% on VSS). VDD and VSS come from
 bumps on a 50 um pitch per rail over the whole die, given to sign-off as source points on the M9
 straps under each bump. The rails stand in alternate rows 25 um apart, VDD rows at y 29.5 um
 plus multiples of 50 and VSS rows at y 4.5 um plus multiples of 50, so that no edge of the die
@@ -796,6 +812,21 @@ Its synthesis gives 61,310 cells, 9,535 um² of standard cells after the scan fl
 14,195 scan flops. With the macros and the PLL at 53% starting utilization and 1.6:1, the core
 is 66,135 um² and the die is 330.912 x 206.820 um. Later RTL changes need a reason from a
 report, a review or a failing test, and they are named in the run records.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Commit
+     - Change
+     - Reason
+   * - 77080a0
+     - ``bank_read_mux``: the AND-OR in a west half (banks 0, 1, 4, 5) and an east half
+       (banks 2, 3, 6, 7), kept as nets, ORed into the register; same function, 61,077 cells
+     - global route overflow of 639 in run route6, the eastern banks' read data crossing the
+       north tier to a read mux placed there (DR-1, run records route6 and route8)
 
 Test
 ----

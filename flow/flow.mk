@@ -193,9 +193,11 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb $(SRAM_CTS
 # Global route
 # Each rip-up round of the router takes about a minute at this size.
 export GRT_ITERATIONS ?= 10
+# Repair on the global route's parasitics runs only below this overflow (flow/scripts/grt.tcl).
+export GRT_REPAIR_OVERFLOW ?= 200
 
 $(FLOW_DIR)/stamps/grt: $(SCRIPTS)/grt.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(GRT_ITERATIONS))
+	$(call stamp,$(GRT_ITERATIONS) $(GRT_REPAIR_OVERFLOW))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/4_cts.odb
 	$(call openroad_stage,grt)

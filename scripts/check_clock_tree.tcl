@@ -49,11 +49,20 @@ proc run_checks {} {
     set forward_driver [$forward_net getFirstOutput]
     set forward_ok 0
     set forward_text "core_clk_out has no driver"
-    if {$forward_driver ne "NULL"} {
+    # the port buffer, then the buffer of the RTL on the root net
+    for {set level 0} {$level < 2 && $forward_driver ne "NULL"} {incr level} {
         set forward_inst [$forward_driver getInst]
         set forward_input [$forward_inst findITerm A]
+        if {$forward_input eq "NULL" || ![string match BUF* [[$forward_inst getMaster] getName]]} {
+            set forward_text "[$forward_inst getName] ([[$forward_inst getMaster] getName]) is no buffer"
+            break
+        }
         set forward_text "[$forward_inst getName] ([[$forward_inst getMaster] getName]) from net [[$forward_input getNet] getName]"
-        set forward_ok [expr {[string match BUF* [[$forward_inst getMaster] getName]] && [$forward_input getNet] eq $root_net}]
+        if {[$forward_input getNet] eq $root_net} {
+            set forward_ok 1
+            break
+        }
+        set forward_driver [[$forward_input getNet] getFirstOutput]
     }
     result $forward_ok core_clk_out $forward_text
 

@@ -24,9 +24,14 @@ if {$root_pin eq ""} {
     utl::error FLW 80 "no clock mux on the core clock's source net [get_full_name $pll_net]"
 }
 set root_net [$block findNet [get_full_name [get_nets -of_objects $root_pin]]]
+# core_clk_out has the buffer of the RTL and its port buffer; the first hangs on the root.
 set forward_inst [[[[$block findBTerm core_clk_out] getNet] getFirstOutput] getInst]
 set forward_pin [$forward_inst findITerm A]
-if {[$forward_pin getNet] ne $root_net} {
+for {set level 0} {$level < 2 && [$forward_pin getNet] ne $root_net} {incr level} {
+    set forward_inst [[[$forward_pin getNet] getFirstOutput] getInst]
+    set forward_pin [$forward_inst findITerm A]
+}
+if {$forward_pin eq "NULL" || [$forward_pin getNet] ne $root_net} {
     utl::error FLW 81 "core_clk_out is not driven from [$root_net getName]"
 }
 utl::info FLW 82 "clock root [get_full_name $root_pin], forwarded clock buffer [$forward_inst getName]"
@@ -195,6 +200,74 @@ foreach clock $sram_pins {
     lassign [sram_launch $sram $arrivals] register launch_ff
     dict set sram_plan $sram $register
 }
+
+# Late branches, port registers and SRAM leads
+# A clock pin moves up one level of the tree, to the input net of the buffer that drives it,
+# and arrives earlier by that buffer's delay. Run route6, placement parasitics: ingress gate
+# branch +23 ps from the mean, ungated input registers +34 to +37 ps, SRAM leads down to
+# +28.9 ps; a first run of the split read mux: the read mux register's gate +146 ps at the
+# slow corner, which cost the state update path 123 ps of skew. A gate moves while its
+# registers' mean arrives more than 25 ps after the mean of all registers (12 ps for the gates
+# of port registers), an ungated port register while it is more than 20 ps late, and an SRAM
+# clock pin while its lead at the fast corner is under 50 ps. Each round moves a pin by one
+# level, and the rounds end when nothing moves.
+proc advance {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    return 1
+}
+
+set port_cells [concat \
+    [get_fanout -from [get_ports {in_*}] -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports {in_tready in_core_reset out_*}] -startpoints_only -only_cells -flat]]
+set port_insts {}
+foreach cell $port_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+        lappend port_insts $inst
+    }
+}
+for {set round 0} {$round < 6} {incr round} {
+    set arrivals [register_arrivals]
+    set overall [mean [lmap {inst arrival} $arrivals {lindex $arrival 1}]]
+    set port_gates {}
+    set ports 0
+    foreach inst $port_insts {
+        if {![dict exists $arrivals $inst]} {
+            continue
+        }
+        lassign [dict get $arrivals $inst] group ss ff
+        if {$group ne "tree"} {
+            dict set port_gates $group 1
+        } elseif {$ss - $overall > 20.0} {
+            incr ports [advance [$inst findITerm CLK]]
+        }
+    }
+    set gates 0
+    dict for {group figures} [group_means $arrivals] {
+        set late [expr {[lindex $figures 0] - $overall}]
+        if {$group ne "tree" && $late > ([dict exists $port_gates $group] ? 12.0 : 25.0)} {
+            incr gates [advance [[$block findInst $group] findITerm CLK]]
+        }
+    }
+    set srams 0
+    dict for {sram register} $sram_plan {
+        set launch_ff [lindex [dict get $arrivals $register] 2]
+        if {$launch_ff - [latency [get_pins "[$sram getName]/clk"] ff] < 50.0} {
+            incr srams [advance [$sram findITerm clk]]
+        }
+    }
+    utl::info FLW 92 "late branches, round $round: $gates gates, $ports port registers and $srams SRAM clock pins moved up one level"
+    estimate_parasitics -placement
+    if {$gates + $ports + $srams == 0} {
+        break
+    }
+}
 write_db $flow_dir/4_1_tree.odb
 
 # Timing repair
@@ -206,9 +279,15 @@ repair_design
 repair_timing -setup -repair_tns 0 -max_passes 1
 unset_case_analysis [get_ports scan_en]
 # Hold repair stops with RSZ-0060 when it reaches its buffer limit. The buffers it inserted
-# stay, and the misses left are reported with the stage.
+# stay, and the misses left are reported with the stage. It may use the kit's delay cells
+# (HB*xp67), which the platform bars elsewhere: with buffers alone it reached its limit of 8,145
+# buffers at -35.5 ps, mostly on scan inputs.
+unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
     utl::warn FLW 191 "hold repair stopped: $message"
+}
+foreach pattern $::env(DONT_USE) {
+    set_dont_use [get_lib_cells -quiet */$pattern]
 }
 set_case_analysis 0 [get_ports scan_en]
 
@@ -235,13 +314,9 @@ foreach corner {ss ff} column {1 2} root [list $mux_ss $mux_ff] {
         [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [expr {[set mean_$corner] - $root}]]
 }
 
-set port_cells [concat \
-    [get_fanout -from [get_ports {in_*}] -endpoints_only -only_cells -flat] \
-    [get_fanin -to [get_ports {in_tready in_core_reset out_*}] -startpoints_only -only_cells -flat]]
 set worst_port 0.0
 set port_count 0
-foreach cell $port_cells {
-    set inst [sta::sta_to_db_inst $cell]
+foreach inst $port_insts {
     if {![dict exists $arrivals $inst]} {
         continue
     }

@@ -127,11 +127,32 @@ if {$first_overflow ne "0"} {
 }
 
 # Repair on global route parasitics
-# Not run. Inside an incremental window the resizer has every new buffer's net routed again at
-# once (updateDirtyRoutes under ensureWireParasitic in a debugger backtrace), and the electrical
-# repair of run route3 had not ended after 40 minutes. Before the window it took 21 minutes in
-# run route2, and the incremental route after it had not ended after 29. The clock tree stage
-# repairs on placement parasitics, and what the routed design misses stands in the sign-off.
+# Setup, slew and hold are repaired on the parasitics of the global route, with scan_en free for
+# the hold repair as at the clock tree stage, and the moved cells' nets are routed again in an
+# incremental route. With the global route of run route6 (overflow 639) the repair had not ended
+# in 40 minutes (runs route2 and route3); it runs on a route that overflows little. The hold
+# repair may use the kit's delay cells (HB*xp67), which the platform bars elsewhere.
+if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLOW)} {
+    estimate_parasitics -global_routing
+    repair_design
+    repair_timing -setup -repair_tns 0 -max_passes 2
+    unset_case_analysis [get_ports scan_en]
+    unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+        utl::warn FLW 109 "hold repair stopped: $message"
+    }
+    foreach pattern $::env(DONT_USE) {
+        set_dont_use [get_lib_cells -quiet */$pattern]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    global_route -start_incremental
+    detailed_placement
+    set repaired_overflow [route_overflow {global_route -end_incremental -allow_congestion}]
+    utl::info FLW 103 "repair on the global route done, overflow $repaired_overflow after the incremental route"
+} else {
+    set repaired_overflow "not repaired"
+    utl::warn FLW 104 "global route overflow $first_overflow over $::env(GRT_REPAIR_OVERFLOW): no repair on its parasitics"
+}
 
 tee -variable ::placement_messages -quiet {check_placement -verbose}
 if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
@@ -148,6 +169,7 @@ report_stage 5_1_grt
 set handle [open $report_dir/5_1_grt.txt a]
 puts $handle [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -corner ff]]
 puts $handle "overflow $first_overflow"
+puts $handle "overflow_after_repair $repaired_overflow"
 close $handle
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/5_1_grt_hold.txt

@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 -nets {VDD VSS}
+# M8 and M9 stand at half the bump pitch of 25 um: at 25 um the drop between bumps was 2.86% on
+# VDD and 3.01% on VSS (run route6), against 2.5%.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0 -nets {VDD VSS}
 
 # The deck's via spacing needs these cut pitches between M6 and M7 and between M8 and M9.
 add_pdn_connect -grid core -layers {M1 M2}

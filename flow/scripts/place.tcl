@@ -11,15 +11,21 @@ foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells -quiet */$pattern]
 }
 
+# Port buffers
+# The sign-off wants a buffer or pad at every switching port (run route6: 555 ports met logic
+# directly). buffer_ports skips inputs under case analysis, so the cases of func are lifted
+# while the ports are buffered and set again after the electrical repair.
+set case_ports [get_ports {test_mode test_pll_bypass scan_en}]
+unset_case_analysis $case_ports
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # Electrical and setup repair
 # Slew, capacitance and fanout first, so the setup repair starts from buffered nets.
-estimate_parasitics -placement
 # scan_en drives every scan flop, but func holds it at 0 by case analysis, and repair_design
-# leaves constant nets alone. The case is lifted while the nets are repaired, so that scan_en
-# gets its buffer tree, and set again for the setup repair.
-unset_case_analysis [get_ports scan_en]
+# leaves constant nets alone, so scan_en gets its buffer tree while the case is lifted.
+estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $case_ports
 repair_timing -setup -repair_tns 50 -max_passes 4
 
 # Detailed placement
