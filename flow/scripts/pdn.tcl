@@ -95,6 +95,39 @@ foreach strap $pll_straps {
 }
 utl::info FLW 64 "joined [llength $pll_straps] PLL VSS straps to the core mesh"
 
+# VDD cut-out over the PLL halo
+# pdngen cuts the core straps only where they cross the PLL itself. With M8 at 12.5 um a VDD M8
+# strap runs over the halo north of the PLL, so every VDD wire that crosses the PLL and its halo
+# is cut back to the halo's edges.
+set halo_dbu [ord::microns_to_dbu $halo]
+set cut_x0 [expr {[$pll_box xMin] - $halo_dbu}]
+set cut_y0 [expr {[$pll_box yMin] - $halo_dbu}]
+set cut_x1 [expr {[$pll_box xMax] + $halo_dbu}]
+set cut_y1 [expr {[$pll_box yMax] + $halo_dbu}]
+set cut 0
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1 || [$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1} {
+            continue
+        }
+        if {[$box isVia] || [$box getDX] < [$box getDY]} {
+            utl::error FLW 65 "a VDD via or vertical wire crosses the PLL halo at\
+                ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]])"
+        }
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x0 < $cut_x0} {
+            odb::dbSBox_create $swire $layer $x0 $y0 $cut_x0 $y1 STRIPE
+        }
+        if {$x1 > $cut_x1} {
+            odb::dbSBox_create $swire $layer $cut_x1 $y0 $x1 $y1 STRIPE
+        }
+        odb::dbSBox_destroy $box
+        incr cut
+    }
+}
+utl::info FLW 66 "$cut VDD wires cut back to the PLL halo"
+
 # PLL supply pin
 # VDDPLL is fed from its own bump above the PLL, so each of its M9 straps becomes a pin of the
 # block, as the core grid's M9 straps are for VDD and VSS.
