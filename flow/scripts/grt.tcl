@@ -127,15 +127,22 @@ if {$first_overflow ne "0"} {
 }
 
 # Repair on global route parasitics
-# Setup, slew and hold are repaired on the parasitics of the global route, with scan_en free for
-# the hold repair as at the clock tree stage, and the moved cells' nets are routed again in an
-# incremental route. With the global route of run route6 (overflow 639) the repair had not ended
-# in 40 minutes (runs route2 and route3); it runs on a route that overflows little. The hold
-# repair may use the kit's delay cells (HB*xp67), which the platform bars elsewhere.
+# Setup and slew are repaired on the parasitics of the global route. Hold is repaired on the
+# placement's estimate, with scan_en free as at the clock tree stage: on the global route's
+# parasitics the resizer routes each new hold buffer's nets again at once
+# (updateDirtyRoutes under makeHoldDelay in a debugger backtrace), and run route8's hold repair
+# had not ended after 45 minutes for 2,370 endpoints. Hold paths are short, so the estimate
+# serves. The hold repair may use the kit's delay cells (HB*xp67), which the platform bars
+# elsewhere. The incremental route then routes every net that the hold repair and the
+# legalisation changed. With the global route of run route6 (overflow 639) the setup repair had
+# not ended in 40 minutes (runs route2 and route3), so the repair runs only on a route that
+# overflows little.
 if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLOW)} {
     estimate_parasitics -global_routing
     repair_design
     repair_timing -setup -repair_tns 0 -max_passes 2
+    global_route -start_incremental
+    estimate_parasitics -placement
     unset_case_analysis [get_ports scan_en]
     unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
     if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
@@ -145,7 +152,6 @@ if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLO
         set_dont_use [get_lib_cells -quiet */$pattern]
     }
     set_case_analysis 0 [get_ports scan_en]
-    global_route -start_incremental
     detailed_placement
     set repaired_overflow [route_overflow {global_route -end_incremental -allow_congestion}]
     utl::info FLW 103 "repair on the global route done, overflow $repaired_overflow after the incremental route"
