@@ -192,6 +192,11 @@ databases from the placed one.
      - flop on the wrong clock
      - ``chain_3`` fails with 0 of 66 bits out, all unknown, because the first flop never
        shifts in the core phase, and the other 16 chains pass
+   * - CI's placed database of commit a47a37c (``make check-pll-placed``)
+     - a real fault: with the M8 straps at 12.5 um, pdngen left one VDD M8 strap over the
+       halo north of the PLL
+     - ``vdd_cutout`` fails, naming the strap at y 17.86 to 19.46 um; commit bb34b84 cuts VDD
+       wires back to the halo in the grid script
    * - missing ``build/flow/6_final.odb``
      - no database
      - every check that reads it fails with "cannot run"

@@ -52,8 +52,14 @@ First review
        the north tier beside the C macros, so the eastern banks' read data crosses the north
        C group on M6. Trial route7 blocked the north gap and moved the read mux into the band:
        the north tier cleared, but the overflow rose to 1,396 in one stripe at the read mux's
-       east edge over the band, where the read data meets the band's cut. Still open: a read
-       mux split by side, or a route that keeps part of the read data on M6 over the tiers.
+       east edge over the band, where the read data meets the band's cut. Run route8 splits the
+       read mux's AND-OR into a west and an east half kept as nets (commit 77080a0, a change
+       after the RTL freeze for this finding): the halves are placed beside their banks, 288
+       nets of each side reach the register, and the global route overflowed by 54 with the
+       clock tree and hold buffers (23 after the repair's incremental route), against 639 in
+       run route6. Four detailed routing iterations left 450 violations (route6: 36,007 after
+       one), and the sign-off of run route8 found 56 shorts and 42 DRC markers, most in the band
+       beside the C group (open until the route converges).
    * - DR-2
      - Two VLAN tags, IHL 15 and a 60-byte TCP header end at byte 142, beyond the two beats.
        Either a third beat is taken as a new header, or SACK edges that travel with the
@@ -142,7 +148,14 @@ First review
        check-clock-tree`` on the routed database) and for 6 SRAMs at the tree stage (open).
        In trial route7 a delay of 0.150 ns brought every SRAM to a lead of +55.9 ps or more,
        but the port registers moved from 37.6 to 72.0 ps off the mean arrival; the delay went
-       back to 0.120 ns with the rest of that trial (open).
+       back to 0.120 ns with the rest of that trial. Since commit a47a37c the clock tree stage
+       moves an SRAM clock pin with less than 50 ps of lead one level up the tree, and late
+       gates and port registers likewise: in run route8 every SRAM leads by +55.5 ps or more
+       at the tree stage and the port registers lie within 17.7 ps of the mean. Routed, every
+       SRAM input holds at both corners by +3.0 ps or more (finish stage). The lead costs hold
+       on the read side: the sign-off of run route8 found -130.4 ps at SS from bank 2's C macro
+       (``rd_out[18]``) to the read mux register, whose halves now sit close to the banks
+       (open).
    * - DR-10
      - The registers that the units need come to about 7,600 flip-flops outside the delay
        line, not 4,600, and the merge needs about 7,500 two-input mux equivalents. The block

@@ -230,6 +230,17 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 10,480.8
      - ``route6-backend.rst``
 
+   * - route8
+     - read mux split by side, clock tree corrections, repair at global route; four detailed
+       routing iterations, GDS, sign-off with ``--record``
+     - -319.1 (sign-off)
+     - -67,760 (sign-off)
+     - -139.5 (sign-off)
+     - 54 (23 after repair)
+     - 450
+     - 12,355.1
+     - ``route8-split.rst``
+
 ``signoff.csv`` is generated: ``signoff run signoff/tcp_splice.toml --record`` (``make signoff
-SIGNOFF_ARGS=--record``) wrote it in run route6, and the sign-off's ``record`` check compares
+SIGNOFF_ARGS=--record``) wrote it in run route8 (before, in run route6), and the sign-off's ``record`` check compares
 every later run's main figures with it.

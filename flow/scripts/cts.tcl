@@ -277,19 +277,9 @@ write_db $flow_dir/4_1_tree.odb
 # buffers too. The fast corner sets the hold repair.
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes 1
-unset_case_analysis [get_ports scan_en]
-# Hold repair stops with RSZ-0060 when it reaches its buffer limit. The buffers it inserted
-# stay, and the misses left are reported with the stage. It may use the kit's delay cells
-# (HB*xp67), which the platform bars elsewhere: with buffers alone it reached its limit of 8,145
-# buffers at -35.5 ps, mostly on scan inputs.
-unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
-    utl::warn FLW 191 "hold repair stopped: $message"
-}
-foreach pattern $::env(DONT_USE) {
-    set_dont_use [get_lib_cells -quiet */$pattern]
-}
-set_case_analysis 0 [get_ports scan_en]
+# With buffers alone the hold repair reached its limit of 8,145 buffers at -35.5 ps, mostly on
+# scan inputs; with the kit's delay cells it used 340 (run route8).
+repair_hold 191
 
 # Legal placement
 detailed_placement

@@ -143,15 +143,7 @@ if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLO
     repair_timing -setup -repair_tns 0 -max_passes 2
     global_route -start_incremental
     estimate_parasitics -placement
-    unset_case_analysis [get_ports scan_en]
-    unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
-        utl::warn FLW 109 "hold repair stopped: $message"
-    }
-    foreach pattern $::env(DONT_USE) {
-        set_dont_use [get_lib_cells -quiet */$pattern]
-    }
-    set_case_analysis 0 [get_ports scan_en]
+    repair_hold 109
     detailed_placement
     set repaired_overflow [route_overflow {global_route -end_incremental -allow_congestion}]
     utl::info FLW 103 "repair on the global route done, overflow $repaired_overflow after the incremental route"

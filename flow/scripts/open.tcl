@@ -19,6 +19,23 @@ proc set_parasitics {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Hold repair
+# scan_en is lifted, so that the shift paths into the scan inputs get their hold buffers too,
+# and the kit's delay cells (HB*xp67), which the platform bars elsewhere, may serve. The repair
+# stops with RSZ-0060 at its buffer limit; the buffers it inserted stay, and the misses left
+# are reported with the stage.
+proc repair_hold {id} {
+    unset_case_analysis [get_ports scan_en]
+    unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+        utl::warn FLW $id "hold repair stopped: $message"
+    }
+    foreach pattern $::env(DONT_USE) {
+        set_dont_use [get_lib_cells -quiet */$pattern]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # Constraints of one mode
 # OpenSTA only warns when a name matches nothing, so every warning while the SDC is read stops
 # the flow. The one exception is STA-1554 on the PLL's lock pin: it has no timing arc, so OpenSTA

@@ -28,67 +28,65 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 ## Status
 
-The design is not signed off. Run route6 (the flow of commit 079d9c0, `make finish THREADS=10
-DRT_END_ITER=0`, then `make signoff SIGNOFF_ARGS=--record` at commit 9f3949b) is the recorded
-sign-off: `SIGNOFF FAIL` with 20 checks passed and `runs/signoff.csv` written. Every failing
-check but `record` stood on the pending list, and `record` failed only on its own pending row,
-which the new record made stale and which is now removed. It repeats run route5b's layout to the last figure: the detailed
-route ran one iteration only, because the full 30 would not end within a working day on a
-global route that overflows by 639, so the layout is dirty (36,007 router markers, 2,340
-shorts, 17 DRC rules broken). Every failing sign-off item stands in `signoff/pending` with its
-figure and cause. Function (bench, coverage, mutants, gate-level simulation of the final
-netlist), equivalence with the synthesized netlist, crossings, structure, placement, macros,
-grid, corners, parasitics and power pass. The RTL is frozen at commit c116102.
+The design is not signed off. Run route8 is the recorded sign-off (`runs/route8-split.rst`):
+the netlist of commit 77080a0, whose read mux is split into a west and an east half (DR-1), with
+the flow of commit a47a37c to the clock tree and the global route stage of commit 94f54e8, four
+detailed routing iterations, then `signoff run signoff/tcp_splice.toml -D flow_dir=build/split
+--record`. Verdict `SIGNOFF OPEN`: 21 checks passed, and every failure stands on the pending list; it wrote `runs/signoff.csv`. The split took the global
+route overflow from 639 (run route6) to 54, and four detailed routing iterations left 450
+violations where run route6 left 36,007 after one. Still open, each in `signoff/pending` with its
+figure: setup (-319.1 ps at SS on the read mux register to the pair table's write data), hold
+(-139.5 ps at FF, mostly scan inputs behind long clock leaf wires), clock slew (397.2 ps at TT
+on a delay line group), slew (666 pins at SS), static drop on VDD (2.63%), DRC (6 rules, 42
+markers in the windows checked), LVS (56 shorts) and the routing rules (22 of 26 items, 442 violations). Function
+(bench, coverage, mutants, gate-level simulation of the final netlist), equivalence, the RTL
+check, crossings, structure, placement, macros, grid, corners, parasitics, power, constraints
+and exceptions pass.
 
-Since run route6, synthesis maps the register arrays without widening their words and keeps
-both core-reset flops (commit da84864), for the RTL check's pairing. On that netlist, placed,
-the sign-off's RTL check passed all 7 items (run rtl8, `signoff run --only rtl` with the placed
-database in place of the final one), so its pending row is removed; the netlist has not yet
-been routed or signed off whole, and a sign-off of the current commit will differ from
-`runs/signoff.csv`. Trial route7 (north gap blocked, read mux
-moved into the band) raised the overflow to 1,396 and was reverted; DR-1 stays open. CI
-passed on clean clones of cb198c1 (9 passed, 0 failed, 16 min 59 s) and da84864 (9 passed, 0
-failed, 15 min 13 s), each beside a detailed route or a sign-off run; the later commits change
-documents, records and `signoff/pending` only.
+Commit bb34b84 cuts a VDD M8 strap back from the PLL's halo; it came after run route8's grid, so
+route8's database fails the own check `vdd_cutout` (one strap over the halo north of the PLL),
+and the fix has been checked on a placed database only. The RTL is frozen at commit c116102;
+the read mux split is the one change since, made for DR-1 (doc/plan.rst, RTL freeze). CI
+passed on a clean clone of commit bb34b84 (9 passed, 0 failed, 12 min 26 s).
 
-![Routed design](runs/route5b-layout.png)
+![Routed design](runs/route8-layout.png)
 
-The picture is the signal routing of run route5b, whose layout run route6 repeats (M1 to M7; power, M8 and M9 hidden): M6
-(light blue) carries nearly all horizontal wiring over the SRAM tiers, and the dense
-vertical bundles (pink, M5 and M7) run in the channels.
+The picture is the signal routing of run route8 (M1 to M7; power, M8 and M9 hidden): M6 (light
+blue) carries the horizontal wiring over the SRAM tiers, and the vertical bundles (pink, M5 and
+M7) run in the channels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 500 Mpps | 500 Mpps | flow4 sources (testbench run `workload`) |
-| Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | flow4 sources |
-| Cells | about 48,000 | 61,310 (synthesis) | flow4 |
+| Throughput | 500 Mpps | 500 Mpps | route8 sign-off (testbench run `workload`) |
+| Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | route8 sign-off |
+| Cells | about 48,000 | 61,077 (synthesis) | route8 |
 | Starting utilization | 53% at 1.6:1 | 53.0%, die 330.9 x 206.8 um | flow4, floorplan |
-| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS -25.0 ps, TNS -27.9 ps (+21.0 in run flow4, before the SRAM tiers moved by tens of nanometres) | route5, placement |
-| Middle band density at placement | about a third (plan) | 39.8% | flow4, placement |
-| Setup at SS after the clock tree | WNS 0 | WNS -7.1 ps, TNS -9.5 ps (missed) | route5, clock tree |
-| Hold at FF after the clock tree | 0 | WNS -56.2 ps, 11,415 hold buffers (missed) | route5, clock tree |
-| Setup and hold at global route, no repair | WNS 0, hold 0 | WNS -215.1 ps, TNS -49,481 ps, hold -83.7 ps (missed) | route5, global route |
-| Global route overflow | 0 | 639 after 10 rounds (missed); 1,396 in trial route7 | route6, global route |
-| Detailed route | no violation | 36,007 markers after one iteration (missed) | route5b |
-| Setup at SS, sign-off | WNS 0 | WNS -290.6 ps, TNS -76,260 ps, 700 endpoints (missed) | route6, sign-off |
-| Hold at FF, sign-off | 0 | WNS -101.6 ps, 3,134 endpoints, mostly scan inputs (missed) | route6, sign-off |
-| Hold at the SRAM inputs (DR-9) | 0 | +29.4 ps least, all 24 SRAMs | route5b, finish stage |
-| Static drop | 2.5% | VDD 2.86%, VSS 3.01%, bumps over the whole die (missed) | route6, sign-off |
-| DRC and LVS | clean | 17 rules broken, 2,340 shorts (missed) | route6, sign-off |
-| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 478.6 ps (stage report) | route5, clock tree |
-| Port registers from the mean clock arrival | at most 30 ps | 37.6 ps (missed) | route5, clock tree |
-| SRAM clock lead at FF (DR-9) | at least 45 ps | +28.9 to +95.1 ps, 6 of 24 under 45 (missed); +55.9 ps least with 0.150 ns in trial route7 | route6, clock tree |
-| SLVT share | at most 25% of cells | 3.97% | flow4, placement (CI) |
-| VDDPLL drop | at most 2% | 0.049% on the routed grid | route5b, `make check-vddpll-drop` |
-| Coverage | 90% of lines and branches | 99.56% of lines, 98.69% of branches | flow4 sources |
-| Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | `make reset-sim` on the flow4 synthesis |
-| Scan shift | every chain shifts | 17 chains, 20 passed | `make scan-sim` on the route5b final netlist |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | flow4 sources |
+| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS +4.3 ps, TNS 0 | route8, placement |
+| Middle band density at placement | about a third (plan) | 39.4% | CI on bb34b84, `make check-floorplan` |
+| Setup at SS after the clock tree | WNS 0 | WNS +0.8 ps, TNS 0 | route8, clock tree |
+| Hold at FF after the clock tree | 0 | WNS -10.3 ps, 340 hold buffers (missed) | route8, clock tree |
+| Global route overflow | 0 | 54, 23 after the repair's incremental route (missed) | route8, global route |
+| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -247.5 ps, TNS -30,482 ps, hold -139.8 ps (missed) | route8, global route |
+| Detailed route | no violation | 450 after four iterations (missed) | route8 |
+| Setup at SS, sign-off | WNS 0 | WNS -319.1 ps, 1,071 endpoints (missed) | route8, sign-off |
+| Hold at FF, sign-off | 0 | WNS -139.5 ps, 1,395 endpoints, mostly scan inputs (missed) | route8, sign-off |
+| Hold at the SRAM inputs (DR-9) | 0 | +3.0 ps least, all 24 SRAMs | route8, finish stage |
+| Static drop | 2.5% | VDD 2.63% (missed), VSS within | route8, sign-off |
+| DRC and LVS | clean | 6 rules broken (42 markers), 56 shorts (missed) | route8, sign-off |
+| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 542.0 ps (stage report; missed) | route8, clock tree |
+| Port registers from the mean clock arrival | at most 30 ps | 17.7 ps | route8, clock tree |
+| SRAM clock lead at FF (DR-9) | at least 45 ps | +55.5 ps least | route8, clock tree |
+| SLVT share | at most 25% of cells | 4.99% | route8, `make check-slvt-routed` |
+| VDDPLL drop | at most 2% | 0.049% on the routed grid | route8, `make check-vddpll-drop` |
+| Coverage | 90% of lines and branches | 99.56% of lines, 98.69% of branches | route8 sign-off |
+| Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | route8, `make reset-sim` on its synthesis |
+| Scan shift | every chain shifts | 17 chains, 20 passed | route8, `make scan-sim` on the final netlist |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | route8 sign-off |
 
-"flow4 sources" is `signoff run --only bench,coverage,mutants` on the frozen RTL, as CI runs it.
-The clock figures are those of the stage's own report. `make check-clock-tree` estimates the
-clock wires with the platform's resistance, not the M5 that the stage uses, and on the tree of
-run flow4 read worse (port registers 77.8 ps from the mean, SRAM lead -67.5 ps). What is closed and what is open is
+The clock figures are those of the clock tree stage's own report, on its M5 estimate of the
+clock wires. `make check-clock-tree` estimates them with the platform's resistance and on run
+route8's tree reads insertion 584.6 ps at SS, port registers up to 30.3 ps from the mean (1,555
+registers by its own count) and a least SRAM lead of 45.6 ps. What is closed and what is open is
 listed in `runs/README.rst` and in the review table.
 
 ## Tools
