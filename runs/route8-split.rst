@@ -235,3 +235,7 @@ took under six minutes); buffers on the long leaf wires of the delay line groups
 which set both the clock slew and the worst hold; the read mux register's path to the pair
 table's write data (``data_b_n_q``), which the state update and the register reach across the
 north gap; a check of the SRAM read side's hold against the clock lead.
+
+CI (``.ci/run`` on clean clones): commit bb34b84, 9 passed and 0 failed in 12 min 26 s; commit
+ab1ad39, 9 passed and 0 failed in 15 min 23 s, its placed database passing ``vdd_cutout`` with
+no VDD shape over the PLL and its halo.

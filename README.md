@@ -45,9 +45,11 @@ and exceptions pass.
 
 Commit bb34b84 cuts a VDD M8 strap back from the PLL's halo; it came after run route8's grid, so
 route8's database fails the own check `vdd_cutout` (one strap over the halo north of the PLL),
-and the fix has been checked on a placed database only. The RTL is frozen at commit c116102;
-the read mux split is the one change since, made for DR-1 (doc/plan.rst, RTL freeze). CI
-passed on a clean clone of commit bb34b84 (9 passed, 0 failed, 12 min 26 s).
+and the fix has been checked on a placed database only (`vdd_cutout` passes in CI). The RTL
+is frozen at commit c116102; the read mux split is the one change since, made for DR-1
+(doc/plan.rst, RTL freeze). CI passed on clean clones of commit bb34b84 (9 passed, 0 failed,
+12 min 26 s) and commit ab1ad39 (9 passed, 0 failed, 15 min 23 s); the later commit changes
+documents only.
 
 ![Routed design](runs/route8-layout.png)
 
