@@ -51,8 +51,9 @@ export SCAN_FLOP := SDFHx1_ASAP7_75t_L
 export SCAN_CORE_CHAINS := 16
 
 # Floorplan
-export CORE_UTILIZATION ?= 53
-export CORE_ASPECT ?= 1.6
+# The outline fixed at RTL freeze (doc/plan.rst, Floorplan).
+export DIE_WIDTH ?= 330.912
+export DIE_HEIGHT ?= 206.820
 export CORE_MARGIN ?= 2.16
 
 # Macro placement
@@ -123,7 +124,7 @@ $(FLOW_DIR)/reports/constraints.done: $(FLOW_DIR)/stamps/constraints $(FLOW_DIR)
 	@touch $@
 
 $(FLOW_DIR)/stamps/floorplan: $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MODES))
+	$(call stamp,$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MODES))
 
 $(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan $(FLOW_DIR)/2_1_scan.odb $(FLOW_DIR)/reports/constraints.done
 	$(call openroad_stage,floorplan)
@@ -190,6 +191,13 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb $(SRAM_CTS
 	    -log $(FLOW_DIR)/logs/cts.log $(SCRIPTS)/cts.tcl > /dev/null \
 	    || { tail -n 20 $(FLOW_DIR)/logs/cts.log; exit 1; }
 
+# Hold repair in shift mode
+$(FLOW_DIR)/stamps/shift_hold: $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/stamps/shift_hold $(FLOW_DIR)/4_cts.odb
+	$(call openroad_stage,shift_hold)
+
 # Global route
 # Each rip-up round of the router takes about a minute at this size.
 export GRT_ITERATIONS ?= 10
@@ -199,7 +207,7 @@ export GRT_REPAIR_OVERFLOW ?= 200
 $(FLOW_DIR)/stamps/grt: $(SCRIPTS)/grt.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(GRT_ITERATIONS) $(GRT_REPAIR_OVERFLOW))
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/4_2_shift.odb
 	$(call openroad_stage,grt)
 
 # Overflowing gcells of the last global route over the macros
@@ -222,12 +230,19 @@ $(FLOW_DIR)/stamps/drt: $(SCRIPTS)/drt.tcl $(SCRIPTS)/open.tcl FORCE
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/drt $(FLOW_DIR)/5_1_grt.odb
 	$(call openroad_stage,drt)
 
+# Timing repair on the routed database
+$(FLOW_DIR)/stamps/eco: $(SCRIPTS)/eco.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(DRT_END_ITER))
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/5_2_route.odb
+	$(call openroad_stage,eco)
+
 # Fill and final views
 $(FLOW_DIR)/stamps/finish: $(SCRIPTS)/finish.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
 	$(call stamp)
 
 # The database, netlist, DEF and GDS are written together by one session.
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish $(FLOW_DIR)/5_2_route.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish $(FLOW_DIR)/5_3_eco.odb
 	$(call openroad_stage,finish)
 
 $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
@@ -236,10 +251,12 @@ $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def: $(FLOW_DI
 # It reads the committed configuration from the checkout's root and always runs anew.
 SIGNOFF_DIR ?= build/signoff/full
 
-.PHONY: cts grt route finish signoff
+.PHONY: cts shift-hold grt route eco finish signoff
 cts: $(FLOW_DIR)/4_cts.odb
+shift-hold: $(FLOW_DIR)/4_2_shift.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 
 # SIGNOFF_ARGS passes more options, such as --record to renew runs/signoff.csv.

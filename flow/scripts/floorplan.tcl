@@ -7,9 +7,12 @@ check_modes $::env(MODES)
 set block [ord::get_db_block]
 
 # Outline
-# The core holds the standard cells, SRAMs and PLL at the starting utilization. The die, which
-# is the core and its margin, is 1.6 times as wide as it is tall, so the core side follows from
-# (aspect * height - 2 * margin) * (height - 2 * margin) = core area.
+# The outline was fixed at RTL freeze at 330.912 x 206.820 um, which the netlist of that day gave
+# at 53% starting utilization and 1.6:1. Later netlists keep it, and the utilization they reach
+# is reported.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set margin $::env(CORE_MARGIN)
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,23 +24,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set aspect $::env(CORE_ASPECT)
-set margin $::env(CORE_MARGIN)
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-# The die height is a whole number of rows plus both margins, and the width a whole number of
-# M1 tracks, so the outline stays on the placement grid.
-set row_height 0.270
-set site_width 0.054
-set rows [expr {int(round(($die_height - 2.0 * $margin) / $row_height))}]
-set die_height [expr {$rows * $row_height + 2.0 * $margin}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
-utl::info FLW 40 [format "cells %.1f um2, macros and PLL %.1f um2, core %.1f um2 at %s%%" \
-    $cell_area $macro_area $core_area $::env(CORE_UTILIZATION)]
-utl::info FLW 41 [format "die %.3f x %.3f um, %d rows" $die_width $die_height $rows]
+set core_area [expr {($die_width - 2.0 * $margin) * ($die_height - 2.0 * $margin)}]
+utl::info FLW 40 [format "cells %.1f um2, macros and PLL %.1f um2, core %.1f um2, utilization %.1f%%" \
+    $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+utl::info FLW 41 [format "die %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -2,7 +2,7 @@
 source flow/scripts/open.tcl
 source flow/scripts/port_nets.tcl
 
-read_db $flow_dir/4_cts.odb
+read_db $flow_dir/4_2_shift.odb
 set ::clock_tree_built 1
 read_mode func
 set_parasitics

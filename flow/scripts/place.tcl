@@ -5,6 +5,8 @@ source flow/scripts/port_nets.tcl
 # The global placement and the chain stitching run in a session of their own, because the
 # timer of a session that has rewired the chains crashed in repair_design.
 read_db $flow_dir/3_1_place_gp.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
 read_mode func
 set_parasitics
 foreach pattern $::env(DONT_USE) {
@@ -27,6 +29,70 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $case_ports
 repair_timing -setup -repair_tns 50 -max_passes 4
+
+# Spare cells
+# Metal-only changes after tape-out draw on small groups of tied-off gates and one flop, spread
+# over the middle band, the channels and the end regions. Each group sits at the standard cell
+# nearest to its point, so that it lands in placeable area. The gates are dont_touch, so that no
+# repair removes them. The flop's clock is tied low as well, and it is left free of dont_touch,
+# because the tree builder stops on a dont_touch flop.
+set spare_masters {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+    AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
+set core [$block getCoreArea]
+set spare_cells {}
+set group 0
+foreach y_share {0.12 0.5 0.88} {
+    foreach x_share {0.06 0.28 0.5 0.72 0.94} {
+        set x [expr {[$core xMin] + $x_share * [$core dx]}]
+        set y [expr {[$core yMin] + $y_share * [$core dy]}]
+        set nearest ""
+        set best ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+                continue
+            }
+            lassign [$inst getLocation] inst_x inst_y
+            set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $inst
+            }
+        }
+        lassign [$nearest getLocation] x y
+        set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${group}_tie]
+        set low [odb::dbNet_create $block spare_${group}_low]
+        [$tie findITerm L] connect $low
+        set cells [list $tie]
+        foreach master_name $spare_masters {
+            set master [$db findMaster $master_name]
+            set inst [odb::dbInst_create $block $master spare_${group}_[string tolower [lindex [split $master_name _] 0]]]
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                    [$inst findITerm [$mterm getName]] connect $low
+                }
+            }
+            lappend cells $inst
+        }
+        foreach inst $cells {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend spare_cells $inst
+            if {![string match *dffhqn* [$inst getName]]} {
+                set_dont_touch [get_cells [$inst getName]]
+            }
+        }
+        incr group
+    }
+}
+global_connect
+set handle [open $report_dir/3_place_spares.txt w]
+foreach inst $spare_cells {
+    lassign [$inst getLocation] x y
+    puts $handle [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+close $handle
+utl::info FLW 71 "[llength $spare_cells] spare cells in $group groups"
 
 # Detailed placement
 detailed_placement

@@ -101,7 +101,9 @@ setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
 splitnets
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+# One tie cell for each constant input. A single tie-low cell drove 32 register inputs across
+# the die in run route9, with 1.135 ns of slew at SS.
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 tee -q -o $report_dir/synth_check.txt check
