@@ -222,7 +222,7 @@ grt-picture: $(FLOW_DIR)/5_1_grt.odb
 # The router's iterations are capped so that the stage ends in bounded time on a global route
 # that still overflows. The violations left are counted in the stage report and judged by
 # sign-off.
-export DRT_END_ITER ?= 30
+export DRT_END_ITER ?= 15
 
 $(FLOW_DIR)/stamps/drt: $(SCRIPTS)/drt.tcl $(SCRIPTS)/open.tcl FORCE
 	$(call stamp,$(DRT_END_ITER))

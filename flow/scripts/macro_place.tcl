@@ -78,6 +78,11 @@ dict for {bank letters} $banks {
 # lower-numbered bank of each pair sits nearer the middle band.
 set c_west [snap [dict get $columns c] $site $core_x0]
 set c_east [snap [expr {[dict get $columns c] + $narrow + $channel}] $site $core_x0]
+# The C macros' first and last pins lie 48 nm from their ends, so where two of them abutted, the
+# wire to one pin broke the M4 spacing to the other macro's obstruction (4 markers in run
+# route9). The near macro of each stack is moved toward the middle band by ten M4 tracks, which
+# keeps its pins on the tracks.
+set stack_gap 0.480
 dict for {bank letters} $banks {
     set side [expr {$bank < 4 ? "north" : "south"}]
     set pair_index [expr {$bank % 4}]
@@ -85,9 +90,9 @@ dict for {bank letters} $banks {
     set orient [dict get $tier $side [expr {$pair_index < 2 ? "facing_east" : "facing_west"}]]
     set near [expr {$pair_index % 2 == 0}]
     if {$side eq "north"} {
-        set y [expr {$near ? $north_y : $north_y + $short}]
+        set y [expr {$near ? $north_y - $stack_gap : $north_y + $short}]
     } else {
-        set y [expr {$near ? $south_y + $short : $south_y}]
+        set y [expr {$near ? $south_y + $short + $stack_gap : $south_y}]
     }
     place_macro [dict get $letters c] $x $y $orient
 }
@@ -99,7 +104,7 @@ dict for {bank letters} $banks {
 # (DRT-0255) where a worker boundary or an M5 track fell on the pin edge. Each tier is moved
 # toward the middle band by the smallest step that puts every SRAM pin on an M4 track: all SRAM
 # masters hold their pins on one 48 nm pattern and have heights that are whole tracks, so one step
-# serves a whole tier and keeps the C stacks abutted.
+# serves a whole tier and keeps the gap in the C stacks.
 set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
 lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
 foreach side {north south} {
