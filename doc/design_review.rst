@@ -176,7 +176,9 @@ First review
        corrected if it is still off (plan, Sizes).
      - synthesis stage, cell count by unit. Run flow2 gives 63,396 standard cells, so
        ``STAT_COUNTERS`` is 8 and the plan's sizes are corrected to the synthesis (plan,
-       Sizes). Open: the block stays 32% above the 48,000 of the requirements.
+       Sizes). The planned size is corrected to about 61,000 cells (61,077 at the freeze,
+       run route9) with no function cut and nothing padded, and the ceiling of 96,000 cells
+       stands. The block stays 27% above the estimate of 48,000 in the requirements.
 
 Second review
 -------------

@@ -729,7 +729,9 @@ The trial synthesis of run flow2 (SS libraries, ``STAT_COUNTERS`` = 8) gives 63,
 cells and 10,283 um² after the scan flop swap, well above that. ``STAT_COUNTERS`` is therefore
 set to 8, the bottom of its range, which saves about 2,100 cells against 16. The planned size
 is corrected to the synthesized one rather than cutting function, and the floorplan is derived
-from it.
+from it. The planned size of the block is therefore about 61,000 cells (61,077 at the RTL
+freeze with the read mux split, run route9), not the 48,000 estimated in the requirements.
+Nothing is padded, and the ceiling of 96,000 cells stands.
 
 .. list-table:: Cells by unit, trial synthesis of run flow2
    :header-rows: 1
@@ -822,8 +824,11 @@ RTL freeze
 The RTL is frozen at commit c116102, after the retiming that met placed timing (run flow4).
 Its synthesis gives 61,310 cells, 9,535 um² of standard cells after the scan flop swap and
 14,195 scan flops. With the macros and the PLL at 53% starting utilization and 1.6:1, the core
-is 66,135 um² and the die is 330.912 x 206.820 um. Later RTL changes need a reason from a
-report, a review or a failing test, and they are named in the run records.
+is 66,135 um² and the die is 330.912 x 206.820 um. That outline is fixed from the freeze on,
+as the specification's goal on the die area (68,400 to 68,480 um²) requires, so the floorplan
+stage takes the die size as a setting and reports the utilization that each netlist reaches.
+Later RTL changes need a reason from a report, a review or a failing test, and they are named
+in the run records.
 
 Changes after the freeze:
 

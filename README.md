@@ -69,7 +69,7 @@ M7) run in the channels.
 |---|---|---|---|
 | Throughput | 500 Mpps | 500 Mpps | route9 sign-off (testbench run `workload`) |
 | Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | route9 sign-off |
-| Cells | about 48,000 | 61,077 (synthesis) | route9 |
+| Cells | about 61,000 (corrected from the estimate of 48,000, DR-10), at most 96,000 | 61,077 (synthesis) | route9 |
 | Starting utilization | 53% at 1.6:1 | 53.0%, die 330.9 x 206.8 um | flow4, floorplan |
 | Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS +4.3 ps, TNS 0 | route9, placement |
 | Middle band density at placement | about a third (plan) | 39.4% | CI on bb34b84, `make check-floorplan` |
