@@ -135,3 +135,123 @@ sources.VSS = [
     ["M9", 59.36, 204.5], ["M9", 109.36, 198.5], ["M9", 109.36, 204.5], ["M9", 159.36, 198.5], ["M9", 159.36, 204.5], ["M9", 209.36, 198.5],
     ["M9", 209.36, 204.5], ["M9", 259.36, 198.5], ["M9", 259.36, 204.5], ["M9", 309.36, 198.5], ["M9", 309.36, 204.5],
 ]
+
+# Faults of the own checks
+# Each build writes its faulty file under a new name and moves it over the copy's, so that a
+# database shared with the real build folder is never written in place.
+# check-clock-tree has none, since it fails on run route9's tree (insertion delay and port
+# registers), and a fault must turn a passing command into a failing one.
+[[fault]]
+name = "macro_turned"
+needs = ["$flow_dir/3_place.odb"]
+build = '''
+ODB=$flow_dir/3_place.odb openroad -exit -no_init -threads 1 /dev/stdin <<'TCL'
+read_db $::env(ODB)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        set x [[$inst getBBox] xMin]
+        set y [[$inst getBBox] yMin]
+        $inst setPlacementStatus PLACED
+        $inst setOrient [expr {[$inst getOrient] in {R0 MY} ? "MX" : "R0"}]
+        lassign [$inst getLocation] origin_x origin_y
+        $inst setLocation [expr {$origin_x + $x - [[$inst getBBox] xMin]}] [expr {$origin_y + $y - [[$inst getBBox] yMin]}]
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
+write_db $::env(ODB).fault
+TCL
+mv $flow_dir/3_place.odb.fault $flow_dir/3_place.odb
+'''
+command = "make --no-print-directory check-floorplan FLOW_DIR=$flow_dir"
+says = "FAIL  macro_orientation"
+
+[[fault]]
+name = "lock_to_flop"
+needs = ["$flow_dir/3_place.odb"]
+build = '''
+ODB=$flow_dir/3_place.odb openroad -exit -no_init -threads 1 /dev/stdin <<'TCL'
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set lock [[[$block findInst u_pll] findITerm lock] getNet]
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && ![string match *sync* [$inst getName]]} {
+        set pin [$inst findITerm D]
+        $pin disconnect
+        $pin connect $lock
+        break
+    }
+}
+write_db $::env(ODB).fault
+TCL
+mv $flow_dir/3_place.odb.fault $flow_dir/3_place.odb
+'''
+command = "make --no-print-directory check-lock FLOW_DIR=$flow_dir"
+says = "is neither a synchronizer input nor a reset synchronizer clear"
+
+[[fault]]
+name = "pll_faults_placed"
+needs = ["$flow_dir/3_place.odb"]
+build = "make --no-print-directory bad-layouts FLOW_DIR=$flow_dir && mv build/checks/bad/pll_faults.odb $flow_dir/3_place.odb"
+command = "make --no-print-directory check-pll-placed FLOW_DIR=$flow_dir"
+says = "FAIL  vdd_cutout"
+
+[[fault]]
+name = "pll_faults_routed"
+needs = ["$flow_dir/3_place.odb", "$flow_dir/6_final.odb"]
+build = "make --no-print-directory bad-layouts FLOW_DIR=$flow_dir && mv build/checks/bad/pll_faults.odb $flow_dir/6_final.odb"
+command = "make --no-print-directory check-pll-routed FLOW_DIR=$flow_dir"
+says = "FAIL  pll_signal_wires"
+release = true
+
+# The bump is moved to the far end of the VDDPLL strap that the faulty database carries 100 um
+# north, where bad_layouts.tcl prints it.
+[[fault]]
+name = "vddpll_far_bump"
+needs = ["$flow_dir/3_place.odb", "$flow_dir/6_final.odb"]
+build = '''
+make --no-print-directory bad-layouts FLOW_DIR=$flow_dir
+mv build/checks/bad/pll_faults.odb $flow_dir/6_final.odb
+echo "export BUMP = $(sed -n 's/^far VDDPLL bump at //p' build/checks/bad/bad_layouts.log)" >> scripts/checks.mk
+'''
+command = "make --no-print-directory check-vddpll-drop FLOW_DIR=$flow_dir"
+says = "FAIL  vddpll_drop"
+release = true
+
+[[fault]]
+name = "slvt_everywhere"
+needs = ["$flow_dir/3_place.odb"]
+build = "make --no-print-directory bad-layouts FLOW_DIR=$flow_dir && mv build/checks/bad/slvt_swapped.odb $flow_dir/3_place.odb"
+command = "make --no-print-directory check-slvt FLOW_DIR=$flow_dir"
+says = "FAIL  slvt_share"
+
+# The core reset synchroniser loses its asynchronous clear in the synthesized netlist.
+[[fault]]
+name = "core_reset_sync_unclear"
+needs = ["$flow_dir/1_synth.v"]
+build = '''sed -i "/^ *DFF.*u_core_reset_sync\.stage[12]/,/);/ s/\.RESETN([^)]*)/.RESETN(1'b1)/" $flow_dir/1_synth.v'''
+command = "make --no-print-directory reset-sim FLOW_DIR=$flow_dir"
+says = "FAIL  netlist_bypass_held_core"
+
+# One flop of the delay line is clocked by fabric_clk, so its chain does not shift in the core phase.
+[[fault]]
+name = "scan_flop_wrong_clock"
+needs = ["$flow_dir/3_place.odb"]
+build = '''
+ODB=$flow_dir/3_place.odb openroad -exit -no_init -threads 1 /dev/stdin <<'TCL'
+read_db $::env(ODB)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match {u_delay_line.g_stage[[]0].g_group[[]0].data_q[[]61]*} [string map {\\ ""} [$inst getName]]]} {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect [[$block findBTerm fabric_clk] getNet]
+        break
+    }
+}
+write_db $::env(ODB).fault
+TCL
+mv $flow_dir/3_place.odb.fault $flow_dir/3_place.odb
+'''
+command = "make --no-print-directory scan-sim FLOW_DIR=$flow_dir"
+says = "FAIL  chain_"
