@@ -5,6 +5,9 @@ source flow/scripts/port_nets.tcl
 read_db $flow_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_mode func
+# The resizer sizes its buffers by the wire values of the platform, while the timer reads the
+# extraction below.
+set_parasitics
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells -quiet */$pattern]
 }
@@ -59,10 +62,26 @@ if {[catch {repair_timing -setup -repair_tns 0 -max_passes 2} message]} {
     utl::warn FLW 141 "setup repair stopped: $message"
 }
 
+# A cell swapped to another threshold voltage keeps its footprint and pin shapes, so its
+# wires stay.
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set master [[$inst getMaster] getName]
+    set location [$inst getLocation]
+    set kept 0
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master old_location
+        set family {_ASAP7_75t_(L|R|SL)$}
+        if {$old_location eq $location && [regsub $family $old_master {}] eq [regsub $family $master {}]} {
+            set kept 1
+            if {$old_master ne $master} {
+                incr swapped
+            }
+        }
+    }
+    if {$kept} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -70,6 +89,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+utl::info FLW 145 "$swapped cells swapped to another threshold voltage in place"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
