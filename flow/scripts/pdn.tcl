@@ -25,6 +25,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0 -nets {VDD VSS}
 
+# C macro band
+# The two stacks of 256x32 SRAMs (x 156.6 to 183.4 um) draw 3.4 mW each against 4.8 mW for a
+# 256x128 on a quarter of its area, and the 10 um channel between them is dense with clock leaf
+# buffers. The band held the worst VDD drop, 2.65% (run route9), so over it M5 and M7 get a
+# second strap pair halfway between the regular ones.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 159.6 -number_of_straps 4 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 157.6 -number_of_straps 3 -nets {VDD VSS}
+
 # The deck's via spacing needs these cut pitches between M6 and M7 and between M8 and M9.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
