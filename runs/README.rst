@@ -262,6 +262,10 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 12,307.5
      - ``route9-leaves.rst``
 
+``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
+per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,
+``report-clock-anatomy`` and ``report-slew-classes``, which later runs can use the same way.
+
 ``signoff.csv`` is generated: ``signoff run signoff/tcp_splice.toml --record`` (``make signoff
 SIGNOFF_ARGS=--record``) wrote it in run route9 (before, in runs route8 and route6), and the sign-off's ``record`` check compares
 every later run's main figures with it.

@@ -1,0 +1,35 @@
+# Measurements of a run's databases, printed and kept under REPORTS_DIR
+
+REPORTS_DIR  ?= $(FLOW_DIR)/anatomy
+GROWTH_STAGES ?= 1_synth.v 2_1_scan.odb 2_2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb
+SLEW_REPORT  ?= build/signoff/route9b/timing/func/SS/max_slew.rpt
+
+.PHONY: report-cell-growth report-clock-anatomy report-slew-classes
+
+# Each stage is compared by instance name with the one before it
+report-cell-growth:
+	@mkdir -p $(REPORTS_DIR)/cells
+	@rm -f $(REPORTS_DIR)/cell_growth.txt
+	@previous=; for design in $(GROWTH_STAGES); do \
+	    stage=$${design%.*}; \
+	    DESIGN=$(FLOW_DIR)/$$design STAGE=$$stage LIST=$(REPORTS_DIR)/cells/$$stage.txt PREVIOUS=$$previous \
+	        openroad -exit -no_init -threads 1 -log $(REPORTS_DIR)/cells/$$stage.log scripts/report_cell_growth.tcl \
+	        > /dev/null || { tail -n 20 $(REPORTS_DIR)/cells/$$stage.log; exit 1; }; \
+	    grep -E "^$$stage " $(REPORTS_DIR)/cells/$$stage.log >> $(REPORTS_DIR)/cell_growth.txt; \
+	    previous=$(REPORTS_DIR)/cells/$$stage.txt; \
+	done
+	@cat $(REPORTS_DIR)/cell_growth.txt
+
+# The clock tree on the placement's estimate and on the final extraction
+report-clock-anatomy:
+	@mkdir -p $(REPORTS_DIR)
+	ODB=$(FLOW_DIR)/4_cts.odb openroad -exit -no_init -threads 1 -log $(REPORTS_DIR)/clock_4_cts.log \
+	    scripts/report_clock_anatomy.tcl > $(REPORTS_DIR)/clock_4_cts.txt
+	ODB=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef openroad -exit -no_init -threads 1 \
+	    -log $(REPORTS_DIR)/clock_6_final.log scripts/report_clock_anatomy.tcl > $(REPORTS_DIR)/clock_6_final.txt
+
+report-slew-classes:
+	@mkdir -p $(REPORTS_DIR)
+	ODB=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef SLEW_REPORT=$(SLEW_REPORT) \
+	    openroad -exit -no_init -threads 1 -log $(REPORTS_DIR)/slew_classes.log \
+	    scripts/report_slew_classes.tcl > $(REPORTS_DIR)/slew_classes.txt
