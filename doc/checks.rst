@@ -204,6 +204,19 @@ databases from the placed one.
 A wire that lands on the PLL's ``lock`` pin from the north on M5 passes
 ``pll_signal_wires`` as pin access, as it must.
 
+The sign-off plants these faults again in every full run. Each own check has a ``[[fault]]``
+entry in the sign-off configuration that builds its faulty input in the sign-off's copy of the
+build folder and expects the check to fail with a given line: ``macro_turned`` (one SRAM flipped
+in place, ``check-floorplan``), ``lock_to_flop`` (``lock`` into the D pin of an ordinary flop,
+``check-lock``), ``pll_faults_placed`` and, with ``--release``, ``pll_faults_routed`` and
+``vddpll_far_bump``, ``slvt_everywhere``, ``core_reset_sync_unclear`` (the core reset
+synchronizer without its clear in the synthesized netlist, ``reset-sim``) and
+``scan_flop_wrong_clock`` (the flop above, now on ``chain_0``, ``scan-sim``). On run route9's
+build ``signoff run --only faults`` caught 6 of 6 in 4 min, and a copy of the configuration
+without the release flags caught all 8 in 5 min 11 s. ``check-clock-tree`` has no entry, because
+a fault must turn a passing check into a failing one and the check still fails on run route9's
+tree.
+
 Limits of these checks
 ----------------------
 
