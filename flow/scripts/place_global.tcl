@@ -11,6 +11,27 @@ foreach pattern $::env(DONT_USE) {
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Core reset output registers
+# Both take the synchronized reset, whose net spans the die, and the placer put both on the
+# west side, 400 um from the out_core_reset pin on the east edge (run route9: output setup
+# -63.8 ps against its 450 ps budget). Each is moved next to its port, where the internal path
+# from the reset keeps the whole cycle, and the legalisation later finds it a site.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 3.0]
+foreach port {in_core_reset out_core_reset} {
+    set register [$block findInst "${port}_q\$_DFF_P_"]
+    if {$register eq "NULL"} {
+        utl::error FLW 35 "no register ${port}_q behind port $port"
+    }
+    set pin [[$block findBTerm $port] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $register setLocation $x $y
+    utl::info FLW 36 [format "%s moved to (%.1f, %.1f) um beside its port" [$register getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # Scan chains by location
 # The chains were stitched in name order at the scan swap. They are cut again from the flops
 # sorted by row and then by x, so each chain covers one horizontal band of the core.
