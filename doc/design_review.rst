@@ -254,3 +254,83 @@ The first review also worked through these and found them sound: reads on phase-
 write-backs on phase-1 edges, a single forwarding source, installs freed by one held slot, the
 same latency for one- and two-beat headers, the read path of about 435 ps from the farthest
 read pin, the macro area and the IR-drop arithmetic.
+
+Closure findings
+----------------
+
+These findings come from the sign-off of run route9 and from the measurements of its databases
+in the run record route9-anatomy. Unlike the two reviews above they rest on runs. A row stays
+open until a sign-off run passes the check that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Run
+   * - C-1
+     - Clock tree. The mean register insertion from the mux is 599 ps at SS on the final
+       extraction (the plan allows 250 to 300), and a third of it (199 ps) is the tree
+       builder's delay chains. Gated branches run up to 560 ps apart from the ungated ones,
+       so on-chip variation costs long paths between them (62.8 ps net on the worst setup
+       path). A delay line gate (``g_stage[3].g_group[2]``) drives 23.6 um of wire with 281 ps
+       of slew, and 14 leaf nets exceed 60 ps of slew after routing.
+     - high
+     - Open. A planned trunk and shorter gated branches are being tried at the clock tree
+       stage on run route9's placement (run record ctstrials, when committed). No full run
+       has the new tree yet.
+     - sign-off items slack and clocks, ``make check-clock-tree``
+   * - C-2
+     - Setup at SS: -103.1 ps on 393 endpoints in run route9, the worst from the state
+       update header register to the pair table's write data. ``out_core_reset`` misses its
+       450 ps output budget by 63.8 ps because its register sat 400 um from the pin, beside
+       ``in_core_reset_q`` on the west side.
+     - high
+     - The two reset output registers are placed beside their ports after global placement
+       (flow, placement stage; not yet in a routed run). The rest waits for C-1. The routed
+       database now gets a timing repair stage on its own extraction (flow, ECO stage).
+     - sign-off item slack
+   * - C-3
+     - Hold: -129.1 ps at FF in func (892 endpoints, scan inputs and the write-data register
+       ``data_b_n_q``, whose capture branch is the latest), -149.8 ps at SS in shift from
+       ``scan_in[13]``, because no flow session timed the shift mode. SRAM read data to the
+       read mux register: -60.0 ps at SS.
+     - high
+     - A hold repair in shift mode after the clock tree (run route10: 835 buffers, shift hold
+       at the stage +41.7 ps at SS and +20.0 ps at FF). The ECO stage repairs hold on the
+       extraction. In trial eco9 on run route9's routed database its repair took func hold from
+       -129.1 to -62.0 ps by the resizer's own figures, and what remains are ``data_b_n_q`` D
+       pins that have no setup slack to give (C-1). That trial's detailed route was killed
+       for lack of memory beside another run, so it has no routed figure.
+       Chain reordering after the tree and the SRAM read side are not done. Open.
+     - sign-off item slack
+   * - C-4
+     - Electrical: 475 slew misses at SS. One tie cell drove 32 loads across the die
+       (1.135 ns), 118 pins sit on nets over 100 um behind the placement repair's BUFx2 and
+       BUFx3, and 288 behind x1 drivers, 146 of them scan flop outputs.
+     - medium
+     - One tie cell per constant input in synthesis (run route10 onward). The long nets and
+       the x1 drivers are open.
+     - sign-off item electrical
+   * - C-5
+     - Static drop on VDD 2.65% at (173.6, 54.8) um. The band of the C macros and the channel
+       between them (x 156 to 184 um) draws about three times the current per unit width of
+       the rest of the die, with one VDD M5 strap in the channel.
+     - medium
+     - A second M5 and M7 strap pair over that band. On run route9's routing with the new
+       grid the sign-off's ir item reads 2.13% on VDD and 2.01% on VSS (run record
+       irtrial-grid). Not in a full run yet.
+     - sign-off item ir
+   * - C-6
+     - Routing and LVS: the VDD to VSS short on M9 beside the PLL, 4 M4 spacing markers
+       where the two C macros of a stack abut (their end pins lie 48 nm from the macro edge),
+       3 M2 markers beside A and B macros, and a global route overflow of 49 (60 after the
+       repairs).
+     - medium
+     - The grid script cuts the VDD strap back (commit 51b7998) and the C macros of a stack
+       stand ten M4 tracks apart (run route10 onward). The M2 markers and the overflow are
+       open.
+     - sign-off items lvs and routing

@@ -31,13 +31,13 @@ set_case_analysis 0 $case_ports
 repair_timing -setup -repair_tns 50 -max_passes 4
 
 # Spare cells
-# Metal-only changes after tape-out draw on small groups of tied-off gates and one flop, spread
-# over the middle band, the channels and the end regions. Each group sits at the standard cell
-# nearest to its point, so that it lands in placeable area. The gates are dont_touch, so that no
-# repair removes them. The flop's clock is tied low as well, and it is left free of dont_touch,
-# because the tree builder stops on a dont_touch flop.
+# Metal-only changes after tape-out draw on small groups of tied-off gates, spread over the
+# middle band, the channels and the end regions. Each group sits at the standard cell nearest
+# to its point, so that it lands in placeable area. The gates are dont_touch, so that no repair
+# removes them. The groups hold no flop: a spare flop with its clock tied off is a register that
+# no mode clocks, which the sign-off's constrained item refuses.
 set spare_masters {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
-    AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
+    AO22x1_ASAP7_75t_R}
 set core [$block getCoreArea]
 set spare_cells {}
 set group 0
@@ -77,9 +77,7 @@ foreach y_share {0.12 0.5 0.88} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             lappend spare_cells $inst
-            if {![string match *dffhqn* [$inst getName]]} {
-                set_dont_touch [get_cells [$inst getName]]
-            }
+            set_dont_touch [get_cells [$inst getName]]
         }
         incr group
     }
