@@ -4,3 +4,4 @@ THREADS ?= 8
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/views.mk

@@ -135,3 +135,25 @@ sources.VSS = [
     ["M9", 59.36, 204.5], ["M9", 109.36, 198.5], ["M9", 109.36, 204.5], ["M9", 159.36, 198.5], ["M9", 159.36, 204.5], ["M9", 209.36, 198.5],
     ["M9", 209.36, 204.5], ["M9", 259.36, 198.5], ["M9", 259.36, 204.5], ["M9", 309.36, 198.5], ["M9", 309.36, 204.5],
 ]
+
+# Hand-off views
+# make views writes them into $flow_dir/views, and make views-commit copies the small ones here.
+[[rebuilt]]
+committed = "views/tcp_splice/tcp_splice_*.lib"
+built = "$flow_dir/views/tcp_splice_*.lib"
+
+[[rebuilt]]
+committed = "views/tcp_splice/tcp_splice.lef"
+built = "$flow_dir/views/tcp_splice.lef"
+
+[[rebuilt]]
+committed = "views/tcp_splice/pins.rst"
+built = "$flow_dir/views/pins.rst"
+
+[[rebuilt]]
+committed = "views/tcp_splice/MANIFEST"
+built = "$flow_dir/views/MANIFEST"
+
+[[rebuilt]]
+committed = "views/tcp_splice/sdc/*.sdc"
+built = "$flow_dir/views/sdc/*.sdc"
