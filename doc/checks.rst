@@ -213,3 +213,155 @@ from the bump exists more than it tests a margin. The signal-wire check judges o
 outline, while the flow also blocks M1 to M3 over the halo. Over the halo only the keep-out and
 the VDD cut-out are judged. The scan simulation has no delays apart from 50 ps on flop outputs,
 so it proves the chain order, polarity and clock domains, not shift timing.
+
+Hand-off views
+--------------
+
+``make views FLOW_DIR=build/<run>`` builds the views of the final block for the chip top into
+``$(FLOW_DIR)/views`` (``VIEWS_DIR``), and ``make views-commit`` copies the small ones into
+``views/tcp_splice/``. The sign-off configuration's ``[[rebuilt]]`` entries compare those with the
+ones just built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Built by
+   * - ``tcp_splice.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, then ``scripts/abstract_lef.py``: every
+       layer from M1 to M8 is blocked whole, VDD and VSS are pins on M9 only under the bumps of
+       the sign-off configuration (28 and 34), VDDPLL keeps its three straps over the PLL, and
+       M9 is blocked everywhere else
+   * - ``tcp_splice_ss.lib``, ``_tt``, ``_ff``
+     - ``write_timing_model`` from ``flow/sdc/views/model.sdc``, one session for each corner
+   * - ``tcp_splice.v``
+     - ``write_verilog -include_pwr_gnd``, for the top's LVS
+   * - ``sdc/func.sdc``, ``bypass.sdc``, ``shift.sdc``, ``model.sdc``
+     - copies of the block's constraints and of the model's
+   * - ``pins.rst``
+     - ``scripts/pin_table.py``, the signal pins by edge with layer and position, from the LEF
+   * - ``tcp_splice.def``, ``.gds``, ``_ss.spef``, ``_tt``, ``_ff``
+     - links to the run's files, with their sha256 in ``MANIFEST``; the kit's extraction rules
+       have one process corner, so one SPEF serves every corner
+
+The model SDC has no ``set_driving_cell``, since ``write_timing_model`` would add the clock
+port's driver to every arc. It puts the core clock on ``pll_ref_clk`` at the core period: the
+session reads a copy of the PLL view whose ``ref_clk`` to ``clk_out`` arc is combinational, so
+that the clock reaches the core with the PLL's delay. The top must run a 1 ns clock on
+``pll_ref_clk`` to time the model in functional mode, and ``test_clk`` at 1 ns in bypass. Each leg of the clock mux is modelled with ``test_pll_bypass``
+set to it, and the arcs are merged.
+``core_clk_out`` gets a combinational arc from each clock port, so that the top's clock runs
+through the model to the forwarded clock.
+
+``make check-views`` (``scripts/check_views.py``) builds a top of two instances from the LEF and
+the Liberty model. Every input feeds the first instance, its egress beat feeds the second's
+ingress, and the outputs come from the second. The same ports of the flat block are timed by
+OpenSTA on the final netlist and SPEF, with the model SDC, zero port delays and 10 fF on each
+output, at SS and FF (``VIEWS_CHECK_CORNERS``). Each leg of the clock mux is timed with the mode pin
+set to it, as it was modelled. Every scalar port and bits 0, 64, ... and the last of each bus are compared. An
+item fails when a figure differs by more than 2 ps (``VIEWS_TOLERANCE_PS``) or is timed on one
+side only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Rule
+   * - ``lef_lib_ports``
+     - The LEF's signal pins and the Liberty ports are the same set.
+   * - ``lef_pins_as_built``
+     - Each LEF signal pin has the layer and shape of the final database's pin.
+   * - ``lef_pins_on_edge``
+     - Each LEF signal pin touches a die edge.
+   * - ``lef_supply_pins``
+     - VDD, VSS and VDDPLL have pins, all on M9.
+   * - ``input_setup``, ``input_hold``
+     - Worst slack from each input port to the first instance's registers.
+   * - ``output_setup``, ``output_hold``
+     - Worst slack from the second instance's registers to each output port.
+   * - ``clock_out_lag``
+     - How far ``out_tdata[0]`` trails the rising ``core_clk_out``, for each leg.
+
+Results on run route9
+~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` and ``make check-views`` were run on run route9's final database and SPEF. The
+table gives the worst difference of each item over the compared ports, top minus flat, and one
+port of each kind for scale (slack in ps, pll and bypass legs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - SS
+     - FF
+     - Example at SS, flat and top
+   * - ``input_setup``
+     - 0.00 over 43, PASS
+     - 0.00 over 43, PASS
+     - ``in_tdata[0]``, pll: 1407.66 and 1407.66
+   * - ``input_hold``
+     - 0.00 over 40, PASS
+     - 0.00 over 40, PASS
+     - ``in_tdata[0]``, pll: -502.61 and -502.61
+   * - ``output_setup``
+     - +1.61 over 40, PASS
+     - +1.66 over 40, PASS
+     - ``out_tdata[0]``, pll: 91.26 and 91.92
+   * - ``output_hold``
+     - +40.15 over 40, FAIL
+     - +20.87 over 40, FAIL
+     - ``out_tdata[0]``, pll: 867.24 and 906.20
+   * - ``clock_out_lag``
+     - +0.27 over 2, PASS
+     - +0.39 over 2, PASS
+     - ``out_tdata[0]`` after ``core_clk_out``, pll: 679.19 and 679.47
+
+Inputs agree to the hundredth of a picosecond, since the model's setup and hold values are the
+block's own margins. Output setup and the forwarded clock agree within 1.7 ps, most likely from
+the output load: the model drives the 10 fF alone, while in the block the driver also sees the
+wire to the pin. The negative input hold slack is the hold that the top must give each input
+after the clock edge at the block's pin, about 0.5 ns at SS, because the block's clock tree
+delays the capturing edge (about 0.3 ns at FF).
+
+``output_hold`` fails at both corners. In the flat block, the early arrival at an output is up
+to 40.2 ps (SS) and 20.9 ps (FF) before the late one on the same path, although the model SDC has
+no derate. ``write_timing_model`` keeps one clock-to-output value for each arc, the late one, so
+the top sees hold at the block's outputs that much easier than it is. We have not found where
+early and late part, and the item stays failing until the model carries the early arrival too.
+
+Faulty views
+~~~~~~~~~~~~
+
+``make bad-views`` (``scripts/bad_views.py``) writes three damaged copies of the views into
+``build/checks/bad_views``, and ``make check-views VIEWS_CHECK_DIR=build/checks/bad_views/NAME``
+must fail on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Copy
+     - Fault
+     - Result at SS
+   * - ``slow_arc``
+     - the clock-to-output tables of ``out_tdata[0]`` three times slower
+     - ``output_setup_ss`` fails at ``out_tdata[0]`` (slack 91.26 ps in the block, -1724.23 ps at
+       the top), and ``clock_out_lag_ss`` with it
+   * - ``no_setup``
+     - the setup arcs of ``in_tvalid`` removed
+     - ``input_setup_ss`` fails, ``in_tvalid`` timed in the block only, in both legs
+   * - ``moved_pin``
+     - the LEF pin of ``ahb_hsel`` moved 2.16 um along the north edge
+     - ``lef_pins_as_built`` fails, naming ``ahb_hsel``
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+The model covers the functional and bypass modes with scan off. Scan ports have no arcs, so the
+top times shift mode from the block's netlist and ``shift.sdc``. The check compares every scalar
+port and bits 0, 64, ... and the last of each bus, not every bit. The one SPEF of the run serves
+all three corners.

@@ -136,7 +136,9 @@ def main():
 
     # Timing of one design, flat or top
     # Each leg of the core clock mux is timed with the mode pin set to it, as the model was
-    # written. The figures are the worst slack of the paths launched by one clock.
+    # written. The figures are the worst slack of the paths launched by one clock. The paths
+    # are picked by their launch clock here, because find_timing_paths -from a clock found no
+    # path after a call -from another clock.
     def sample(names):
         picked = []
         for name in names:
@@ -148,7 +150,7 @@ def main():
 
     fabric = lambda port: port.startswith("ahb_") or port == "fabric_rst_n"
     probes = []
-    for leg, case, clock in (("pll", 0, "core_clk"), ("bypass", 1, "core_clk_bypass")):
+    for leg, clock in (("pll", "core_clk"), ("bypass", "core_clk_bypass")):
         for kind, names in (("input", sample(inputs)), ("output", sample(outputs))):
             for port in names:
                 if fabric(port) and leg == "pll":
@@ -157,9 +159,11 @@ def main():
                     probes.append(f"{leg} {kind} {clock} {{{port}}}")
     report = f"""
 proc figure {{key value}} {{ puts "FIGURE $key $value" }}
-proc worst {{path_ends what}} {{
+proc worst {{path_ends what {{launch ""}}}} {{
     set worst none
     foreach path_end $path_ends {{
+        set clock [get_property $path_end startpoint_clock]
+        if {{$launch ne "" && ($clock eq "" || [get_property $clock name] ne $launch)}} continue
         if {{$what eq "slack"}} {{
             set value [get_property $path_end slack]
         }} else {{
@@ -178,18 +182,17 @@ foreach leg {{pll bypass}} case {{0 1}} clock {{{' '.join(CORE_CLOCKS)}}} {{
     foreach probe {{{' '.join('{' + probe + '}' for probe in probes)}}} {{
         lassign $probe probe_leg kind launch port
         if {{$probe_leg ne $leg}} continue
-        set clocks [get_clocks $launch]
         foreach delay {{max min}} name {{setup hold}} {{
             if {{$kind eq "input"}} {{
-                set ends [find_timing_paths -from $clocks -through [get_ports $port] -path_delay $delay -group_path_count 1]
+                set ends [find_timing_paths -through [get_ports $port] -path_delay $delay -group_path_count 8 -endpoint_path_count 8]
             }} else {{
-                set ends [find_timing_paths -from $clocks -to [get_ports $port] -path_delay $delay -group_path_count 1]
+                set ends [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 8 -endpoint_path_count 8]
             }}
-            figure ${{kind}}_$name:$port:$leg [worst $ends slack]
+            figure ${{kind}}_$name:$port:$leg [worst $ends slack $launch]
         }}
     }}
-    set clock_out [worst [find_timing_paths -from [get_clocks $clock] -rise_to [get_ports core_clk_out] -unconstrained -path_delay max] arrival]
-    set data [worst [find_timing_paths -from [get_clocks $clock] -to [get_ports {{out_tdata[0]}}] -path_delay max] arrival]
+    set clock_out [worst [find_timing_paths -rise_to [get_ports core_clk_out] -unconstrained -path_delay max -group_path_count 10 -endpoint_path_count 10] arrival $clock]
+    set data [worst [find_timing_paths -to [get_ports {{out_tdata[0]}}] -path_delay max -group_path_count 1] arrival $clock]
     figure clock_out_lag:out_tdata[0]:$leg [expr {{$data - $clock_out}}]
 }}
 """

@@ -42,10 +42,7 @@ if {[regexp -nocase {warning|error} $sdc_messages]} {
 }
 
 # Models of the two legs of the core clock mux
-# With both legs open in one analysis, the slews of both clocks merge at the mux, and the
-# early and late clock arrivals part by up to 40 ps at SS. The model keeps the late one alone,
-# so the top would see hold 40 ps easier than the block. Each leg is therefore modelled with
-# the mux set to it, as the static mode pin sets it on the chip, and the arcs to test_clk are
+# Each leg is modelled with the mode pin set to it, as on the chip, and the arcs to test_clk are
 # then added to those of the PLL leg.
 set lib_file $views_dir/${top}_$corner.lib
 set_case_analysis 0 [get_ports test_pll_bypass]
