@@ -5,3 +5,4 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include flow/views.mk

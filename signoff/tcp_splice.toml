@@ -255,3 +255,25 @@ mv $flow_dir/3_place.odb.fault $flow_dir/3_place.odb
 '''
 command = "make --no-print-directory scan-sim FLOW_DIR=$flow_dir"
 says = "FAIL  chain_"
+
+# Hand-off views
+# make views writes them into $flow_dir/views, and make views-commit copies the small ones here.
+[[rebuilt]]
+committed = "views/tcp_splice/tcp_splice_*.lib"
+built = "$flow_dir/views/tcp_splice_*.lib"
+
+[[rebuilt]]
+committed = "views/tcp_splice/tcp_splice.lef"
+built = "$flow_dir/views/tcp_splice.lef"
+
+[[rebuilt]]
+committed = "views/tcp_splice/pins.rst"
+built = "$flow_dir/views/pins.rst"
+
+[[rebuilt]]
+committed = "views/tcp_splice/MANIFEST"
+built = "$flow_dir/views/MANIFEST"
+
+[[rebuilt]]
+committed = "views/tcp_splice/sdc/*.sdc"
+built = "$flow_dir/views/sdc/*.sdc"
