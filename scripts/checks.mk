@@ -105,3 +105,20 @@ routed-picture:
 	@test -f $(ROUTED_ODB) || { echo "routed-picture: no database $(ROUTED_ODB)"; exit 1; }
 	ODB=$(ROUTED_ODB) PICTURE=$(abspath $(ROUTED_PICTURE)) QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -no_init flow/scripts/picture_routed.tcl
+
+# Clock arrivals and port slacks of a routed run, as the integration notes give them
+# (make port-clock-report FLOW_DIR=build/r9)
+REPORT_MODES ?= func bypass
+REPORT_CORNERS ?= ss ff
+
+.PHONY: port-clock-report
+
+port-clock-report:
+	@test -f $(FLOW_DIR)/6_final.odb -a -f $(FLOW_DIR)/6_final.spef || { echo "port-clock-report: no 6_final.odb and 6_final.spef in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/port_clock_report
+	@for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
+	    log=$(CHECKS_DIR)/port_clock_report/$$mode.$$corner.log; \
+	    MODE=$$mode CORNER=$$corner openroad -exit -no_init -threads 1 -log $$log scripts/port_clock_report.tcl > /dev/null \
+	        || { tail -n 20 $$log; exit 1; }; \
+	    grep -E '^(clock|regs|slack) ' $$log; \
+	done; done

@@ -24,6 +24,8 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 | `doc/interface.rst` | every port and register, and what happens where requests meet |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
 | `doc/checks.rst` | the project's own layout and scan checks, what each reads and how each was seen to fail |
+| `doc/integration.rst` | integration notes for the chip, classifier and deparser teams: pins, clock latencies, resets, PLL, test, supplies and residual risks |
+| `doc/release-notes.rst` | draft notes of release 1.0 |
 | `runs/README.rst` | the table of implementation runs, with one record per run that decided something |
 
 ## Status
