@@ -262,5 +262,7 @@ finish: $(FLOW_DIR)/6_final.odb
 # SIGNOFF_ARGS passes more options, such as --record to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The sign-off compares the committed hand-off views with those built from the run.
 signoff: $(FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory views FLOW_DIR=$(FLOW_DIR)
 	signoff run signoff/tcp_splice.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS)
