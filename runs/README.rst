@@ -261,6 +261,26 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 7
      - 12,307.5
      - ``route9-leaves.rst``
+   * - eco9
+     - trial of the ECO stage on run route9's routed database: extraction, hold repair; setup
+       repair stopped (RSZ-0089), detailed route killed for lack of memory
+     - -103.0 (before)
+     -
+     - -62.0 (resizer, unrouted)
+     -
+     -
+     -
+     - ``route10-closure.rst``
+   * - route10
+     - commit 6c4bde2 by ``make``: tie cell per load, fixed die, gap in the C stacks, spare
+       groups, shift-mode hold repair, ECO stage; global route reached when recorded
+     - -31.5 (global route)
+     - -404.1
+     - -95.5
+     - 43 (98 after repair)
+     -
+     - 12,278.5
+     - ``route10-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,
