@@ -30,7 +30,23 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 ## Status
 
-The design is not signed off. Run route9 is the recorded sign-off (`runs/route9-leaves.rst`):
+The design is not signed off, and run route9 is still the recorded sign-off (below). Since then
+the flow has gained a tie cell for each constant input, the die fixed at the frozen outline, a
+gap between the two C macros of each stack, spare gate groups, a hold repair in shift mode
+after the clock tree, a timing repair stage on the routed and extracted database (ECO stage),
+the reset output registers placed beside their ports and a second M5 and M7 strap pair over the
+C macro band. Run route10 (`runs/route10-closure.rst`) builds most of these and had reached
+detailed routing when this was written: at global route it has setup WNS -31.5 ps (route9:
+-52.9), hold -95.5 ps (route9: -108.6) and an overflow of 98 after the repairs (route9: 60). The
+grid change was tried on run route9's routing only (sign-off ir item: VDD 2.13%, VSS 2.01%;
+`runs/irtrial-grid.rst`). The measurements of run route9's databases in
+`runs/route9-anatomy.rst` place the cause of most timing misses in the clock tree (599 ps mean
+insertion, a third of it the tree builder's delay chains), which is closure finding C-1 of the
+review table and not yet fixed. The hand-off views of run route9 are built by `make views` and
+committed under `views/tcp_splice/`; `make check-views` still fails on them (output hold 40 ps
+easier at a two-instance top than in the flat block, listed in `signoff/pending`).
+
+Run route9's sign-off: Run route9 is the recorded sign-off (`runs/route9-leaves.rst`):
 the netlist of commit 77080a0 (read mux split by side, DR-1) and the whole flow of commit
 f5270d4, built by `make` from synthesis to the final views with 16 detailed routing iterations,
 then `signoff run signoff/tcp_splice.toml -D flow_dir=build/r9 --record`. Its first sign-off
@@ -122,8 +138,12 @@ The project needs these tools on the machine:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, scan flop swap and stitching, constraints, floorplan, macros, power grid, placement |
-| `make cts`, `make grt`, `make route`, `make finish` | clock tree, global route, detailed route, fill and final views with the GDS |
-| `make signoff` | the whole sign-off run on the final database (`SIGNOFF_DIR`, default `build/signoff/full`) |
+| `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make finish` | clock tree, hold repair in shift mode, global route, detailed route, timing repair on the routed database, fill and final views with the GDS |
+| `make views` | hand-off views of the final database: abstract LEF, Liberty at SS, TT and FF, netlist with supplies, SDCs, pin table and a manifest of the large files (`VIEWS_DIR`, default `FLOW_DIR/views`); `make views-commit` copies the small ones to `views/tcp_splice/` |
+| `make check-views` | the views timed in a two-instance top against the flat block; `make bad-views` writes damaged copies |
+| `make report-cell-growth`, `make report-clock-anatomy`, `make report-slew-classes` | measurements of a run's databases for its record |
+| `make port-clock-report` | clock arrivals and interface slack of a routed run, for the integration notes |
+| `make signoff` | the hand-off views, then the whole sign-off run on the final database (`SIGNOFF_DIR`, default `build/signoff/full`) |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and routing layers of the placed database |
 | `make check-lock` | fanout of the PLL lock, the proof behind its hold false paths in the SDCs |
 | `make check-pll-placed`, `make check-pll-routed` | PLL keep-out, signal wires over the PLL, VDDPLL and the VDD cut-out |
