@@ -58,6 +58,92 @@ foreach inst [$block getInsts] {
 $forward_pin disconnect
 utl::info FLW 84 "[llength $sram_pins] SRAM clock pins on the tree, the forwarded clock buffer taken off it"
 
+# Sink groups
+# Sinks are halved along the longer side until each group has at most the given number of sinks
+# within the given half perimeter.
+proc sink_groups {sinks size span} {
+    set xs [lmap s $sinks {lindex $s 1}]
+    set ys [lmap s $sinks {lindex $s 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && $dx + $dy <= [ord::microns_to_dbu $span]} {
+        return [list $sinks]
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [sink_groups [lrange $sorted $half end] $size $span]]
+}
+
+proc centre {group} {
+    set count [llength $group]
+    return [list [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / $count}]]
+}
+
+# Clock gate clones
+# Flat synthesis gives one gate to each enable, and the largest span the core (the pair table's
+# write data gate drove 288 registers over 174 x 65 um, the ingress gate 588 over 100 um of the
+# west edge). Below such a gate the builder grows a tree of its own four levels deep, and run
+# route9 put the gated registers 130 to 180 ps after their gate at SS. Each gate is cloned here,
+# with the same clock, enable and test enable, so that every copy drives one compact group of
+# the original registers from its centre. The gate's function is unchanged, and equivalence
+# proves clock gates as enables.
+proc clone_clock_gates {size span} {
+    set block [ord::get_db_block]
+    set gates 0
+    set clones 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set groups [sink_groups $sinks $size $span]
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set index 0
+        foreach group $groups {
+            if {$index == 0} {
+                set gate $inst
+            } else {
+                set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
+                foreach iterm [$inst getITerms] {
+                    set name [[$iterm getMTerm] getName]
+                    if {$name ne "GCLK" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                        [$gate findITerm $name] connect [$iterm getNet]
+                    }
+                }
+                set gated [odb::dbNet_create $block "[$net getName]_$index"]
+                $gated setSigType CLOCK
+                [$gate findITerm GCLK] connect $gated
+                foreach sink $group {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $gated
+                }
+                incr clones
+            }
+            lassign [centre $group] x y
+            $gate setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+            $gate setPlacementStatus PLACED
+            incr index
+        }
+        incr gates
+    }
+    utl::info FLW 95 "clock gates: $gates gates, $clones clones added for groups of at most $size sinks within $span um"
+}
+
 # Tree
 # The tree builder cannot start at the PLL, a block whose output it does not take for a driver,
 # and crashes while balancing latencies. For the build alone the core clock is defined at the
@@ -74,11 +160,14 @@ create_generated_clock -name core_clk -source [get_ports pll_ref_clk] -multiply_
 set root_inst [$block findInst [get_full_name [get_cells -of_objects $root_pin]]]
 $root_inst setPlacementStatus LOCKED
 
+clone_clock_gates 64 40.0
+
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
     -repair_clock_nets
 $root_inst setPlacementStatus PLACED
 $forward_pin connect $root_net
@@ -98,20 +187,6 @@ estimate_parasitics -placement
 # compact but the driver is over 15 um away. On the corrected tree of trial exp9, 173 clock pins
 # over 60 ps at SS became none with 48 buffers in two passes. The passes run before the
 # corrections below, and once more after them.
-proc sink_groups {sinks} {
-    set xs [lmap s $sinks {lindex $s 1}]
-    set ys [lmap s $sinks {lindex $s 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= 16 && $dx + $dy <= [ord::microns_to_dbu 30.0]} {
-        return [list $sinks]
-    }
-    set axis [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
-}
-
 proc split_clock_leaves {limit_ps} {
     set block [ord::get_db_block]
     set nets {}
@@ -135,7 +210,7 @@ proc split_clock_leaves {limit_ps} {
                 lappend sinks [list $iterm $x $y]
             }
         }
-        set groups [sink_groups $sinks]
+        set groups [sink_groups $sinks 16 30.0]
         if {[llength $groups] < 2} {
             lassign [[$net getFirstOutput] getAvgXY] ok dx dy
             set cx [expr {[tcl::mathop::+ {*}[lmap s $sinks {lindex $s 1}]] / [llength $sinks]}]
