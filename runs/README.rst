@@ -261,6 +261,16 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 7
      - 12,307.5
      - ``route9-leaves.rst``
+   * - ctstrials
+     - clock tree stage alone on route9's placement: own tree below the mux, clock gates cloned
+       by region (trial ctsK)
+     - -7.8
+     - -95.5
+     - -8.6
+     - not run
+     - not run
+     - 11,305.5
+     - ``ctstrials.rst``
 
 ``signoff.csv`` is generated: ``signoff run signoff/tcp_splice.toml --record`` (``make signoff
 SIGNOFF_ARGS=--record``) wrote it in run route9 (before, in runs route8 and route6), and the sign-off's ``record`` check compares
