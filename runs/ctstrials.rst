@@ -3,8 +3,9 @@ Run ctstrials: clock distribution on route9's placement
 
 These trials redesigned the core clock's distribution in the clock tree stage
 (``flow/scripts/cts.tcl``). Each one ran the stage alone with four threads on a copy of run
-route9's ``3_place.odb``, by ``openroad`` with the make-exported environment and the stage's
-SRAM Liberty copies. No global or detailed routing was run. Figures at SS and FF are the
+route9's ``3_place.odb``, by ``openroad`` with the make-exported environment and the Liberty
+lists of the stage's make rule (``CTS_SS_LIBS``, ``CTS_FF_LIBS``), not by ``make cts``. No
+global or detailed routing was run. Figures at SS and FF are the
 stage's own (``4_cts_clock.txt``, ``4_cts.txt``, clock wires on M5), and for the last trials
 also those of ``make check-clock-tree`` on the platform's wire values.
 
@@ -17,9 +18,10 @@ registers on a second::
     [INFO CTS-0011]  Clock net "core_clk" for macros has 126 sinks.
     [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 1006 sinks.
 
-Traced on route9's ``4_1_tree.odb`` at SS (M5), the mux output is at 120.6 ps. The gates are
-reached 266 to 360 ps later, through seven or eight buffers, and each gate then drives a tree of
-its own, three or four levels deep, which puts its registers 130 to 180 ps after the gate. The
+Traced on route9's ``4_1_tree.odb`` at SS (M5), the mux output is at 120.6 ps. The gates'
+clock pins are reached 374 to 492 ps after it, through seven or eight tree buffers and the
+stage's delay buffers, and each gate then drives a tree of its own, two to four levels deep,
+which puts its registers 89 to 182 ps after the gate (gates of more than 50 registers). The
 pair table's write data gate (``u_pair_table.u_data_gate.u_icg``) drives 288 registers over
 174 x 65 um and the ingress gate 588 over 100 um of the west edge. To match all that, the
 builder delayed the ungated registers with 14 buffers (``delaybuf_123`` to ``delaybuf_136``,
@@ -87,7 +89,7 @@ mux output is at about 104 ps at SS).
      - -8.1
      - -42.2 / -1,722.0 / -8.3
    * - ctsC to ctsE
-     - own halving tree, 6 to 11 levels; stopped before repair
+     - own halving tree, 6 to 11 levels; stopped before the end
      - mean 488 to 498 at SS before the corrections
      -
      -
@@ -130,6 +132,13 @@ mux output is at about 104 ps at SS).
      - 20.1
      - -326.4
      - -150.9 / -7,286.2 / -338.5
+   * - ctsM
+     - as ctsK, BUFx24 on the SRAM branch
+     - 567.6 / 410.0
+     - 67.9
+     - 20.1
+     - -338.2
+     - -76.3 / -5,996.7 / -370.6
 
 Trial ctsI (as ctsH with BUFx24 on the trunk and the first two levels) was stopped after its
 build, at a mean of 474.9 ps at SS against ctsH's 457.5.
@@ -197,11 +206,13 @@ The builder cannot be told to keep gated branches shallow. Cloning the gates ahe
 lead got worse.
 
 With our own tree, the stage's corrections were the hazard. They were written for the builder's
-tree, where moving a late gate up a level is a small step. On ours they moved hundreds of gates
-and SRAM pins up round after round, and in ctsF and ctsG SRAM pins reached the mux output, whose
-slew then slowed every register by some 240 ps. Only port register gates, ungated port registers
-and SRAMs move now, and never onto the trunk. Forcing every branch to the depth of the widest
-group (ctsD's first start) gave 11 levels and 3,709 buffers, and groups of 32 registers per gate
+tree, where moving a late gate up a level is a small step. On ours they moved up to 364 gates a
+round (ctsC) and SRAM pins round after round. In ctsF and ctsG the mux output then arrived
+103 ps later at SS and the registers' insertion rose by 246 and 217 ps, which fits SRAM pins
+moved onto the trunk and the mux output (not traced further). Only port register gates, ungated
+port registers and SRAMs move now, and never onto the trunk. Forcing every branch to the depth
+of the widest group (the first start of ctsD) gave 11 levels and 3,709 buffers, and groups of
+32 registers per gate
 (ctsE) left 164 leaf nets over 60 ps on the platform's wire values. Quartering below the second
 level took two levels off and made the tree balanced before any correction.
 
@@ -210,7 +221,9 @@ SRAMs three levels below the first trunk buffer gave all of them at least 50 ps 
 the repair (no SRAM pin moved in ctsK), but the stage ended with 43.0 ps and the check, on the
 platform's wire values, with 38.1 ps. Asking for 60 ps in the corrections (ctsL) did not settle:
 SRAM pins kept moving for all six rounds (22 moves), and after the repair the registers arrived
-189 ps later at SS and the SRAMs 326 ps after them at FF. That cause was not traced.
+189 ps later at SS and the SRAMs 326 ps after them at FF. BUFx24 on the SRAM branch (ctsM)
+made SRAM pins move too, with the same outcome. What slows the registers once SRAM pins move
+within their own branch was not traced, so the committed script keeps ctsK's 50 ps.
 
 What was not checked
 --------------------
@@ -230,5 +243,7 @@ What was not checked
   checked, nor was ``flow/flow.mk`` changed.
 * The fabric clock's tree was built by the builder as before (765 sinks, 74 dummy loads, path
   depth 3 to 4 in ctsK's log, 765 sinks in route9's too) and was not compared further.
+* The committed script is trial ctsK's with comments reworded; its code was compared line by
+  line with ctsK's but not run again.
 * The clones are placed at their groups' centres and legalised only by the stage's final
   ``detailed_placement``. Placement density and routability around them were not looked at.
