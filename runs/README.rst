@@ -281,6 +281,16 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      -
      - 12,278.5
      - ``route10-closure.rst``
+   * - ctstrials
+     - clock tree stage alone on route9's placement: own tree below the mux, clock gates cloned
+       by region (trial ctsK)
+     - -7.8
+     - -95.5
+     - -8.6
+     - not run
+     - not run
+     - 11,305.5
+     - ``ctstrials.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,
