@@ -279,9 +279,13 @@ open until a sign-off run passes the check that it names.
        path). A delay line gate (``g_stage[3].g_group[2]``) drives 23.6 um of wire with 281 ps
        of slew, and 14 leaf nets exceed 60 ps of slew after routing.
      - high
-     - Open. A planned trunk and shorter gated branches are being tried at the clock tree
-       stage on run route9's placement (run record ctstrials, when committed). No full run
-       has the new tree yet.
+     - The clock tree stage builds the core clock's tree itself: a trunk from the mux to the
+       centre of the sinks, two halving and three quartering levels, every clock gate cloned
+       for groups of at most 16 registers within 25 um, and the SRAMs on a branch of their
+       own. On run route9's placement (trial ctsK, run record ctstrials) the insertion fell
+       from 588.7 to 404.3 ps at SS and the port registers from 44.5 to 25.7 ps on the
+       platform's wire values, but the least SRAM lead at FF is 38.1 ps (at least 45). Judged
+       at the tree stage only; no global route or full run has the new tree yet. Open.
      - sign-off items slack and clocks, ``make check-clock-tree``
    * - C-2
      - Setup at SS: -103.1 ps on 393 endpoints in run route9, the worst from the state
