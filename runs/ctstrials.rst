@@ -243,7 +243,9 @@ What was not checked
   checked, nor was ``flow/flow.mk`` changed.
 * The fabric clock's tree was built by the builder as before (765 sinks, 74 dummy loads, path
   depth 3 to 4 in ctsK's log, 765 sinks in route9's too) and was not compared further.
-* The committed script is trial ctsK's with comments reworded; its code was compared line by
-  line with ctsK's but not run again.
+* The committed script is trial ctsK's with comments reworded. Run again on route9's placement
+  (folder ctsV), it gave ctsK's figures exactly: 82,245 cells, insertion 345.7 ps at SS and
+  220.5 ps at FF, spread 67.9 ps, port registers 20.1 ps, WNS -7.8 ps, TNS -95.5 ps, hold
+  -8.6 ps, least SRAM lead 43.0 ps at the stage.
 * The clones are placed at their groups' centres and legalised only by the stage's final
   ``detailed_placement``. Placement density and routability around them were not looked at.
