@@ -335,6 +335,8 @@ open until a sign-off run passes the check that it names.
        repairs).
      - medium
      - The grid script cuts the VDD strap back (commit 51b7998) and the C macros of a stack
-       stand ten M4 tracks apart (run route10 onward). The M2 markers and the overflow are
-       open.
+       stand ten M4 tracks apart. Run route10's detailed route has no C-stack marker and 4
+       violations in all: one M2 marker beside an A macro as before, and three at one M4 wire
+       beside a VDD shape at bank 5's B macro. LVS of the grid fix is not yet signed off, and
+       the overflow (route10: 43, 98 after the repairs) is open.
      - sign-off items lvs and routing

@@ -273,12 +273,13 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - ``route10-closure.rst``
    * - route10
      - commit 6c4bde2 by ``make``: tie cell per load, fixed die, gap in the C stacks, spare
-       groups, shift-mode hold repair, ECO stage; global route reached when recorded
-     - -31.5 (global route)
-     - -404.1
-     - -95.5
+       groups, shift-mode hold repair, ECO stage; detailed route reached when recorded,
+       timed on its own extraction
+     - -81.8 (routed)
+     - -5,273.0
+     - -95.7
      - 43 (98 after repair)
-     -
+     - 4
      - 12,278.5
      - ``route10-closure.rst``
    * - ctstrials

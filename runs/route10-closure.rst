@@ -66,6 +66,30 @@ Stages
    * - global route stage WNS / TNS / hold
      - -52.9 / -801.6 / -108.6
      - -31.5 / -404.1 / -95.5
+   * - detailed route: violations left, time at 8 threads (route9: 12)
+     - 7 after 16 iterations
+     - 4 after 16 iterations, 76 min, peak 36.1 GB
+   * - routed database on its own extraction, func: setup WNS / TNS at SS, hold at FF / SS
+     - -103.0 / -10,011.5 / -129.1 / -111.1
+     - -81.8 / -5,273.0 / -95.7 / -69.5
+
+The routed figures are the ECO stage's first lines, read before its repair on the same
+extraction as the finish stage (``reports/5_3_eco.txt``); for run route9 they equal its sign-off
+in func (setup -103.1 ps, hold -129.1 ps).
+
+The four C-stack markers of run route9 are gone. Three of the four markers left stand at one
+place, a wire of ``net16813`` on M4 beside a VDD shape at the pin edge of bank 5's B macro
+(128.07, 16.66) um (metal spacing twice and end-of-line spacing), and the fourth is again an M2
+wire beside bank 1's A macro (101.28, 121.23) um, as in run route9:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:VDD net:net16813
+       bbox = (128.0200, 16.6560) - (128.0770, 16.6800) on Layer M4
+   violation type: Metal Spacing
+       srcs: net:_06496_ inst:u_pair_table.g_bank\[1\].u_bank.u_a.u_macro
+       bbox = (101.2840, 121.2210) - (101.2990, 121.2390) on Layer M2
 
 The clock tree stage's hold repair behaves very differently on this placement: in run route9
 it stopped at -40.4 ps and logged 185 buffers (the databases hold 8,478 hold cells, run record
@@ -119,6 +143,6 @@ run at a time.
 Not checked
 -----------
 
-* Detailed routing, the ECO stage and the finish stage of this run had not ended when these
-  figures were taken, and the run has no sign-off.
+* The ECO stage's repair and route and the finish stage of this run had not ended when these
+  figures were taken, so the run has no final database, GDS or sign-off.
 * The shift-mode hold figures are the stage's own, on the placement estimate.

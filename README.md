@@ -35,9 +35,11 @@ the flow has gained a tie cell for each constant input, the die fixed at the fro
 gap between the two C macros of each stack, spare gate groups, a hold repair in shift mode
 after the clock tree, a timing repair stage on the routed and extracted database (ECO stage),
 the reset output registers placed beside their ports and a second M5 and M7 strap pair over the
-C macro band. Run route10 (`runs/route10-closure.rst`) builds most of these and had reached
-detailed routing when this was written: at global route it has setup WNS -31.5 ps (route9:
--52.9), hold -95.5 ps (route9: -108.6) and an overflow of 98 after the repairs (route9: 60). The
+C macro band. Run route10 (`runs/route10-closure.rst`) builds most of these and had been
+routed when this was written, with its ECO stage still running: on its own extraction the
+routed database has setup WNS -81.8 ps and TNS -5,273 ps at SS and hold -95.7 ps at FF in func
+(route9, same measure: -103.0, -10,011.5 and -129.1), and detailed routing left 4 violations
+(route9: 7). It has no final database and no sign-off. The
 grid change was tried on run route9's routing only (sign-off ir item: VDD 2.13%, VSS 2.01%;
 `runs/irtrial-grid.rst`). The measurements of run route9's databases in
 `runs/route9-anatomy.rst` place the cause of most timing misses in the clock tree (599 ps mean
