@@ -48,7 +48,9 @@ review table. A tree of the stage's own, with cloned clock gates, took the inser
 route9's placement from 588.7 to 404.3 ps at SS (`runs/ctstrials.rst`); it has been judged at
 the tree stage only, and its SRAM lead (38.1 ps at FF) is short of the 45 ps of DR-9. The hand-off views of run route9 are built by `make views` and
 committed under `views/tcp_splice/`; `make check-views` still fails on them (output hold 40 ps
-easier at a two-instance top than in the flat block, listed in `signoff/pending`).
+easier at a two-instance top than in the flat block, listed in `signoff/pending`). CI passed
+on a clean clone of commit 8d40d54 (9 passed, 0 failed, 17 min 4 s); the later commits change
+the clock tree stage (which CI does not run), documents and run records.
 
 Run route9's sign-off: Run route9 is the recorded sign-off (`runs/route9-leaves.rst`):
 the netlist of commit 77080a0 (read mux split by side, DR-1) and the whole flow of commit
