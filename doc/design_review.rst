@@ -284,8 +284,10 @@ open until a sign-off run passes the check that it names.
        for groups of at most 16 registers within 25 um, and the SRAMs on a branch of their
        own. On run route9's placement (trial ctsK, run record ctstrials) the insertion fell
        from 588.7 to 404.3 ps at SS and the port registers from 44.5 to 25.7 ps on the
-       platform's wire values, but the least SRAM lead at FF is 38.1 ps (at least 45). Judged
-       at the tree stage only; no global route or full run has the new tree yet. Open.
+       platform's wire values, but the least SRAM lead at FF is 38.1 ps (at least 45). At
+       global route the same tree gave setup WNS -106.2 ps and TNS -10,376 ps (builder's tree,
+       run route10: -31.5 and -404.1), so the flow keeps the builder's tree and the new
+       script stays in commit 64603ad. Open.
      - sign-off items slack and clocks, ``make check-clock-tree``
    * - C-2
      - Setup at SS: -103.1 ps on 393 endpoints in run route9, the worst from the state

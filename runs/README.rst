@@ -283,12 +283,12 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 12,278.5
      - ``route10-closure.rst``
    * - ctstrials
-     - clock tree stage alone on route9's placement: own tree below the mux, clock gates cloned
-       by region (trial ctsK)
-     - -7.8
-     - -95.5
-     - -8.6
-     - not run
+     - clock tree stage on route9's placement: own tree below the mux, clock gates cloned by
+       region (trial ctsK, at the tree stage); then global route of it (ctsV); not adopted
+     - -7.8 (tree), -106.2 (global route)
+     - -95.5 (tree), -10,376.3 (global route)
+     - -8.6 (tree), -84.0 (global route)
+     - 42 (96 after repair)
      - not run
      - 11,305.5
      - ``ctstrials.rst``

@@ -249,3 +249,49 @@ What was not checked
   -8.6 ps, least SRAM lead 43.0 ps at the stage.
 * The clones are placed at their groups' centres and legalised only by the stage's final
   ``detailed_placement``. Placement density and routability around them were not looked at.
+
+Global route of the new tree
+----------------------------
+
+The shift-mode hold repair and the global route stage were then run on ctsV's tree (folder
+ctsV, flow of commit 283cea9). The global route is worse than with the builder's tree:
+
+.. code-block:: text
+
+   [WARNING FLW-0101] global route leaves an overflow of 42
+   [INFO FLW-0113] hold repair done, overflow 55 after the incremental route
+   [INFO RSZ-0094] Found 583 endpoints with setup violations.
+          0* | ... | -353.083 |   -10463.3 |   -60991.5 |    583 | u_pair_table.data_b_n_q\[62\]$_DFF_P_/D
+          2* | ... | -300.605 |   -10345.6 |   -55744.0 |    583 | u_ingress_gate.u_icg_5/ENA
+       final | ... |  -75.013 |    -1716.9 |    -4585.4 |    195 | u_pair_table.data_b_n_q\[62\]$_DFF_P_/D
+   [INFO FLW-0103] repair on the global route done, overflow 96 after the incremental route
+
+.. list-table:: Global route stage (setup at SS, hold at FF, ps)
+   :header-rows: 1
+
+   * - Tree
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+   * - builder (run route9)
+     - -52.9
+     - -801.6
+     - -108.6
+     - 49, 60 after repair
+   * - builder (run route10)
+     - -31.5
+     - -404.1
+     - -95.5
+     - 43, 98 after repair
+   * - own tree, ctsK's script (ctsV)
+     - -106.2
+     - -10,376.3
+     - -84.0
+     - 42, 96 after repair
+
+Before the repair the worst endpoints are the pair table's write data and the enable of a
+cloned ingress clock gate, so the tree's gains at its own stage did not survive the global
+route's parasitics. The cause was not traced. The flow therefore keeps the builder's tree, and
+the stage script of commit 64603ad stays in the history for the next attempt.
+

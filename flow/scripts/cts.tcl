@@ -37,8 +37,13 @@ if {$forward_pin eq "NULL" || [$forward_pin getNet] ne $root_net} {
 utl::info FLW 82 "clock root [get_full_name $root_pin], forwarded clock buffer [$forward_inst getName]"
 
 # SRAMs and the forwarded clock
-# The SRAMs get a branch of their own below (DR-9). The forwarded clock buffer stays on the root
-# net, off the tree.
+# The SRAMs stay on the tree, where the builder gives them a branch of their own. The stage reads
+# run-time copies of their Liberty views that give the clock pin an insertion delay
+# (SRAM_CTS_DELAY_NS, flow/scripts/sram_clock_lib.py), and the builder clocks them that much
+# ahead of the registers (DR-9). Hung on the
+# tree by hand above their channel registers instead, the south tier was clocked up to 108 ps
+# after its registers at the fast corner (run cts2). The forwarded clock buffer stays on the
+# root net, where the tree builder would make it a leaf.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst getName] eq "u_pll"} {
@@ -53,226 +58,29 @@ foreach inst [$block getInsts] {
 $forward_pin disconnect
 utl::info FLW 84 "[llength $sram_pins] SRAM clock pins on the tree, the forwarded clock buffer taken off it"
 
-# Sink groups
-# Sinks are halved along the longer side until each group has at most the given number of sinks
-# within the given half perimeter.
-proc sink_groups {sinks size span} {
-    set xs [lmap s $sinks {lindex $s 1}]
-    set ys [lmap s $sinks {lindex $s 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $size && $dx + $dy <= [ord::microns_to_dbu $span]} {
-        return [list $sinks]
-    }
-    set axis [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-        [sink_groups [lrange $sorted $half end] $size $span]]
-}
-
-proc centre {group} {
-    set count [llength $group]
-    return [list [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / $count}] \
-        [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / $count}]]
-}
-
-# Clock gate clones
-# Flat synthesis gives one gate to each enable, and the largest span the core (the pair table's
-# write data gate drove 288 registers over 174 x 65 um, the ingress gate 588 over 100 um of the
-# west edge). Below such a gate the builder grew a tree of its own three to four levels deep,
-# and run route9 put the gated registers 130 to 180 ps after their gate at SS. Each gate is
-# cloned here, with the same clock, enable and test enable, so that every copy drives one compact
-# group of the original registers directly from its centre. The gate's function is unchanged.
-proc clone_clock_gates {size span} {
-    set block [ord::get_db_block]
-    set gates 0
-    set clones 0
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm GCLK] getNet]
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] ok x y
-                lappend sinks [list $iterm $x $y]
-            }
-        }
-        if {[llength $sinks] == 0} {
-            continue
-        }
-        set groups [sink_groups $sinks $size $span]
-        set width [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        set index 0
-        foreach group $groups {
-            if {$index == 0} {
-                set gate $inst
-            } else {
-                set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
-                foreach iterm [$inst getITerms] {
-                    set name [[$iterm getMTerm] getName]
-                    if {$name ne "GCLK" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-                        [$gate findITerm $name] connect [$iterm getNet]
-                    }
-                }
-                set gated [odb::dbNet_create $block "[$net getName]_$index"]
-                $gated setSigType CLOCK
-                [$gate findITerm GCLK] connect $gated
-                foreach sink $group {
-                    set iterm [lindex $sink 0]
-                    $iterm disconnect
-                    $iterm connect $gated
-                }
-                incr clones
-            }
-            lassign [centre $group] x y
-            $gate setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-            $gate setPlacementStatus PLACED
-            incr index
-        }
-        incr gates
-    }
-    utl::info FLW 95 "clock gates: $gates gates, $clones clones added for groups of at most $size sinks within $span um"
-}
-
 # Tree
-# The core clock's tree is built here rather than by the builder, which stacked two trees (one
-# to the gates, a second below each gate) and delayed the ungated registers to match them with
-# 14 buffers at their root: run route9 had 546 ps of insertion at SS. Two trunk buffers take the
-# clock from beside the mux to the centre of the sinks. Below the centre each buffer drives the
-# centres of the halves of its sinks for two levels, and of the quarters after that, until a
-# group has at most 16 sinks. Every register thus sees the same number of buffers. The sinks
-# are the clock gates (cloned as above and upsized to ICGx4), a leaf buffer for each compact
-# group of ungated registers, and the SRAMs on a shorter branch of their own. Clock wires are
-# estimated on M5, where the trunks are routed. The M5 estimate is optimistic for the leaves,
-# which reach their sinks on M2 and M3 (run route8: the read mux register's leaf 58.5 ps at SS
-# here, 90.9 ps on the global route, 97.1 ps at sign-off), so the leaf check below uses the
-# platform's values.
-proc clock_buffer {master name location input} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    lassign $location x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    return $output
-}
-
-proc clock_leaves {net size span} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]
-            && ![[[$iterm getInst] getMaster] isBlock]} {
-            lassign [$iterm getAvgXY] ok x y
-            lappend sinks [list $iterm $x $y]
-        }
-    }
-    set index 0
-    foreach group [sink_groups $sinks $size $span] {
-        set leaf [clock_buffer BUFx12f_ASAP7_75t_L clock_leaf_$index [centre $group] $net]
-        foreach sink $group {
-            [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $leaf
-        }
-        incr index
-    }
-    utl::info FLW 96 "[llength $sinks] ungated registers on $index leaf buffers"
-}
-
-proc halves {sinks} {
-    set xs [lmap s $sinks {lindex $s 1}]
-    set ys [lmap s $sinks {lindex $s 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-}
-
-proc clock_branch {sinks nets depth} {
-    global clock_branches
-    set net [lindex $nets end]
-    set level [expr {[llength $nets] - 3}]
-    if {$level >= $depth} {
-        foreach sink $sinks {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        return
-    }
-    set parts [expr {[llength $sinks] > 1 ? [halves $sinks] : [list $sinks]}]
-    if {$level >= 2} {
-        set parts [concat {*}[lmap part $parts {expr {[llength $part] > 1 ? [halves $part] : [list $part]}}]]
-    }
-    set master [expr {$level < 3 ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
-    foreach part $parts {
-        set output [clock_buffer $master clock_branch_$clock_branches [centre $part] $net]
-        incr clock_branches
-        clock_branch $part [concat $nets [list $output]] $depth
-    }
-}
+# The tree builder cannot start at the PLL, a block whose output it does not take for a driver,
+# and crashes while balancing latencies. For the build alone the core clock is defined at the
+# mux output, and the SDC is read again once the tree stands. The mux is locked beside the PLL,
+# since the builder would move it to the middle of its sinks. Clock wires are estimated on M5,
+# where the trunks are routed, and clock gates are clustered as tightly as registers, because
+# the builder's default for them reaches across half the core. The M5 estimate is optimistic for
+# the leaves, which reach their sinks on M2 and M3 (run route8: the read mux register's leaf
+# 58.5 ps at SS here, 90.9 ps on the global route, 97.1 ps at sign-off). With the platform's
+# clock wire values throughout, a trial (run exp9) of the corrections below did not settle: six
+# rounds, registers spread over 172.1 ps at SS, SRAM lead -107.2 ps and a port register 77.9 ps
+# from the mean. So only the leaf check below uses the platform's values.
+create_generated_clock -name core_clk -source [get_ports pll_ref_clk] -multiply_by 10 $root_pin
+set root_inst [$block findInst [get_full_name [get_cells -of_objects $root_pin]]]
+$root_inst setPlacementStatus LOCKED
 
 set_wire_rc -clock -layer M5
-clone_clock_gates 16 25.0
-set icg_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        if {![$inst swapMaster $icg_master]} {
-            utl::error FLW 98 "clock gate [$inst getName] cannot take [$icg_master getName]"
-        }
-    }
-}
-clock_leaves $root_net 16 25.0
-
-set sinks {}
-set sram_sinks {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] ok x y
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend sram_sinks [list $iterm $x $y]
-        } else {
-            lappend sinks [list $iterm $x $y]
-        }
-    }
-}
-lassign [centre $sinks] centre_x centre_y
-lassign [[[$root_net getFirstOutput] getInst] getLocation] mux_x mux_y
-set reach [expr {abs($centre_x - $mux_x) + abs($centre_y - $mux_y)}]
-set near [expr {min(1.0, [ord::microns_to_dbu 8.0] / double(max(1, $reach)))}]
-set trunk [clock_buffer BUFx16f_ASAP7_75t_L clock_trunk_0 \
-    [list [expr {int($mux_x + $near * ($centre_x - $mux_x))}] [expr {int($mux_y + $near * ($centre_y - $mux_y))}]] $root_net]
-set top [clock_buffer BUFx16f_ASAP7_75t_L clock_trunk_1 [list $centre_x $centre_y] $trunk]
-set clock_branches 0
-# Every branch gets the same depth, and the halving keeps the groups at the leaf level within
-# one sink of each other.
-set depth 0
-set count [llength $sinks]
-while {$count > 16} {
-    set ways [expr {$depth < 2 ? 2 : 4}]
-    set count [expr {($count + $ways - 1) / $ways}]
-    incr depth
-}
-clock_branch $sinks [list $root_net $trunk $top] $depth
-
-# SRAM branch
-# It starts at the first trunk buffer and is three levels deep, so that each leaf drives one or
-# two SRAMs. Six SRAMs on a leaf, across both rows, arrived up to 49 ps after the registers at
-# FF (trial ctsG).
-clock_branch $sram_sinks [list $root_net $root_net $trunk] 3
-utl::info FLW 97 "clock tree: [llength $sinks] sinks, $depth levels and $clock_branches branch buffers below the trunk"
-
-# Fabric clock
-# The AHB side has no gates and keeps the builder's tree.
-clock_tree_synthesis -clk_nets fabric_clk -root_buf BUFx16f_ASAP7_75t_L \
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
+    -repair_clock_nets
+$root_inst setPlacementStatus PLACED
 $forward_pin connect $root_net
 
 set ::clock_tree_built 1
@@ -280,7 +88,7 @@ read_mode func
 estimate_parasitics -placement
 
 # Long clock leaves
-# The builder left some gated trees with long final wires: the delay line groups' 72 registers
+# The builder leaves some gated trees with long final wires: the delay line groups' 72 registers
 # spread along the band, with an average sink wire of 104 um on group g_stage[5].g_group[5], and
 # at sign-off run route8 had 184 clock pins over the 60 ps slew limit at TT (397.2 ps at worst)
 # and its worst hold misses behind those wires. A net whose register clock pins see more than
@@ -290,6 +98,20 @@ estimate_parasitics -placement
 # compact but the driver is over 15 um away. On the corrected tree of trial exp9, 173 clock pins
 # over 60 ps at SS became none with 48 buffers in two passes. The passes run before the
 # corrections below, and once more after them.
+proc sink_groups {sinks} {
+    set xs [lmap s $sinks {lindex $s 1}]
+    set ys [lmap s $sinks {lindex $s 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 16 && $dx + $dy <= [ord::microns_to_dbu 30.0]} {
+        return [list $sinks]
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
 proc split_clock_leaves {limit_ps} {
     set block [ord::get_db_block]
     set nets {}
@@ -313,7 +135,7 @@ proc split_clock_leaves {limit_ps} {
                 lappend sinks [list $iterm $x $y]
             }
         }
-        set groups [sink_groups $sinks 16 30.0]
+        set groups [sink_groups $sinks]
         if {[llength $groups] < 2} {
             lassign [[$net getFirstOutput] getAvgXY] ok dx dy
             set cx [expr {[tcl::mathop::+ {*}[lmap s $sinks {lindex $s 1}]] / [llength $sinks]}]
@@ -471,22 +293,20 @@ foreach clock $sram_pins {
 
 # Late branches, port registers and SRAM leads
 # A clock pin moves up one level of the tree, to the input net of the buffer that drives it,
-# and arrives earlier by that buffer's delay. A port register's gate moves while its registers'
-# mean arrives more than 12 ps after the mean of all registers, an ungated port register while
-# it is more than 20 ps late, and an SRAM clock pin while its lead at the fast corner is under
-# 50 ps. Each round moves a pin by one level, and the rounds end when nothing moves. Other gates
-# stay where the tree put them, and nothing moves onto the trunk: in trial ctsF the rounds moved
-# 59 SRAM pins and 128 gates, up to the mux output, and the registers' insertion at SS went from
-# about 333 to 579 ps.
+# and arrives earlier by that buffer's delay. Run route6, placement parasitics: ingress gate
+# branch +23 ps from the mean, ungated input registers +34 to +37 ps, SRAM leads down to
+# +28.9 ps; a first run of the split read mux: the read mux register's gate +146 ps at the
+# slow corner, which cost the state update path 123 ps of skew. A gate moves while its
+# registers' mean arrives more than 25 ps after the mean of all registers (12 ps for the gates
+# of port registers), an ungated port register while it is more than 20 ps late, and an SRAM
+# clock pin while its lead at the fast corner is under 50 ps. Each round moves a pin by one
+# level, and the rounds end when nothing moves.
 proc advance {iterm} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         return 0
     }
     set parent [[[$driver getInst] findITerm A] getNet]
-    if {$parent in [list $::root_net $::trunk]} {
-        return 0
-    }
     $iterm disconnect
     $iterm connect $parent
     return 1
@@ -521,7 +341,7 @@ for {set round 0} {$round < 6} {incr round} {
     set gates 0
     dict for {group figures} [group_means $arrivals] {
         set late [expr {[lindex $figures 0] - $overall}]
-        if {$group ne "tree" && [dict exists $port_gates $group] && $late > 12.0} {
+        if {$group ne "tree" && $late > ([dict exists $port_gates $group] ? 12.0 : 25.0)} {
             incr gates [advance [[$block findInst $group] findITerm CLK]]
         }
     }

@@ -45,8 +45,9 @@ grid change was tried on run route9's routing only (sign-off ir item: VDD 2.13%,
 `runs/route9-anatomy.rst` place the cause of most timing misses in the clock tree (599 ps mean
 insertion, a third of it the tree builder's delay chains), which is closure finding C-1 of the
 review table. A tree of the stage's own, with cloned clock gates, took the insertion on run
-route9's placement from 588.7 to 404.3 ps at SS (`runs/ctstrials.rst`); it has been judged at
-the tree stage only, and its SRAM lead (38.1 ps at FF) is short of the 45 ps of DR-9. The hand-off views of run route9 are built by `make views` and
+route9's placement from 588.7 to 404.3 ps at SS (`runs/ctstrials.rst`), but at global route it
+gave setup WNS -106.2 ps against -31.5 ps with the builder's tree in run route10, so the flow
+keeps the builder's tree. The hand-off views of run route9 are built by `make views` and
 committed under `views/tcp_splice/`; `make check-views` still fails on them (output hold 40 ps
 easier at a two-instance top than in the flat block, listed in `signoff/pending`). CI passed
 on a clean clone of commit 8d40d54 (9 passed, 0 failed, 17 min 4 s); the later commits change
