@@ -51,7 +51,7 @@ keeps the builder's tree. The hand-off views of run route9 are built by `make vi
 committed under `views/tcp_splice/`; `make check-views` still fails on them (output hold 40 ps
 easier at a two-instance top than in the flat block, listed in `signoff/pending`). CI passed
 on a clean clone of commit 8d40d54 (9 passed, 0 failed, 17 min 4 s); the later commits change
-the clock tree stage (which CI does not run), documents and run records.
+documents and run records only (the clock tree stage script was changed and changed back).
 
 Run route9's sign-off: Run route9 is the recorded sign-off (`runs/route9-leaves.rst`):
 the netlist of commit 77080a0 (read mux split by side, DR-1) and the whole flow of commit
