@@ -33,3 +33,28 @@ report-slew-classes:
 	ODB=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef SLEW_REPORT=$(SLEW_REPORT) \
 	    openroad -exit -no_init -threads 1 -log $(REPORTS_DIR)/slew_classes.log \
 	    scripts/report_slew_classes.tcl > $(REPORTS_DIR)/slew_classes.txt
+
+# Release analyses of a routed run and its sign-off, written to runs/RUN-analyses.rst
+# (make release-analyses FLOW_DIR=build/r9 SIGNOFF_DIR=build/signoff/route9b RUN=route9)
+# The cell growth file of REPORTS_DIR is reused when present. check_slvt.tcl exits 1 on a share
+# over the limit, so its exit status is kept in its output for the generator to judge.
+ANALYSES_DIR ?= build/analyses/$(RUN)
+ANALYSES_RST ?= runs/$(RUN)-analyses.rst
+ANALYSES_COMMAND = make release-analyses FLOW_DIR=$(FLOW_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) RUN=$(RUN)$(if \
+    $(filter command line,$(origin REPORTS_DIR)), REPORTS_DIR=$(REPORTS_DIR))
+
+.PHONY: release-analyses
+
+release-analyses:
+	@test -n "$(RUN)" || { echo "release-analyses: RUN, the run's name, is not set"; exit 1; }
+	@test -f $(FLOW_DIR)/6_final.odb || { echo "release-analyses: no database $(FLOW_DIR)/6_final.odb"; exit 1; }
+	@test -d $(SIGNOFF_DIR) || { echo "release-analyses: no sign-off folder $(SIGNOFF_DIR)"; exit 1; }
+	@mkdir -p $(ANALYSES_DIR)
+	@test -s $(REPORTS_DIR)/cell_growth.txt || $(MAKE) --no-print-directory report-cell-growth \
+	    FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS_DIR)
+	@ODB=$(FLOW_DIR)/6_final.odb openroad -exit -no_init -threads 1 -log $(ANALYSES_DIR)/slvt.log \
+	    scripts/check_slvt.tcl > $(ANALYSES_DIR)/slvt.txt; echo "exit $$?" >> $(ANALYSES_DIR)/slvt.txt
+	python3 scripts/release_analyses.py --flow-dir $(FLOW_DIR) --signoff-dir $(SIGNOFF_DIR) --run $(RUN) \
+	    --slvt $(ANALYSES_DIR)/slvt.txt --growth $(REPORTS_DIR)/cell_growth.txt \
+	    --limits signoff/tcp_splice.limits.toml --design design.json \
+	    --command "$(ANALYSES_COMMAND)" --out $(ANALYSES_RST)

@@ -150,6 +150,7 @@ The project needs these tools on the machine:
 | `make check-views` | the views timed in a two-instance top against the flat block; `make bad-views` writes damaged copies |
 | `make report-cell-growth`, `make report-clock-anatomy`, `make report-slew-classes` | measurements of a run's databases for its record |
 | `make port-clock-report` | clock arrivals and interface slack of a routed run, for the integration notes |
+| `make release-analyses` | power by group and mode, static drop, SLVT share, timing by mode and corner, utilization by stage and cell growth of a routed run and its sign-off, generated as `runs/RUN-analyses.rst` (`FLOW_DIR`, `SIGNOFF_DIR`, `RUN`) |
 | `make signoff` | the hand-off views, then the whole sign-off run on the final database (`SIGNOFF_DIR`, default `build/signoff/full`) |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and routing layers of the placed database |
 | `make check-lock` | fanout of the PLL lock, the proof behind its hold false paths in the SDCs |
