@@ -181,7 +181,7 @@ $(FLOW_DIR)/lib/%_cts.lib: $(KIT_LIB_DIR)/%.lib $(SCRIPTS)/sram_clock_lib.py $(F
 	@mkdir -p $(@D)
 	python3 $(SCRIPTS)/sram_clock_lib.py $< $@ $(SRAM_CTS_DELAY_NS)
 
-$(FLOW_DIR)/stamps/cts: $(SCRIPTS)/cts.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SCRIPTS)/sram_clock_lib.py \
+$(FLOW_DIR)/stamps/cts: $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SCRIPTS)/sram_clock_lib.py \
     $(SDC_FILES) FORCE
 	$(call stamp,$(SRAM_CTS_DELAY_NS))
 
@@ -231,7 +231,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/drt $(FLOW_DIR)/5_1_grt.odb
 	$(call openroad_stage,drt)
 
 # Timing repair on the routed database
-$(FLOW_DIR)/stamps/eco: $(SCRIPTS)/eco.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/eco: $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(DRT_END_ITER))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/5_2_route.odb

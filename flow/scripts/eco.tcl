@@ -1,6 +1,7 @@
 # Timing repair on the routed database
 source flow/scripts/open.tcl
 source flow/scripts/port_nets.tcl
+source flow/scripts/clock_leaves.tcl
 
 read_db $flow_dir/5_2_route.odb
 set ::clock_tree_built 1
@@ -32,9 +33,17 @@ proc timing_line {label} {
         [sta::worst_slack -min -corner ff] [sta::worst_slack -min -corner ss]
 }
 
+# Electrical misses of func, counted over both corners with the kit's Liberty limits
+# The kit sets no fanout limit, and the timer's fanout count crashed on it.
+proc electrical_line {label} {
+    format "%s slew_violations %d cap_violations %d" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+
 extract $flow_dir/5_3_eco_before.spef
 set handle [open $report_dir/5_3_eco.txt w]
 puts $handle [timing_line before]
+puts $handle [electrical_line before]
 flush $handle
 
 # Cells before the repair
@@ -44,12 +53,100 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# Unchanged cells are locked through the legalisation, so that only new and resized cells move
+# and the routing of the rest stands.
+global_route -start_incremental
+
+# The legaliser's grid is set up by a placement check. Without it insert_buffer stopped with a
+# floating point exception in the legaliser.
+tee -variable ::placement_messages -quiet {check_placement -verbose}
+if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
+    utl::error FLW 148 "check_placement failed on the routed database:\n$::placement_messages"
+}
+
+# Clock leaves
+# Leaf wires come out longer routed than estimated at the tree stage (run route9: 2 leaf nets
+# over 60 ps of sink slew at SS at the tree stage, 14 on the final extraction, and 88 clock
+# pins over the sign-off's 60 ps at TT). Each leaf net whose register clock pins see more than
+# 60 ps at SS on the extraction is split as in the clock tree stage. SS slew is above TT's,
+# so the threshold keeps a margin for the TT limit.
+lassign [split_clock_leaves 60.0] slow split added
+utl::info FLW 146 "long clock leaves on the extraction: $slow nets over 60 ps, $split split with $added buffers"
+
+# Useful skew
+# The worst setup misses end on registers whose two clock branches part right below the mux,
+# where on-chip variation over some 550 ps of each branch costs about 80 ps that no data path
+# repair can return (runs/route9-anatomy.rst, The worst setup path's clocks). A capture register
+# whose own outgoing paths have setup slack to spare gets its clock later instead: its clock pin
+# moves behind a string of BUFx4 on its leaf, one per 20 ps needed, as far as its outgoing slack
+# allows with 20 ps kept. Port registers keep their clocks for the port budgets.
+set port_registers {}
+foreach cell [concat \
+    [get_fanout -from [get_ports {in_* ahb_*}] -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports {in_tready in_core_reset out_* ahb_*}] -startpoints_only -only_cells -flat]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max 0 -group_path_count 5000 \
+        -endpoint_path_count 1] {
+    lappend misses [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+set skew_groups {}
+foreach miss $misses {
+    lassign $miss pin slack
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $port_registers $name] || ![string match {*DF*} [get_property $cell ref_name]]} {
+        continue
+    }
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq ""} {
+        continue
+    }
+    set outgoing [find_timing_paths -from $clock_pin -path_delay max -corner ss -group_path_count 1]
+    set spare [expr {$outgoing eq "" ? 100.0 : min(100.0, [get_property $outgoing slack] - 20.0)}]
+    set needed [expr {5.0 - $slack}]
+    set buffers [expr {int(ceil(min($needed, $spare) / 20.0))}]
+    if {$buffers < 1} {
+        continue
+    }
+    set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+    dict lappend skew_groups "$leaf $buffers" $clock_pin
+}
+set skewed 0
+set skew_buffers 0
+dict for {key pins} $skew_groups {
+    lassign $key leaf buffers
+    set net [get_nets $leaf]
+    for {set i 0} {$i < $buffers} {incr i} {
+        set first [sta::sta_to_db_pin [lindex $pins 0]]
+        lassign [$first getAvgXY] ok x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name skew_delay -net_name skew_delay
+        incr skew_buffers
+    }
+    incr skewed [llength $pins]
+}
+utl::info FLW 147 "useful skew: $skewed capture registers later by $skew_buffers buffers"
+puts $handle "useful_skew_registers $skewed buffers $skew_buffers"
+puts $handle [timing_line skewed]
+flush $handle
+
+# Electrical
+# Run route9's 474 slew misses at SS, apart from one tie net, were small drivers on routed nets
+# longer than the placement estimated: scan flop outputs, x1 gates and the placement repair's
+# BUFx2 and BUFx3 on nets of 100 um or more (runs/route9-anatomy.rst, Slew misses). The repair
+# runs on the extraction with 10% of margin, with scan_en free so that its buffer tree, which
+# func still checks, is repaired too.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+puts $handle [electrical_line repaired]
+flush $handle
+
 # Hold first, with scan_en free as in the earlier stages, at both corners on the extracted
 # parasitics, keeping 20 ps of setup slack. Setup is repaired after, on the worst path of each
-# endpoint. Unchanged cells are locked through the legalisation, so that only new and resized
-# cells move and the routing of the rest stands.
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+# endpoint.
 unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 5} message]} {
     utl::warn FLW 140 "hold repair stopped: $message"
@@ -58,7 +155,7 @@ foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells -quiet */$pattern]
 }
 set_case_analysis 0 [get_ports scan_en]
-if {[catch {repair_timing -setup -repair_tns 0 -max_passes 2} message]} {
+if {[catch {repair_timing -setup -repair_tns 100 -max_passes 2} message]} {
     utl::warn FLW 141 "setup repair stopped: $message"
 }
 
@@ -136,6 +233,8 @@ write_db $flow_dir/5_3_eco.odb
 # Figures on the new extraction
 extract $flow_dir/5_3_eco.spef
 puts $handle [timing_line after]
+puts $handle [electrical_line after]
+puts $handle "clock_leaf_buffers $added"
 puts $handle "cells_changed [llength $changed]"
 puts $handle "nets_rerouted [dict size $nets]"
 puts $handle "drc_violations $violations"

@@ -15,7 +15,35 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Both take the synchronized reset, whose net spans the die, and the placer put both on the
 # west side, 400 um from the out_core_reset pin on the east edge (run route9: output setup
 # -63.8 ps against its 450 ps budget). Each is moved next to its port, where the internal path
-# from the reset keeps the whole cycle, and the legalisation later finds it a site.
+# from the reset keeps the whole cycle, and the legalisation later finds it a site. The
+# inverter and buffers between its QN and the port go with it. Left behind in a first build
+# (run route11), they made the repair string buffers across the die, and the output missed by
+# 184.3 ps at placement.
+proc follow_to_port {register x y} {
+    set net [[$register findITerm QN] getNet]
+    for {set step 0} {$step < 8 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr step} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            utl::error FLW 37 "[$net getName] behind [$register getName] has [llength $loads] functional loads, not one"
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+            utl::error FLW 38 "[$inst getName] behind [$register getName] is no inverter or buffer"
+        }
+        $inst setLocation $x $y
+        utl::info FLW 39 "[$inst getName] moved with [$register getName]"
+        set net [[$inst findITerm Y] getNet]
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+        utl::error FLW 40 "no port within eight cells of [$register getName]"
+    }
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu 3.0]
@@ -28,6 +56,7 @@ foreach port {in_core_reset out_core_reset} {
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
     $register setLocation $x $y
+    follow_to_port $register $x $y
     utl::info FLW 36 [format "%s moved to (%.1f, %.1f) um beside its port" [$register getName] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
