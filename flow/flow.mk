@@ -231,11 +231,19 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/drt $(FLOW_DIR)/5_1_grt.odb
 	$(call openroad_stage,drt)
 
 # Timing repair on the routed database
-$(FLOW_DIR)/stamps/eco: $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/eco: $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl \
+    $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_3_eco_placed.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/5_2_route.odb
+	$(call openroad_stage,eco)
+
+$(FLOW_DIR)/stamps/eco_route: $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/open.tcl \
+    $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(DRT_END_ITER))
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/5_2_route.odb
-	$(call openroad_stage,eco)
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco_route $(FLOW_DIR)/5_3_eco_placed.odb
+	$(call openroad_stage,eco_route)
 
 # Fill and final views
 $(FLOW_DIR)/stamps/finish: $(SCRIPTS)/finish.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE

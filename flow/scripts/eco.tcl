@@ -2,6 +2,7 @@
 source flow/scripts/open.tcl
 source flow/scripts/port_nets.tcl
 source flow/scripts/clock_leaves.tcl
+source flow/scripts/eco_figures.tcl
 
 read_db $flow_dir/5_2_route.odb
 set ::clock_tree_built 1
@@ -13,32 +14,6 @@ foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells -quiet */$pattern]
 }
 set block [ord::get_db_block]
-
-# Extraction
-# The same rules and via resistance as the finish stage, whose figures match the sign-off's.
-proc extract {spef} {
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner ss $spef
-    read_spef -corner ff $spef
-}
-
-proc timing_line {label} {
-    format "%s setup_wns_ss_ps %.1f setup_tns_ss_ps %.1f hold_wns_ff_ps %.1f hold_wns_ss_ps %.1f" $label \
-        [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
-        [sta::worst_slack -min -corner ff] [sta::worst_slack -min -corner ss]
-}
-
-# Electrical misses of func, counted over both corners with the kit's Liberty limits
-# The kit sets no fanout limit, and the timer's fanout count crashed on it.
-proc electrical_line {label} {
-    format "%s slew_violations %d cap_violations %d" $label \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-}
 
 extract $flow_dir/5_3_eco_before.spef
 set handle [open $report_dir/5_3_eco.txt w]
@@ -218,31 +193,9 @@ foreach net [dict values $nets] {
 global_route -end_incremental -allow_congestion
 utl::info FLW 143 "[llength $changed] cells changed, [dict size $nets] nets rerouted"
 
-# Detailed route of the changed nets
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
-set violations 0
-if {[file readable $report_dir/5_3_eco_drc.rpt]} {
-    set drc [open $report_dir/5_3_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
-}
 name_port_nets
-write_db $flow_dir/5_3_eco.odb
-
-# Figures on the new extraction
-extract $flow_dir/5_3_eco.spef
-puts $handle [timing_line after]
-puts $handle [electrical_line after]
+write_db $flow_dir/5_3_eco_placed.odb
 puts $handle "clock_leaf_buffers $added"
 puts $handle "cells_changed [llength $changed]"
 puts $handle "nets_rerouted [dict size $nets]"
-puts $handle "drc_violations $violations"
 close $handle
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $report_dir/5_3_eco_hold.txt
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $report_dir/5_3_eco_setup.txt
-if {$violations > 0} {
-    utl::warn FLW 144 "the ECO route leaves $violations violations (see $report_dir/5_3_eco_drc.rpt)"
-}

@@ -1,0 +1,41 @@
+# Detailed route of the ECO
+# The route runs in a session of its own: beside the repair session's extraction and timer it
+# grew to 44.5 GB of the machine's 47 in a trial on run route10's database.
+source flow/scripts/open.tcl
+source flow/scripts/port_nets.tcl
+source flow/scripts/eco_figures.tcl
+
+read_db $flow_dir/5_3_eco_placed.odb
+if {![grt::have_routes]} {
+    utl::error FLW 149 "5_3_eco_placed.odb holds no global route"
+}
+
+# Route
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+set violations 0
+if {[file readable $report_dir/5_3_eco_drc.rpt]} {
+    set drc [open $report_dir/5_3_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+}
+name_port_nets
+write_db $flow_dir/5_3_eco.odb
+
+# Figures on the new extraction
+set ::clock_tree_built 1
+read_mode func
+set_parasitics
+extract $flow_dir/5_3_eco.spef
+set handle [open $report_dir/5_3_eco.txt a]
+puts $handle [timing_line after]
+puts $handle [electrical_line after]
+puts $handle "drc_violations $violations"
+close $handle
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_3_eco_hold.txt
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_3_eco_setup.txt
+if {$violations > 0} {
+    utl::warn FLW 144 "the ECO route leaves $violations violations (see $report_dir/5_3_eco_drc.rpt)"
+}
