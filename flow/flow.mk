@@ -192,8 +192,12 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb $(SRAM_CTS
 	    || { tail -n 20 $(FLOW_DIR)/logs/cts.log; exit 1; }
 
 # Hold repair in shift mode
-$(FLOW_DIR)/stamps/shift_hold: $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
-	$(call stamp)
+# With SCAN_REORDER at 0 the chains keep the order cut at global placement.
+export SCAN_REORDER ?= 1
+
+$(FLOW_DIR)/stamps/shift_hold: $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/chain_order.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl \
+    $(SDC_FILES) FORCE
+	$(call stamp,$(SCAN_REORDER))
 
 $(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/stamps/shift_hold $(FLOW_DIR)/4_cts.odb
 	$(call openroad_stage,shift_hold)

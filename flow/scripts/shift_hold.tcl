@@ -1,6 +1,7 @@
 # Hold repair in shift mode
 source flow/scripts/open.tcl
 source flow/scripts/port_nets.tcl
+source flow/scripts/chain_order.tcl
 
 # Functional sessions cut the scan ports by false paths and never see test_clk, so the scan
 # inputs reach their first flops with no hold repair: -149.8 ps at SS in shift from scan_in[13]
@@ -15,12 +16,74 @@ foreach pattern $::env(DONT_USE) {
 }
 unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
+set block [ord::get_db_block]
 set handle [open $report_dir/4_2_shift.txt w]
-puts $handle [format "before hold_wns_ss_ps %.1f hold_wns_ff_ps %.1f" \
-    [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff]]
+
+# Clock gates in shift
+# A clock gate whose SE is held at 1 passes no rising edge in OpenSTA, so with scan_en held at
+# its port the registers behind the gates are untimed here (12,796 of 14,196 scan inputs on run
+# route10's tree), while the sign-off times them. Their scan inputs are repaired in the
+# functional sessions, which free scan_en, on the same tree. For the clock arrivals and the
+# scan input figures, scan_en is held at the flops' SE pins alone for a while, which lets the
+# clock through the gates and keeps the flops' D inputs out of the shift timing.
+set flop_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+proc hold_scan_enable_at {where} {
+    if {$where eq "flops"} {
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 1 $::flop_enables
+    } else {
+        unset_case_analysis $::flop_enables
+        set_case_analysis 1 [get_ports scan_en]
+    }
+}
+
+proc scan_input_hold {} {
+    hold_scan_enable_at flops
+    set worst ""
+    set under 0
+    foreach pin [get_pins */SI] {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            utl::error FLW 153 "scan input [get_full_name $pin] is not timed with the clock gates open"
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 5.0} {
+            incr under
+        }
+    }
+    hold_scan_enable_at port
+    return [format "scan_input_hold_wns_ps %.1f scan_inputs_under_5ps %d" $worst $under]
+}
+
+# Scan chains by clock leaf
+# The chains were cut by location at global placement, before the tree, so neighbours on a
+# chain often hang on leaves far apart in the tree (10,791 of 14,179 hops in run route10). Each
+# chain is ordered again by clock leaf and skew, with its flops, ports and port buffers kept.
+set chains [trace_chains]
+lassign [chain_figures $chains] wire crossing
+puts $handle [format "chains as placed scan_wire_um %.1f hops_across_leaves %d" $wire $crossing]
+if {$::env(SCAN_REORDER)} {
+    hold_scan_enable_at flops
+    set arrivals [clock_arrivals]
+    hold_scan_enable_at port
+    lassign [order_chains $chains $arrivals] chains relinked removed hop_buffers
+    lassign [chain_figures $chains] wire crossing
+    puts $handle [format "chains ordered scan_wire_um %.1f hops_across_leaves %d relinked %d cells_removed %d hop_buffers %d" \
+        $wire $crossing $relinked $removed $hop_buffers]
+    utl::info FLW 152 "[dict size $chains] chains ordered by clock leaf: $relinked scan inputs relinked, $removed cells removed, $hop_buffers hop buffers"
+    estimate_parasitics -placement
+}
+
+# Hold repair
+puts $handle [format "before hold_wns_ss_ps %.1f hold_wns_ff_ps %.1f %s" \
+    [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff] [scan_input_hold]]
+set cells [llength [$block getInsts]]
 if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 2} message]} {
     utl::warn FLW 130 "hold repair in shift mode stopped: $message"
 }
+puts $handle "hold_buffers [expr {[llength [$block getInsts]] - $cells}]"
 
 # Legal placement
 detailed_placement
@@ -29,8 +92,8 @@ if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
     utl::error FLW 131 "check_placement failed:\n$::placement_messages"
 }
 estimate_parasitics -placement
-puts $handle [format "after hold_wns_ss_ps %.1f hold_wns_ff_ps %.1f" \
-    [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff]]
+puts $handle [format "after hold_wns_ss_ps %.1f hold_wns_ff_ps %.1f %s" \
+    [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff] [scan_input_hold]]
 close $handle
 report_checks -path_delay min -corner ss -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/4_2_shift_hold.txt
