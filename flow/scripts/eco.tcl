@@ -69,7 +69,10 @@ foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max 0 -gro
 set skew_groups {}
 foreach miss $misses {
     lassign $miss pin slack
-    set cell [get_cells -of_objects $pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+        continue
+    }
     set name [get_full_name $cell]
     if {[dict exists $port_registers $name] || ![string match {*DF*} [get_property $cell ref_name]]} {
         continue
