@@ -81,8 +81,11 @@ foreach miss $misses {
     if {$clock_pin eq ""} {
         continue
     }
-    set outgoing [find_timing_paths -from $clock_pin -path_delay max -corner ss -group_path_count 1]
-    set spare [expr {$outgoing eq "" ? 100.0 : min(100.0, [get_property $outgoing slack] - 20.0)}]
+    # One path end for each path group the register starts
+    set spare 100.0
+    foreach outgoing [find_timing_paths -from $clock_pin -path_delay max -corner ss -group_path_count 1] {
+        set spare [expr {min($spare, [get_property $outgoing slack] - 20.0)}]
+    }
     set needed [expr {5.0 - $slack}]
     set buffers [expr {int(ceil(min($needed, $spare) / 20.0))}]
     if {$buffers < 1} {
