@@ -250,11 +250,15 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco_route $(FLOW_DIR)/5_3_eco_placed
 	$(call openroad_stage,eco_route)
 
 # Fill and final views
+# With ECO at 0 the finish stage takes the detailed route as it stands (run route11).
+export ECO ?= 1
+export FINISH_DB := $(if $(filter 0,$(ECO)),5_2_route.odb,5_3_eco.odb)
+
 $(FLOW_DIR)/stamps/finish: $(SCRIPTS)/finish.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
-	$(call stamp)
+	$(call stamp,$(FINISH_DB))
 
 # The database, netlist, DEF and GDS are written together by one session.
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish $(FLOW_DIR)/5_3_eco.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish $(FLOW_DIR)/$(FINISH_DB)
 	$(call openroad_stage,finish)
 
 $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb

@@ -11,6 +11,14 @@ if {![grt::have_routes]} {
 }
 
 # Route
+# Routed over the old wires of every other net, the router crashed in run route11 at the
+# machine's 47 GB while it set up the guides. Every signal wire goes, and the whole design is
+# routed again on its global route guides, as in the detailed route stage (36.4 GB).
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 set violations 0

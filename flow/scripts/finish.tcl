@@ -1,7 +1,7 @@
 # Fill, final views and reports
 source flow/scripts/open.tcl
 
-read_db $flow_dir/5_3_eco.odb
+read_db $flow_dir/$::env(FINISH_DB)
 
 # Filler
 # Plain filler only, because decap cells placed after routing can break spacing to the wires.
