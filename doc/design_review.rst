@@ -295,9 +295,13 @@ open until a sign-off run passes the check that it names.
        450 ps output budget by 63.8 ps because its register sat 400 um from the pin, beside
        ``in_core_reset_q`` on the west side.
      - high
-     - The two reset output registers are placed beside their ports after global placement
-       (flow, placement stage; not yet in a routed run). The rest waits for C-1. The routed
-       database now gets a timing repair stage on its own extraction (flow, ECO stage).
+     - The two reset output registers are placed beside their ports after global placement,
+       with the inverter and buffers between each QN and its port (run route11: placed WNS
+       +16.3 ps; moving the registers alone left the inverter behind and gave -184.3 ps). The
+       ECO stage gives capture registers of setup misses a later clock where their outgoing
+       paths have slack (run route11: 374 registers, TNS -9,801.8 to -670.8 ps on the routed
+       extraction). The worst misses are now port paths, the AHB read data (-90.9 ps at global
+       route in run route11) and the ingress inputs, which the skew may not touch. Open.
      - sign-off item slack
    * - C-3
      - Hold: -129.1 ps at FF in func (892 endpoints, scan inputs and the write-data register
@@ -311,15 +315,20 @@ open until a sign-off run passes the check that it names.
        -129.1 to -62.0 ps by the resizer's own figures, and what remains are ``data_b_n_q`` D
        pins that have no setup slack to give (C-1). That trial's detailed route was killed
        for lack of memory beside another run, so it has no routed figure.
-       Chain reordering after the tree and the SRAM read side are not done. Open.
+       The ECO stage now routes in a session of its own (run route11: 2,611 hold buffers
+       logged on the extraction, with scan_en free). The scan chains are reordered by clock
+       leaf after the tree (shift hold stage, not yet in a routed run): on run route10's tree
+       the scan wire fell from 69,064 to 50,600 um and the hops between different leaves from
+       10,791 to 2,221. The SRAM read side is not done. Open.
      - sign-off item slack
    * - C-4
      - Electrical: 475 slew misses at SS. One tie cell drove 32 loads across the die
        (1.135 ns), 118 pins sit on nets over 100 um behind the placement repair's BUFx2 and
        BUFx3, and 288 behind x1 drivers, 146 of them scan flop outputs.
      - medium
-     - One tie cell per constant input in synthesis (run route10 onward). The long nets and
-       the x1 drivers are open.
+     - One tie cell per constant input in synthesis (run route10 onward). The ECO stage runs
+       ``repair_design`` on the extraction with scan_en free (run route11: slew misses 471 to
+       173 over both corners in func, before the ECO route). Open.
      - sign-off item electrical
    * - C-5
      - Static drop on VDD 2.65% at (173.6, 54.8) um. The band of the C macros and the channel

@@ -30,28 +30,35 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 ## Status
 
-The design is not signed off, and run route9 is still the recorded sign-off (below). Since then
-the flow has gained a tie cell for each constant input, the die fixed at the frozen outline, a
-gap between the two C macros of each stack, spare gate groups, a hold repair in shift mode
-after the clock tree, a timing repair stage on the routed and extracted database (ECO stage),
-the reset output registers placed beside their ports and a second M5 and M7 strap pair over the
-C macro band. Run route10 (`runs/route10-closure.rst`) builds most of these and had been
-routed when this was written, with its ECO stage still running: on its own extraction the
-routed database has setup WNS -81.8 ps and TNS -5,273 ps at SS and hold -95.7 ps at FF in func
-(route9, same measure: -103.0, -10,011.5 and -129.1), and detailed routing left 4 violations
-(route9: 7). It has no final database and no sign-off. The
-grid change was tried on run route9's routing only (sign-off ir item: VDD 2.13%, VSS 2.01%;
-`runs/irtrial-grid.rst`). The measurements of run route9's databases in
-`runs/route9-anatomy.rst` place the cause of most timing misses in the clock tree (599 ps mean
-insertion, a third of it the tree builder's delay chains), which is closure finding C-1 of the
-review table. A tree of the stage's own, with cloned clock gates, took the insertion on run
-route9's placement from 588.7 to 404.3 ps at SS (`runs/ctstrials.rst`), but at global route it
-gave setup WNS -106.2 ps against -31.5 ps with the builder's tree in run route10, so the flow
-keeps the builder's tree. The hand-off views of run route9 are built by `make views` and
-committed under `views/tcp_splice/`; `make check-views` still fails on them (output hold 40 ps
-easier at a two-instance top than in the flat block, listed in `signoff/pending`). CI passed
-on a clean clone of commit 8d40d54 (9 passed, 0 failed, 17 min 4 s); the later commits change
-documents and run records only (the clock tree stage script was changed and changed back).
+The design is not signed off, and run route9 is still the recorded sign-off (below). Run
+route11 (`runs/route11-closure.rst`) is the first full build with the second M5 and M7 strap
+pair over the C macro band, the reset output registers and their output paths beside their
+ports, and spare gates without flops. It was routed with one violation left (an M2 wire at a
+north-tier macro's pin edge; route10: 4, route9: 7). On its own extraction the routed database
+reads setup WNS -125.9 ps and TNS -9,801.8 ps at SS and hold -72.9 ps at FF (route10: -81.8,
+-5,273.0 and -95.7); the worst setup paths are now the AHB read data and other port paths.
+Its ECO stage repaired the extracted database (useful skew on 374 capture registers took TNS
+to -670.8 ps, `repair_design` took the slew misses from 471 to 173, 2,611 hold buffers), but
+the route of the changed nets over the old wires crashed at the machine's 47 GB, so run
+route11's final database is its detailed route without the ECO (`make finish ECO=0
+SCAN_REORDER=0`). The ECO route now lays the whole design again on its guides, which has not
+been run yet. SIGNOFF_R11_PLACEHOLDER
+
+Since run route11 was built, the scan chains are reordered by clock leaf after the tree, in the
+shift hold stage: on run route10's tree the scan wire fell from 69,064 to 50,600 um and the
+hops between different leaves from 10,791 to 2,221, and all 17 chains shift in `make
+scan-sim`; it has not been in a routed run. `make release-analyses` writes the analyses of a
+hand-off (power by group, static drop, SLVT share, timing by mode and corner, utilization and
+cell growth) from a run and its sign-off, so far for run route9 (`runs/route9-analyses.rst`).
+The measurements of run route9's databases in `runs/route9-anatomy.rst` place the cause of
+most timing misses in the clock tree (599 ps mean insertion, a third of it the tree builder's
+delay chains), closure finding C-1 of the review table; a tree of the stage's own lost at
+global route (`runs/ctstrials.rst`), so the flow keeps the builder's tree. The hand-off views
+of run route9 are committed under `views/tcp_splice/`; `make check-views` still fails on them
+(output hold 40 ps easier at a two-instance top than in the flat block, listed in
+`signoff/pending`). CI passed on a clean clone of commit bdf95c6 (9 passed, 0 failed, 17 min
+16 s); the later commits change the ECO and finish stages, which CI does not run, and
+documents.
 
 Run route9's sign-off: Run route9 is the recorded sign-off (`runs/route9-leaves.rst`):
 the netlist of commit 77080a0 (read mux split by side, DR-1) and the whole flow of commit
@@ -84,11 +91,11 @@ since, made for DR-1 (doc/plan.rst, RTL freeze). CI passed on clean clones of co
 stage cut back one VDD M9 wire by commit 51b7998's rule, and `vdd_cutout` passed on its
 placement); the later commit changes documents only.
 
-![Routed design](runs/route9-layout.png)
+![Routed design](runs/route11-layout.png)
 
-The picture is the signal routing of run route9 (M1 to M7; power, M8 and M9 hidden): M6 (light
-blue) carries the horizontal wiring over the SRAM tiers, and the vertical bundles (pink, M5 and
-M7) run in the channels.
+The picture is the signal routing of run route11 (M1 to M7; power, M8 and M9 hidden; `make
+routed-picture`): M6 (light blue) carries the horizontal wiring over the SRAM tiers, and the
+vertical bundles (pink, M5 and M7) run in the channels. The PLL sits at the south edge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -102,7 +109,7 @@ M7) run in the channels.
 | Hold at FF after the clock tree | 0 | WNS -40.4 ps, 185 hold buffers (missed) | route9, clock tree |
 | Global route overflow | 0 | 49, 60 after the repairs' incremental routes (missed) | route9, global route |
 | Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -52.9 ps, TNS -801.6 ps, hold -108.6 ps (missed) | route9, global route |
-| Detailed route | no violation | 7 after 16 iterations (missed) | route9 |
+| Detailed route | no violation | 1 after 16 iterations (missed) | route11 |
 | Setup at SS, sign-off | WNS 0 | WNS -103.1 ps, 393 endpoints (missed) | route9, sign-off |
 | Hold at FF, sign-off | 0 | WNS -129.1 ps, 892 endpoints, mostly scan inputs (missed) | route9, sign-off |
 | Hold at the SRAM data inputs (DR-9) | 0 | +25.6 ps least, all 24 SRAMs, both corners | route9, finish stage |
@@ -167,7 +174,10 @@ The project needs these tools on the machine:
 
 The own checks are described in `doc/checks.rst`. A stage reruns when the content of its
 inputs or settings changes, not their dates. `THREADS` (default 8) pins the thread count of
-every OpenROAD stage, so runs repeat exactly.
+every OpenROAD stage, so runs repeat exactly. `SCAN_REORDER=0` keeps the scan chains in the
+order cut at global placement, and `ECO=0` makes the finish stage take the detailed route as
+it stands; run route11 is rebuilt with both. The ECO stage's route needs a machine of its own:
+a full detailed route of this design peaks at about 37 GB.
 
 ## Tests
 
