@@ -337,7 +337,9 @@ open until a sign-off run passes the check that it names.
      - medium
      - A second M5 and M7 strap pair over that band. On run route9's routing with the new
        grid the sign-off's ir item reads 2.13% on VDD and 2.01% on VSS (run record
-       irtrial-grid). Not in a full run yet.
+       irtrial-grid). Run route11 is built with it, but there the sign-off's ir item could
+       not run, because the 90 spare cells were on no supply net; the placement stage now
+       connects them. Open.
      - sign-off item ir
    * - C-6
      - Routing and LVS: the VDD to VSS short on M9 beside the PLL, 4 M4 spacing markers
@@ -348,6 +350,8 @@ open until a sign-off run passes the check that it names.
      - The grid script cuts the VDD strap back (commit 51b7998) and the C macros of a stack
        stand ten M4 tracks apart. Run route10's detailed route has no C-stack marker and 4
        violations in all: one M2 marker beside an A macro as before, and three at one M4 wire
-       beside a VDD shape at bank 5's B macro. LVS of the grid fix is not yet signed off, and
-       the overflow (route10: 43, 98 after the repairs) is open.
+       beside a VDD shape at bank 5's B macro. Run route11 left one marker, an M2 wire at the
+       pin edge of bank 1's B macro, and its LVS still finds one VDD to VSS short after the
+       cut-back (place not yet traced). The overflow (route11: 72, 86 after the repairs) is
+       open.
      - sign-off items lvs and routing

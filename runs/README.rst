@@ -292,6 +292,17 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - not run
      - 11,305.5
      - ``ctstrials.rst``
+   * - route11
+     - commit 0d978c9 by ``make`` to the detailed route: second strap pair over the C band,
+       reset output paths beside their ports, spare gates without flops; ECO repairs on the
+       extraction, ECO route crashed at 47 GB; final database without the ECO
+     - -125.9 (finish stage)
+     - -9,801.8
+     - -73.0
+     - 72 (86 after repair)
+     - 1
+     - 12,299.0
+     - ``route11-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,

@@ -157,10 +157,53 @@ run. ``5_3_eco_placed.odb`` of this run is kept for it.
 Run route11's final database is therefore its detailed route without the ECO: the finish stage
 was run on ``5_2_route.odb`` (``make finish ECO=0`` in the present flow).
 
+Sign-off subset
+---------------
+
+``signoff run signoff/tcp_splice.toml -D flow_dir=build/r11 --only
+slack,clocks,electrical,ir,lvs,drc --out build/signoff/r11part`` on the final database:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 540 s
+           fail shorts: 1 shorts: VDD to VSS
+   PASS  drc          3 of 3 items passed, 654 s
+   OPEN  ir           0 of 1 items passed, 1031 s
+           error run: the current of spare_14_bufx2, spare_14_ao22x1, spare_14_invx2 and 87 more
+           cannot be counted, since their supply pins are on no supply net
+   OPEN  electrical   10 of 19 items passed, 1059 s
+           fail slew/func/SS: 450 pins over; worst _82590_/B 0.5732 ns (at most 0.32)
+   OPEN  clocks       15 of 24 items passed, 2780 s
+           fail port_skew/func/FF/core_clk: 0.072688 ns (at most 0.05),
+                u_header_merge.out_tlast$_SDFF_PN0_/CLK at 0.4601, mean 0.3874
+           fail slew/func/TT: 241.04 ps (at most 60), u_state_update.record_b_q[22]$_DFF_P_/CLK;
+                74 of 14209 pins over
+   OPEN  slack        58 of 72 items passed, 1060 s
+           fail setup/func/SS: -0.12591 ns, u_pair_table.u_read_mux.record[138]$_DFF_P_/QN to
+                u_pair_table.data_b_n_q[52]$_DFF_P_/D; 386 of 31003 endpoints miss
+           fail hold/func/FF: -0.073029 ns, u_header_merge.merged_user_q[3]$_DFF_P_/QN to
+                u_header_merge.out_tvalid$_SDFF_PN0_/SI; 537 of 30992 endpoints miss
+           fail removal/shift/SS: -0.015818 ns, core_rst_n to
+                u_clock_reset.u_core_reset_sync.stage2$_DFF_PN0_/RESETN
+           fail hold/shift/SS: -0.11949 ns, scan_in[2] to
+                u_delay_line.g_stage[3].g_group[0].data_q[22]$_DFF_P_/SI
+
+The sign-off's slack equals the finish stage's extraction to the picosecond (setup -125.9 ps,
+hold -73.0 ps at FF). The LVS short is still there after the cut-back of commit 51b7998; its
+place was not traced in this session. The spare cells were created with their inputs tied and
+set dont_touch, and the ``global_connect`` after them left their supply pins unconnected; the
+placement stage now connects VDD and VSS on each spare cell by hand. The removal miss on the
+core reset synchronizer in shift is new. The clock slew misses sit on the state update's record
+leaves, which the ECO stage's leaf split found at 244.5 ps on the extraction and would have
+split (``clknet_4_11_0_u_state_update.record_clk``); the port register ``out_tlast`` is 72.7 ps
+after the mean at FF, against 39.1 ps for the worst port register at the clock tree stage.
+
 Not checked
 -----------
 
 * The chain reorder of commit 8bcd6a6 is not in this run.
+* The sign-off's routing, power, macros, grid and function items were not run on this run, and
+  the run was not recorded (``runs/signoff.csv`` is still run route9's).
 * The ECO stage's repairs have no routed figure. What they would give after a route is
   unknown; the figures above are the resizer's and the timer's on the extraction with the new
   cells' wires estimated.

@@ -73,6 +73,14 @@ foreach y_share {0.12 0.5 0.88} {
             }
             lappend cells $inst
         }
+        # Supplies by hand, before dont_touch: odb refuses to connect a dont_touch cell's pins
+        # (ODB-0369), and global_connect below left all 90 spare cells of run route11 on no
+        # supply net (the sign-off's ir item).
+        foreach inst $cells {
+            foreach {pin net} {VDD VDD VSS VSS} {
+                [$inst findITerm $pin] connect [$block findNet $net]
+            }
+        }
         foreach inst $cells {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED

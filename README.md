@@ -42,7 +42,14 @@ to -670.8 ps, `repair_design` took the slew misses from 471 to 173, 2,611 hold b
 the route of the changed nets over the old wires crashed at the machine's 47 GB, so run
 route11's final database is its detailed route without the ECO (`make finish ECO=0
 SCAN_REORDER=0`). The ECO route now lays the whole design again on its guides, which has not
-been run yet. SIGNOFF_R11_PLACEHOLDER
+been run yet. A sign-off subset of run route11 (`signoff run ... --only
+slack,clocks,electrical,ir,lvs,drc`, no `--record`) reads: DRC passes; LVS still finds one VDD
+to VSS short, so the M9 cut-back of commit 51b7998 is not enough or a new overlap came with the
+second strap pair; setup -125.9 ps at SS (386 endpoints), hold -73.0 ps at FF and -119.5 ps at
+SS in shift, a removal miss of -15.8 ps on the core reset synchronizer in shift; 450 slew
+misses at SS; clock slew 241.0 ps at TT on 74 pins and port registers up to 72.7 ps from the
+mean (`u_header_merge.out_tlast`, at most 50); and the ir item could not run, because the 90 spare cells were on no supply net.
+The placement stage now connects the spares' supplies by hand (not yet in a routed run).
 
 Since run route11 was built, the scan chains are reordered by clock leaf after the tree, in the
 shift hold stage: on run route10's tree the scan wire fell from 69,064 to 50,600 um and the
