@@ -63,9 +63,9 @@ delay chains), closure finding C-1 of the review table; a tree of the stage's ow
 global route (`runs/ctstrials.rst`), so the flow keeps the builder's tree. The hand-off views
 of run route9 are committed under `views/tcp_splice/`; `make check-views` still fails on them
 (output hold 40 ps easier at a two-instance top than in the flat block, listed in
-`signoff/pending`). CI passed on a clean clone of commit bdf95c6 (9 passed, 0 failed, 17 min
-16 s); the later commits change the ECO and finish stages, which CI does not run, and
-documents.
+`signoff/pending`). CI passed on a clean clone of commit f668c2d (9 passed, 0 failed, 16 min
+26 s), and its placement has all 90 spare cells on VDD and VSS; CI runs the flow to placement
+only, so the ECO and finish stages of the present flow have not run in it.
 
 Run route9's sign-off: Run route9 is the recorded sign-off (`runs/route9-leaves.rst`):
 the netlist of commit 77080a0 (read mux split by side, DR-1) and the whole flow of commit
