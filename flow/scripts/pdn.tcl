@@ -169,6 +169,71 @@ foreach swire [[$block findNet VDD] getSWires] {
 }
 utl::info FLW 66 "$cut VDD wires cut back to the PLL halo"
 
+# Core supply pins on the cut-back wires
+# pdngen makes each core M9 strap a pin as it draws it, so a wire cut back above kept the pin of
+# its old length: in run route11 the VDD pin still overlapped a PLL VSS strap extension by 0.5 um
+# (sign-off LVS: one VDD to VSS short at (144.2, 22.4) um). Each M9 pin is clipped to the wire
+# at its place, and a pin that lies on no wire of its net stops the stage.
+set clipped 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set wires {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                lappend wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set boxes {}
+            set changed 0
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] px0 py0 px1 py1
+                if {$layer ne $m9} {
+                    lappend boxes [list $layer $px0 $py0 $px1 $py1]
+                    continue
+                }
+                set inside 0
+                set pieces {}
+                foreach wire $wires {
+                    lassign $wire wx0 wy0 wx1 wy1
+                    if {$wx0 <= $px0 && $wx1 >= $px1 && $wy0 <= $py0 && $wy1 >= $py1} {
+                        set inside 1
+                        break
+                    }
+                    if {$wx0 <= $px0 && $wx1 >= $px1 && $wy0 < $py1 && $wy1 > $py0} {
+                        lappend pieces [list $m9 $px0 [expr {max($wy0, $py0)}] $px1 [expr {min($wy1, $py1)}]]
+                    }
+                }
+                if {$inside} {
+                    lappend boxes [list $layer $px0 $py0 $px1 $py1]
+                    continue
+                }
+                if {![llength $pieces]} {
+                    utl::error FLW 156 "a $net_name pin at ([ord::dbu_to_microns $px0], [ord::dbu_to_microns $py0])\
+                        um lies on no $net_name M9 wire"
+                }
+                lappend boxes {*}$pieces
+                set changed 1
+                incr clipped
+            }
+            if {$changed} {
+                set status [$bpin getPlacementStatus]
+                odb::dbBPin_destroy $bpin
+                set new_pin [odb::dbBPin_create $bterm]
+                foreach box $boxes {
+                    odb::dbBox_create $new_pin {*}$box
+                }
+                $new_pin setPlacementStatus $status
+            }
+        }
+    }
+}
+utl::info FLW 157 "$clipped core M9 pins clipped to their cut-back wires"
+
 # PLL supply pin
 # VDDPLL is fed from its own bump above the PLL, so each of its M9 straps becomes a pin of the
 # block, as the core grid's M9 straps are for VDD and VSS.
