@@ -79,10 +79,16 @@ if {$::env(SCAN_REORDER)} {
 # Hold repair
 puts $handle [format "before hold_wns_ss_ps %.1f hold_wns_ff_ps %.1f %s" \
     [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff] [scan_input_hold]]
+# The repair runs with scan_en held at the flops' SE pins, so that the scan inputs behind the
+# clock gates are timed too: with scan_en held at its port the ports' first flops behind a gate
+# were never repaired, in this session or in the functional ones, which cut the scan ports (run
+# route11: -119.5 ps at SS in shift from scan_in[2] at sign-off).
 set cells [llength [$block getInsts]]
+hold_scan_enable_at flops
 if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 2} message]} {
     utl::warn FLW 130 "hold repair in shift mode stopped: $message"
 }
+hold_scan_enable_at port
 puts $handle "hold_buffers [expr {[llength [$block getInsts]] - $cells}]"
 
 # Legal placement
