@@ -82,14 +82,62 @@ puts $handle [format "before hold_wns_ss_ps %.1f hold_wns_ff_ps %.1f %s" \
 # The repair runs with scan_en held at the flops' SE pins, so that the scan inputs behind the
 # clock gates are timed too: with scan_en held at its port the ports' first flops behind a gate
 # were never repaired, in this session or in the functional ones, which cut the scan ports (run
-# route11: -119.5 ps at SS in shift from scan_in[2] at sign-off).
+# route11: -119.5 ps at SS in shift from scan_in[2] at sign-off). So timed, 14,578 endpoints of
+# route11's tree were under the margin and the 2% buffer cap stopped the repair at -44.8 ps on
+# the scan inputs (trial on route11's tree), so the cap is 4%.
 set cells [llength [$block getInsts]]
 hold_scan_enable_at flops
-if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 2} message]} {
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 4} message]} {
     utl::warn FLW 130 "hold repair in shift mode stopped: $message"
 }
 hold_scan_enable_at port
 puts $handle "hold_buffers [expr {[llength [$block getInsts]] - $cells}]"
+
+# Reset synchronizer removal
+# In shift the core reset port reaches the synchronizers' reset pins with no synchronizer in
+# between, and the hold repair above leaves removal checks alone: run route11 signed off with
+# removal -15.8 ps at SS and -21.5 ps at FF in shift from core_rst_n to the core reset
+# synchronizer. Each reset pin of the synchronizers with less than 20 ps of removal slack gets
+# an HB4 delay cell before it, one a pass, for at most four passes.
+set reset_pins [get_pins -quiet -filter "lib_pin_name == RESETN || lib_pin_name == SETN" u_clock_reset.*/*]
+if {![llength $reset_pins]} {
+    utl::error FLW 159 "no reset pins of the reset synchronizers found"
+}
+set delay_cells 0
+hold_scan_enable_at flops
+for {set pass 0} {$pass < 4} {incr pass} {
+    set late {}
+    foreach pin $reset_pins {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < 20.0} {
+            dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    if {![dict size $late]} {
+        break
+    }
+    dict for {net pins} $late {
+        lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] ok x y
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name removal_delay -net_name removal_delay
+        incr delay_cells
+    }
+    estimate_parasitics -placement
+}
+set worst_removal ""
+foreach pin $reset_pins {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst_removal eq "" || $slack < $worst_removal)} {
+        set worst_removal $slack
+    }
+}
+hold_scan_enable_at port
+if {$worst_removal eq ""} {
+    utl::error FLW 160 "no reset pin of the reset synchronizers is timed in shift"
+}
+puts $handle [format "removal_delay_cells %d removal_wns_ps %.1f" $delay_cells $worst_removal]
+utl::info FLW 161 [format "reset synchronizers: %d delay cells, worst removal slack %.1f ps in shift" $delay_cells $worst_removal]
 
 # Legal placement
 detailed_placement
