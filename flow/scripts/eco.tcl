@@ -2,6 +2,7 @@
 source flow/scripts/open.tcl
 source flow/scripts/port_nets.tcl
 source flow/scripts/clock_leaves.tcl
+source flow/scripts/port_clocks.tcl
 source flow/scripts/eco_figures.tcl
 
 read_db $flow_dir/5_2_route.odb
@@ -47,6 +48,34 @@ if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
 # so the threshold keeps a margin for the TT limit.
 lassign [split_clock_leaves 60.0] slow split added
 utl::info FLW 146 "long clock leaves on the extraction: $slow nets over 60 ps, $split split with $added buffers"
+
+# Port register clocks
+# The tree stage splits a long leaf behind BUFx8 buffers, one for each sink group, and the
+# registers behind them arrive one buffer later than the rest: run route11 signed off with the
+# clocks of out_tlast and out_tvalid 67 ps (SS) to 73 ps (FF) after the mean of the core port
+# registers, behind a split buffer of three sinks, against the specification's 50 ps. A port
+# register that arrives more than 30 ps after its clock's port register mean and hangs behind
+# a split buffer moves to the buffer's input net, and a buffer left with no load goes
+# (retap_late_port_registers in port_clocks.tcl).
+set core_port_registers [concat \
+    [get_fanout -from [get_ports {in_*}] -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports {in_tready in_core_reset out_*}] -startpoints_only -only_cells -flat]]
+set fabric_port_registers [concat \
+    [get_fanout -from [get_ports {ahb_*}] -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports {ahb_*}] -startpoints_only -only_cells -flat]]
+set retap {}
+foreach cells [list $core_port_registers $fabric_port_registers] {
+    set pins [register_clock_pins $cells]
+    lassign [retap_late_port_registers $pins] moved removed
+    set mean [clock_pin_mean $pins]
+    set latest -1e9
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $mean)}]
+    }
+    lappend retap [format "%d %d %.1f" $moved $removed $latest]
+}
+puts $handle "port_register_retap core [lindex $retap 0] fabric [lindex $retap 1]"
+flush $handle
 
 # Useful skew
 # The worst setup misses end on registers whose two clock branches part right below the mux,
