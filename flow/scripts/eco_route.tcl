@@ -19,7 +19,23 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+
+# Global route again
+# The repair session's incremental global route gave its new nets detours of up to 730 um: run
+# route11 had 557 nets with more than 2.5 times their bounding box in wire, 107 mm of excess
+# wire, and read setup -1,102.9 ps at SS on the extraction after this route (net32686 of a
+# repair buffer: 738 um of wire for a span of 106 um, its guides reaching from y 1 to 184 um).
+# The whole design is routed again with the layers and capacity adjustments of the global route
+# stage, and its guides replace the old ones.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.15
+global_route -congestion_report_file $report_dir/5_3_eco_congestion.rpt \
+    -congestion_iterations $::env(GRT_ITERATIONS) -critical_nets_percentage 0 -allow_congestion
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 set violations 0
 if {[file readable $report_dir/5_3_eco_drc.rpt]} {
