@@ -157,6 +157,30 @@ run. ``5_3_eco_placed.odb`` of this run is kept for it.
 Run route11's final database is therefore its detailed route without the ECO: the finish stage
 was run on ``5_2_route.odb`` (``make finish ECO=0`` in the present flow).
 
+The ECO route was then run in the next session with every signal wire destroyed (commit
+2aa0be9), alone on the machine: 0 violations left, 68 min 33 s, peak 38.2 GB. Its own
+extraction (``reports/5_3_eco.txt``) reads far worse than before the ECO:
+
+.. code-block:: text
+
+   after setup_wns_ss_ps -1102.9 setup_tns_ss_ps -208814.8 hold_wns_ff_ps -226.5 hold_wns_ss_ps -255.8
+   after slew_violations 1330 cap_violations 93
+   drc_violations 0
+
+The worst path runs through ``wire32739``, a BUFx2 that the ECO's ``repair_design`` added,
+into 131.7 fF with 764 ps of slew. Its output net ``net32686`` spans 106 um between its pins
+and has 738 um of wire; its global route guides reach from y 1 to 184 um. Over the whole
+design, 557 nets carry more than 2.5 times their bounding box in wire (18 after the detailed
+route stage), 107 mm of excess wire, all of them nets of the ECO session. Their guides come
+from the ECO session's incremental global route, which ran without the global route stage's
+layer settings and capacity adjustments and routed only the changed nets around the others.
+The ECO route now routes the whole design globally again with the stage's settings before the
+detailed route (commit fef5f74). A fresh global route of this run's
+``5_3_eco_placed.odb`` with those settings took 6 min 41 s and reads, on its own parasitics,
+overflow 86, setup WNS -137.6 ps and TNS -896.4 ps at SS, hold -71.0 ps at FF and -90.8 ps
+at SS, 253 slew misses; its worst setup endpoints are SRAM write data pins and read mux
+registers, and the AHB read data (fabric_clk) no longer misses.
+
 Sign-off subset
 ---------------
 
@@ -204,9 +228,9 @@ Not checked
 * The chain reorder of commit 8bcd6a6 is not in this run.
 * The sign-off's routing, power, macros, grid and function items were not run on this run, and
   the run was not recorded (``runs/signoff.csv`` is still run route9's).
-* The ECO stage's repairs have no routed figure. What they would give after a route is
-  unknown; the figures above are the resizer's and the timer's on the extraction with the new
-  cells' wires estimated.
+* The ECO stage's repairs have no routed figure that counts: the one ECO route that ran used
+  the detoured guides above. The figures of the repairs are the resizer's and the timer's on
+  the extraction with the new cells' wires estimated, and the fresh global route's.
 * The first finish session stopped after it had written the database, DEF, GDS and SPEF,
   because its script was edited while it ran (the timer's Tcl reader takes the file line by
   line). The finish stage was run again in full.
