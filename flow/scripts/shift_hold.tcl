@@ -97,19 +97,26 @@ puts $handle "hold_buffers [expr {[llength [$block getInsts]] - $cells}]"
 # In shift the core reset port reaches the synchronizers' reset pins with no synchronizer in
 # between, and the hold repair above leaves removal checks alone: run route11 signed off with
 # removal -15.8 ps at SS and -21.5 ps at FF in shift from core_rst_n to the core reset
-# synchronizer. Each reset pin of the synchronizers with less than 20 ps of removal slack gets
-# an HB4 delay cell before it, one a pass, for at most four passes.
+# synchronizer. Each reset pin of the synchronizers with less than 150 ps of removal slack
+# gets an HB4 delay cell before it, one a pass, for at most six passes, and the cells are
+# dont_touch. The margin is wide because the stage's estimate runs far ahead of the routed
+# figure: in run route12 this session read +77.8 ps at SS on the core reset synchronizer with
+# the placement's wires, and the sign-off -37.9 ps on the routed extraction, with the external
+# reset at the mean clock arrival and the synchronizer's clock 170 ps later at the end of the
+# tree builder's delay chain. Recovery in shift has the 10 ns shift period to spare, and the
+# functional reset paths a 1,000 ps maximum delay. On route12's tree: 10 cells, worst removal
+# +161.5 ps at the stage.
 set reset_pins [get_pins -quiet -filter "lib_pin_name == RESETN || lib_pin_name == SETN" u_clock_reset.*/*]
 if {![llength $reset_pins]} {
     utl::error FLW 159 "no reset pins of the reset synchronizers found"
 }
 set delay_cells 0
 hold_scan_enable_at flops
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
     set late {}
     foreach pin $reset_pins {
         set slack [get_property $pin slack_min]
-        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < 20.0} {
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < 150.0} {
             dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
         }
     }
@@ -121,6 +128,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
         insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pins \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name removal_delay -net_name removal_delay
+        set delay_cell [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+        [$delay_cell getInst] setDoNotTouch 1
         incr delay_cells
     }
     estimate_parasitics -placement
