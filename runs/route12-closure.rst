@@ -1,0 +1,178 @@
+Run route12: chain reorder, shift-mode repair with every scan input timed, the supply pin fix
+==========================================================================================
+
+Run route12 is built from synthesis by ``make FLOW_DIR=build/r12 THREADS=8`` with the flow of
+commit 92353a6 up to the global route, the shift hold stage of commit 81caded and the ECO
+stage of commit fef5f74 (each stage script was committed before its stage started; eight
+threads). Against run route11 it adds:
+
+* the core M9 supply pins clipped to their cut-back wires beside the PLL (the LVS short);
+* the spare cells on VDD and VSS (placement stage);
+* the scan chains reordered by clock leaf after the tree;
+* the shift-mode hold repair with scan_en held at the flops' SE pins, so that the scan inputs
+  behind clock gates, and the scan ports' first flops among them, are timed and repaired;
+* one delay cell before a reset synchronizer pin for removal in shift;
+* in the ECO stage, late port registers moved from behind the tree's split buffers;
+* in the ECO route, a fresh global route of the whole design before the detailed route.
+
+The LVS short
+-------------
+
+Sign-off of run route11 still found one VDD to VSS short after the cut-back of the VDD M9
+strap beside the PLL (commit 51b7998). A trace of the GDS metal (klayout's netlist extractor
+on M1 to M9 with their vias, labels of the M9 pins) put it on M9 at x 142.86 to 144.46 um,
+y 22.16 to 22.66 um: the shape was a pin shape (layer 90/251), not a wire. pdngen makes every
+core M9 strap a pin of the block as it draws it, and the grid script cut the wire back but
+left the pin at the strap's old length, overlapping the PLL's VSS strap extension by 0.5 um.
+The grid stage now clips each M9 pin to the wire at its place and stops when a pin lies on no
+wire of its net (``FLW-0157``, ``FLW-0156``). On route11's macro database the VDD pin overlap
+was there before the fix and gone after it (the same overlap test over every M8, V8 and M9
+shape of VDD and VSS); route12's grid stage logs ``1 core M9 pins clipped``.
+
+Stages
+------
+
+.. list-table:: Stage figures, route11 against route12 (setup at SS, hold at FF, ps)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - route11
+     - route12
+   * - placed WNS, cells, utilization
+     - +16.3, 77,902, 54.4%
+     - +16.3, 77,902, 54.4%
+   * - clock tree stage WNS / TNS / hold, cells
+     - -9.4 / -12.5 / -6.2, 88,938
+     - -9.4 / -12.5 / -6.2, 88,938
+   * - scan wire and hops between leaves
+     - 69,110.5 um, 10,796 (no reorder)
+     - 51,105.2 um, 2,233 (616 hop buffers)
+   * - shift hold stage: buffers; scan input hold at SS before and after
+     - 959 logged (scan_en held at the port)
+     - 3,460 (cap of 4% reached); -140.1 and -44.8 ps, 5 inputs under 5 ps
+   * - global route overflow, first and after the repairs
+     - 72, 86
+     - 152, 191
+   * - global route stage WNS / TNS / hold
+     - -90.9 / -655.8 / -66.8
+     - -194.4 / -4,000.3 / -206.5
+   * - detailed route: violations, time, peak memory
+     - 1 after 16 iterations, 78 min, 36.4 GB
+     - 1 after 16 iterations, 76 min 20 s, 36.6 GB
+   * - routed extraction: setup WNS / TNS at SS, hold at FF / SS
+     - -125.9 / -9,801.8 / -72.9 / -49.2
+     - -217.0 / -18,892.7 / -198.4 / -155.2
+   * - slew misses on the routed extraction (func, both corners)
+     - 471
+     - 601
+
+The clock tree stage's database is the same as route11's (same figures to the picosecond); the
+placement differs only in the spare cells' supply pins.
+
+Clock nets detoured by the global route
+---------------------------------------
+
+The worst setup path of route12 at global route and after routing runs from
+``u_pair_table.data_a_n_q[31]`` to the SRAM write data of bank 4's A macro. Its launch clock
+reaches the register at 944.9 ps, the capture clock the SRAM at 419.2 ps; on the launch side
+``clkbuf_leaf_12_core_clk`` takes 167.5 ps (wire and cell, 15.9 fF) and
+``clkbuf_leaf_43_u_pair_table.data_clk`` 182.5 ps (9.4 fF), against 77.8 ps for the first in
+route11. The global route guides show why: the net
+``clknet_2_0__leaf_u_pair_table.data_clk`` has its pins within y 135 to 155 um and its guides
+reach down to y 54 um (route11: 135 to 156 um), and ``net21117`` behind ``max_length21170`` has
+its pins from y 137 um and its guides from y 96 um (route11: 123 um). Counted over all 2,244
+clock nets, the guides' box exceeds the pins' box by more than 20 um on 31 nets in route11 and
+on 35 in route12. The global router treats clock nets like any other net when it rips up and
+reroutes around overflow, and route12's first route had twice route11's overflow, mostly in
+the C channel (x 150 to 180 um, y 120 to 210 um: 125 of 152 overflowing gcells against 46 of
+72). The clock tree and the cells there are the same as route11's, so the overflow comes from
+the routing demand of the shift stage's changes; which part of them was not separated.
+
+Two router settings were tried on route12's shift database, first global route only, four
+threads each, figures on the route's own parasitics before any repair; the overflow is the
+total of the router's own table (the stage counts the congestion markers instead and read 152
+for its first route):
+
+.. code-block:: text
+
+   setting                        overflow  clock nets +20 um / +50 um   WNS SS    TNS SS
+   default (as the stage)         170       35 / 3                      -479.6    -81,173.6
+   -critical_nets_percentage 10   111       27 / 2                      -616.6    -103,738.0
+   -use_cugr                      (69,339 wire overflow) 67 / 12        -897.7    -143,295.9
+
+Neither cures it, and the flow keeps its setting. Clock nets that the global route detours
+are an open cause of setup, hold and clock slew misses (closure finding C-1).
+
+Sign-off subset without the ECO
+-------------------------------
+
+The finish stage was run on ``5_2_route.odb`` in ``build/r12n`` (links to route12's stage
+databases; ``FINISH_DB=5_2_route.odb``), then ``signoff run signoff/tcp_splice.toml -D
+flow_dir=build/r12n --only slack,clocks,electrical,ir,lvs,drc,routing --out
+build/signoff/r12n``:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 374 s
+           fail pending/*: nothing fails under the pending row tcp_splice:lvs: remove the row
+   PASS  drc          3 of 3 items passed, 779 s
+   OPEN  electrical   10 of 19 items passed, 1111 s
+           fail slew/func/SS: 595 pins over; worst _80855_/C 0.522 ns (at most 0.32)
+   OPEN  slack        58 of 72 items passed, 1113 s
+           fail setup/func/SS: -0.21698 ns, u_pair_table.data_a_n_q[31]$_DFF_P_/QN to
+                u_pair_table.g_bank[4].u_bank.u_a.u_macro/wd_in[31]; 575 of 31003 endpoints miss
+           fail hold/func/FF: -0.19844 ns, u_state_update.record_c_q[18]$_DFF_P_/QN to
+                u_pair_table.data_c_n_q[18]$_SDFF_PP1_/D; 473 of 30992 endpoints miss
+           fail removal/shift/SS: -0.03787 ns, core_rst_n to
+                u_clock_reset.u_core_reset_sync.stage2$_DFF_PN0_/RESETN
+           fail hold/shift/SS: -0.1552 ns, u_state_update.record_c_q[18]$_DFF_P_/QN to
+                u_pair_table.data_c_n_q[18]$_SDFF_PP1_/D; 251 of 31009 endpoints miss
+   FAIL  ir           3 of 4 items passed, 2379 s
+           fail pending/*: nothing fails under the pending row tcp_splice:ir: remove the row
+   OPEN  clocks       15 of 24 items passed, 2769 s
+           fail port_skew/func/TT/core_clk: 0.088837 ns (at most 0.05),
+                beat_error_q$_SDFF_PN0_/CLK at 0.5725, mean 0.4837; 11 of 1191 port registers over
+           fail slew/func/TT: 285.55 ps (at most 60), u_state_update.record_b_q[18]$_DFF_P_/CLK;
+                118 of 14209 pins over
+   OPEN  routing      5 of 6 items passed, 3559 s
+           fail rules/Metal_Spacing/M2: 1 ... _08491_ and inst:u_pair_table.g_bank[1].u_bank.u_b.u_macro
+                at 111.341 121.581 um
+
+* LVS passes: 0 shorts, 0 of 79,552 nets open, every port labelled. The pending row is gone.
+* Static IR passes: VDD 2.3884% at (66.4, 2.4) um, VSS 2.0071%, VDDPLL 0.0221%, against 2.5%.
+  This is the first sign-off of the second strap pair over the C band with the spare cells on
+  their supplies (closure finding C-5). The pending row is gone.
+* DRC passes (258 rules on 143 of 714 windows, 0 judged markers).
+* The scan ports no longer lead the shift hold misses: the worst in shift is the functional
+  path ``record_c_q`` to ``data_c_n_q`` that also leads func (route11: ``scan_in[2]``, -119.5
+  ps).
+* Removal in shift is -37.9 ps on the core reset synchronizer. The stage had inserted its one
+  delay cell on another synchronizer pin, because it read +77.8 ps for this one on the
+  placement's wires. The stage now keeps 150 ps of removal margin and makes its cells
+  dont_touch (commit f815441; on route12's tree: 10 cells, +161.5 ps at the stage).
+* Routing: the one marker is the detailed route's, at the same macro edge as route11's.
+
+ECO stage
+---------
+
+``reports/5_3_eco.txt`` of route12:
+
+.. code-block:: text
+
+   before setup_wns_ss_ps -217.0 setup_tns_ss_ps -18892.7 hold_wns_ff_ps -198.4 hold_wns_ss_ps -155.2
+   before slew_violations 601 cap_violations 0
+   port_register_retap core 11 4 19.5 fabric 0 0 32.6
+   useful_skew_registers 484 buffers 628
+   skewed setup_wns_ss_ps -217.0 setup_tns_ss_ps -4111.5 hold_wns_ff_ps -184.1 hold_wns_ss_ps -150.4
+   repaired slew_violations 194 cap_violations 0
+   clock_leaf_buffers 31
+   cells_changed 3047
+   nets_rerouted 5439
+
+* Port registers: 11 core port register clocks moved from behind split buffers (4 buffers
+  left without load removed); the latest core port register is then 19.5 ps after the mean
+  on the session's parasitics, the latest fabric one 32.6 ps (behind no split buffer).
+* Useful skew on 484 capture registers (628 BUFx4): TNS -18,892.7 to -4,111.5 ps. WNS stays
+  at -217.0 ps, an SRAM write data pin, whose clock is the macro's.
+* Setup repair: RSZ-0062, not every miss repaired.
