@@ -287,7 +287,11 @@ open until a sign-off run passes the check that it names.
        platform's wire values, but the least SRAM lead at FF is 38.1 ps (at least 45). At
        global route the same tree gave setup WNS -106.2 ps and TNS -10,376 ps (builder's tree,
        run route10: -31.5 and -404.1), so the flow keeps the builder's tree and the new
-       script stays in commit 64603ad. Open.
+       script stays in commit 64603ad. Run route12 found a further cause: the global route
+       detours clock nets around overflow like any other net (31 clock nets over 20 um beyond
+       their pins' box in route11, 35 in route12, the pair table's write-data leaf among
+       them), which cost route12 about 100 ps on each of two leaf buffers of its worst path.
+       Open.
      - sign-off items slack and clocks, ``make check-clock-tree``
    * - C-2
      - Setup at SS: -103.1 ps on 393 endpoints in run route9, the worst from the state
@@ -319,7 +323,12 @@ open until a sign-off run passes the check that it names.
        logged on the extraction, with scan_en free). The scan chains are reordered by clock
        leaf after the tree (shift hold stage, not yet in a routed run): on run route10's tree
        the scan wire fell from 69,064 to 50,600 um and the hops between different leaves from
-       10,791 to 2,221. The SRAM read side is not done. Open.
+       10,791 to 2,221. The SRAM read side is not done. Run route12 has the reorder and
+       repairs shift hold with scan_en held at the flops' SE pins, so the scan inputs behind
+       clock gates are timed: its sign-off no longer has a scan port among the worst shift hold
+       paths (route11: scan_in[2], -119.5 ps at SS). Removal in shift on the core reset
+       synchronizer: -37.9 ps in route12; the stage now keeps 150 ps of margin with dont_touch
+       delay cells (not yet routed). Open.
      - sign-off item slack
    * - C-4
      - Electrical: 475 slew misses at SS. One tie cell drove 32 loads across the die
@@ -339,7 +348,8 @@ open until a sign-off run passes the check that it names.
        grid the sign-off's ir item reads 2.13% on VDD and 2.01% on VSS (run record
        irtrial-grid). Run route11 is built with it, but there the sign-off's ir item could
        not run, because the 90 spare cells were on no supply net; the placement stage now
-       connects them. Open.
+       connects them. Run route12's sign-off subset passes the ir item: VDD 2.39%, VSS 2.01%,
+       VDDPLL 0.02% (run record route12-closure). Closed by run route12.
      - sign-off item ir
    * - C-6
      - Routing and LVS: the VDD to VSS short on M9 beside the PLL, 4 M4 spacing markers
@@ -352,6 +362,8 @@ open until a sign-off run passes the check that it names.
        violations in all: one M2 marker beside an A macro as before, and three at one M4 wire
        beside a VDD shape at bank 5's B macro. Run route11 left one marker, an M2 wire at the
        pin edge of bank 1's B macro, and its LVS still finds one VDD to VSS short after the
-       cut-back (place not yet traced). The overflow (route11: 72, 86 after the repairs) is
-       open.
+       cut-back. Traced in the GDS: the block's VDD M9 pin kept the strap's old length over
+       the PLL's VSS strap extension; the grid stage now clips every M9 pin to its wire, and
+       run route12's LVS passes (0 shorts). Route12 leaves the same M2 marker at bank 1's B
+       macro; it and the overflow (route12: 152, 191 after the repairs) are open.
      - sign-off items lvs and routing
