@@ -290,7 +290,8 @@ open until a sign-off run passes the check that it names.
        script stays in commit 64603ad. Run route12 found a further cause: the global route
        detours clock nets around overflow like any other net (31 clock nets over 20 um beyond
        their pins' box in route11, 35 in route12, the pair table's write-data leaf among
-       them), which cost route12 about 100 ps on each of two leaf buffers of its worst path.
+       them); on route12's worst path ``clkbuf_leaf_12_core_clk`` takes 167.5 ps with its wire
+       (route11: 77.8 ps).
        Open.
      - sign-off items slack and clocks, ``make check-clock-tree``
    * - C-2
