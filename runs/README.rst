@@ -303,6 +303,18 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 1
      - 12,299.0
      - ``route11-closure.rst``
+   * - route12
+     - commit 92353a6 by ``make`` with the shift hold stage of 81caded and the ECO of
+       fef5f74: supply pins clipped (LVS clean), spares on their supplies, chain reorder,
+       shift hold with every scan input timed; sign-off subset of the detailed route
+       (``build/r12n``): LVS, IR and DRC pass
+     - -217.0 (detailed route extraction)
+     - -18,892.7
+     - -198.4
+     - 152 (191 after repair)
+     - 1
+     - 12,057.7
+     - ``route12-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,
