@@ -30,31 +30,34 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 ## Status
 
-The design is not signed off, and run route9 is still the recorded sign-off (below). Run
-route11 (`runs/route11-closure.rst`) is the first full build with the second M5 and M7 strap
-pair over the C macro band, the reset output registers and their output paths beside their
-ports, and spare gates without flops. It was routed with one violation left (an M2 wire at a
-north-tier macro's pin edge; route10: 4, route9: 7). On its own extraction the routed database
-reads setup WNS -125.9 ps and TNS -9,801.8 ps at SS and hold -72.9 ps at FF (route10: -81.8,
--5,273.0 and -95.7); the worst setup paths are now the AHB read data and other port paths.
-Its ECO stage repaired the extracted database (useful skew on 374 capture registers took TNS
-to -670.8 ps, `repair_design` took the slew misses from 471 to 173, 2,611 hold buffers), but
-the route of the changed nets over the old wires crashed at the machine's 47 GB, so run
-route11's final database is its detailed route without the ECO (`make finish ECO=0
-SCAN_REORDER=0`). The ECO route now lays the whole design again on its guides, which has not
-been run yet. A sign-off subset of run route11 (`signoff run ... --only
-slack,clocks,electrical,ir,lvs,drc`, no `--record`) reads: DRC passes; LVS still finds one VDD
-to VSS short, so the M9 cut-back of commit 51b7998 is not enough or a new overlap came with the
-second strap pair; setup -125.9 ps at SS (386 endpoints), hold -73.0 ps at FF and -119.5 ps at
-SS in shift, a removal miss of -15.8 ps on the core reset synchronizer in shift; 450 slew
-misses at SS; clock slew 241.0 ps at TT on 74 pins and port registers up to 72.7 ps from the
-mean (`u_header_merge.out_tlast`, at most 50); and the ir item could not run, because the 90 spare cells were on no supply net.
-The placement stage now connects the spares' supplies by hand (not yet in a routed run).
+The design is not signed off, and run route9 is still the recorded sign-off (below).
 
-Since run route11 was built, the scan chains are reordered by clock leaf after the tree, in the
-shift hold stage: on run route10's tree the scan wire fell from 69,064 to 50,600 um and the
-hops between different leaves from 10,791 to 2,221, and all 17 chains shift in `make
-scan-sim`; it has not been in a routed run. `make release-analyses` writes the analyses of a
+Run route12 (`runs/route12-closure.rst`) is the latest full build: the flow of commit 92353a6
+by `make` with the scan chains reordered by clock leaf after the tree, the shift-mode hold
+repair with every scan input timed, the spare cells on their supplies and the block's M9
+supply pins clipped to their wires. A sign-off subset of its detailed route (`signoff run
+... --only slack,clocks,electrical,ir,lvs,drc,routing`, folder `build/signoff/r12n`, no
+`--record`) passes LVS (0 shorts: the short of runs route9 to route11 was the VDD M9 pin,
+which kept a cut-back strap's old length over a PLL VSS strap), static IR (VDD 2.39%, VSS
+2.01%, VDDPLL 0.02%, against 2.5%) and DRC; both pending rows are gone. It fails setup
+(-217.0 ps at SS, 575 endpoints), hold (-198.4 ps at FF), removal in shift on the core reset
+synchronizer (-37.9 ps), slew (595 pins at SS), clock slew (285.6 ps at TT on 118 pins), port
+register skew (88.8 ps) and one M2 marker at bank 1's B macro edge. Against run route11
+(setup -125.9 ps, hold -72.9 ps) the timing is worse: route12's global route had twice the
+overflow (152 against 72, in the C channel) and detoured clock nets around it, the pair
+table's write-data leaf among them, so that the clock tree (closure finding C-1) loses
+another 100 ps on the worst path. The scan ports are no longer among the worst shift hold
+paths (route11: `scan_in[2]`, -119.5 ps).
+
+Run route11's ECO route ran at last (0 violations) and showed why its repairs had not held:
+the ECO session's incremental global route had given its new nets detours of up to 730 um
+(setup -1,102.9 ps after the route). The ECO route now routes the whole design globally again
+before the detailed route; on route11's repaired database that route reads setup -137.6 ps
+and hold -71.0 ps on its own parasitics, with the AHB read data no longer missing. Route12's
+ECO stage and this ECO route are the subject of its run record.
+
+All 17 reordered chains shift in `make scan-sim SCAN_NETLIST=build/r12n/6_final.v` (20
+passed, 0 failed, route12's routed netlist). `make release-analyses` writes the analyses of a
 hand-off (power by group, static drop, SLVT share, timing by mode and corner, utilization and
 cell growth) from a run and its sign-off, so far for run route9 (`runs/route9-analyses.rst`).
 The measurements of run route9's databases in `runs/route9-anatomy.rst` place the cause of
@@ -63,9 +66,7 @@ delay chains), closure finding C-1 of the review table; a tree of the stage's ow
 global route (`runs/ctstrials.rst`), so the flow keeps the builder's tree. The hand-off views
 of run route9 are committed under `views/tcp_splice/`; `make check-views` still fails on them
 (output hold 40 ps easier at a two-instance top than in the flat block, listed in
-`signoff/pending`). CI passed on a clean clone of commit f668c2d (9 passed, 0 failed, 16 min
-26 s), and its placement has all 90 spare cells on VDD and VSS; CI runs the flow to placement
-only, so the ECO and finish stages of the present flow have not run in it.
+`signoff/pending`).
 
 Run route9's sign-off: Run route9 is the recorded sign-off (`runs/route9-leaves.rst`):
 the netlist of commit 77080a0 (read mux split by side, DR-1) and the whole flow of commit
@@ -87,9 +88,9 @@ coverage, mutants, gate-level simulation of the final netlist), equivalence, the
 crossings, structure, placement, macros, grid, corners, parasitics, power, DRC, constraints and
 exceptions pass.
 
-Commit 51b7998 removes the short: pdngen let a core VDD M9 strap overlap the extension of a
-PLL VSS strap by 0.5 um. It came after run route9's grid and has been checked on a trial grid
-only (no VDD M9 shape overlapping VSS or VDDPLL). Until commit f5270d4 the finish stage timed
+Commit 51b7998 cut back the core VDD M9 strap that overlapped a PLL VSS strap extension, and
+commit 92353a6 clips the block's VDD M9 pin, which pdngen had drawn at the strap's full length,
+to the wire; run route12's LVS is clean. Until commit f5270d4 the finish stage timed
 its extraction without reading it back, so its figures up to run route8 (WNS -5.3 ps, SRAM input
 hold +3.0 ps) were pin loads alone and are void; it now matches the sign-off to the picosecond
 on route8's database. The RTL is frozen at commit c116102; the read mux split is the one change
@@ -116,13 +117,13 @@ vertical bundles (pink, M5 and M7) run in the channels. The PLL sits at the sout
 | Hold at FF after the clock tree | 0 | WNS -40.4 ps, 185 hold buffers (missed) | route9, clock tree |
 | Global route overflow | 0 | 49, 60 after the repairs' incremental routes (missed) | route9, global route |
 | Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -52.9 ps, TNS -801.6 ps, hold -108.6 ps (missed) | route9, global route |
-| Detailed route | no violation | 1 after 16 iterations (missed) | route11 |
+| Detailed route | no violation | 1 after 16 iterations (missed) | route12 |
 | Setup at SS, sign-off | WNS 0 | WNS -103.1 ps, 393 endpoints (missed) | route9, sign-off |
 | Hold at FF, sign-off | 0 | WNS -129.1 ps, 892 endpoints, mostly scan inputs (missed) | route9, sign-off |
 | Hold at the SRAM data inputs (DR-9) | 0 | +25.6 ps least, all 24 SRAMs, both corners | route9, finish stage |
 | Hold from the SRAM read data (DR-9) | 0 | -60.0 ps at SS, +13.7 ps at FF (missed) | route9, finish stage |
-| Static drop | 2.5% | VDD 2.65% (missed), VSS within | route9, sign-off |
-| DRC and LVS | clean | DRC clean in the windows checked, one short (missed) | route9, sign-off |
+| Static drop | 2.5% | VDD 2.39%, VSS 2.01%, VDDPLL 0.02% | route12, sign-off subset |
+| DRC and LVS | clean | DRC clean in the windows checked, LVS clean | route12, sign-off subset |
 | Clock slew | at most 60 ps at TT | 107.6 ps on 88 of 14,209 clock pins (missed) | route9, sign-off |
 | Clock insertion from the mux, SS | 250 to 300 ps (plan) | 546.2 ps (stage report; missed) | route9, clock tree |
 | Port registers from the mean clock arrival | at most 30 ps | 20.6 ps (stage report) | route9, clock tree |
