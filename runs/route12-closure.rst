@@ -152,6 +152,8 @@ build/signoff/r12n``:
   placement's wires. The stage now keeps 150 ps of removal margin and makes its cells
   dont_touch (commit f815441; on route12's tree: 10 cells, +161.5 ps at the stage).
 * Routing: the one marker is the detailed route's, at the same macro edge as route11's.
+* ``make scan-sim SCAN_NETLIST=build/r12n/6_final.v``: 20 passed, 0 failed; all 17 reordered
+  chains shift on the routed netlist.
 
 ECO stage
 ---------
