@@ -288,8 +288,8 @@ open until a sign-off run passes the check that it names.
        global route the same tree gave setup WNS -106.2 ps and TNS -10,376 ps (builder's tree,
        run route10: -31.5 and -404.1), so the flow keeps the builder's tree and the new
        script stays in commit 64603ad. Run route12 found a further cause: the global route
-       detours clock nets around overflow like any other net (31 clock nets over 20 um beyond
-       their pins' box in route11, 35 in route12, the pair table's write-data leaf among
+       detours clock nets around overflow like any other net (28 clock nets over 20 um beyond
+       their pins' box in route11, 32 in route12, the pair table's write-data leaf among
        them); on route12's worst path ``clkbuf_leaf_12_core_clk`` takes 167.5 ps with its wire
        (route11: 77.8 ps).
        Open.

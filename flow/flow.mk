@@ -208,7 +208,7 @@ export GRT_ITERATIONS ?= 10
 # Repair on the global route's parasitics runs only below this overflow (flow/scripts/grt.tcl).
 export GRT_REPAIR_OVERFLOW ?= 200
 
-$(FLOW_DIR)/stamps/grt: $(SCRIPTS)/grt.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/grt: $(SCRIPTS)/grt.tcl $(SCRIPTS)/clock_detours.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(GRT_ITERATIONS) $(GRT_REPAIR_OVERFLOW))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/4_2_shift.odb

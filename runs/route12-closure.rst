@@ -82,8 +82,10 @@ route11. The global route guides show why: the net
 ``clknet_2_0__leaf_u_pair_table.data_clk`` has its pins within y 135 to 155 um and its guides
 reach down to y 54 um (route11: 135 to 156 um), and ``net21117`` behind ``max_length21170`` has
 its pins from y 137 um and its guides from y 96 um (route11: 123 um). Counted over all 2,244
-clock nets, the guides' box exceeds the pins' box by more than 20 um on 31 nets in route11 and
-on 35 in route12. The global router treats clock nets like any other net when it rips up and
+clock nets, the guides' box exceeds the pins' box (ports included) by more than 20 um on 28
+nets in route11 and on 32 in route12 (``clock_detours`` in ``flow/scripts/clock_detours.tcl``,
+which the global route stage now reports as ``clock_nets_detoured_over_20um``; it stops with
+FLW-0165 on a database without guides, seen on route12's shift database). The global router treats clock nets like any other net when it rips up and
 reroutes around overflow, and route12's first route had twice route11's overflow, mostly in
 the C channel (x 150 to 180 um, y 120 to 210 um: 125 of 152 overflowing gcells against 46 of
 72). The clock tree and the cells there are the same as route11's, so the overflow comes from
@@ -97,6 +99,7 @@ for its first route):
 .. code-block:: text
 
    setting                        overflow  clock nets +20 um / +50 um   WNS SS    TNS SS
+   (clock net counts here by a first script that left the ports out of the pins' box)
    default (as the stage)         170       35 / 3                      -479.6    -81,173.6
    -critical_nets_percentage 10   111       27 / 2                      -616.6    -103,738.0
    -use_cugr                      (69,339 wire overflow) 67 / 12        -897.7    -143,295.9

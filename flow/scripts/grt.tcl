@@ -1,6 +1,7 @@
 # Global route and repair on its parasitics
 source flow/scripts/open.tcl
 source flow/scripts/port_nets.tcl
+source flow/scripts/clock_detours.tcl
 
 read_db $flow_dir/4_2_shift.odb
 set ::clock_tree_built 1
@@ -183,6 +184,9 @@ set handle [open $report_dir/5_1_grt.txt a]
 puts $handle [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -corner ff]]
 puts $handle "overflow $first_overflow"
 puts $handle "overflow_after_repair $repaired_overflow"
+set detours [clock_detours 20.0]
+puts $handle [format "clock_nets_detoured_over_20um %d worst_um %.1f %s" [llength $detours] \
+    [lindex $detours 0 0] [lindex $detours 0 1]]
 close $handle
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/5_1_grt_hold.txt
