@@ -184,8 +184,8 @@ set handle [open $report_dir/5_1_grt.txt a]
 puts $handle [format "hold_wns_ff_ps %.1f" [sta::worst_slack -min -corner ff]]
 puts $handle "overflow $first_overflow"
 puts $handle "overflow_after_repair $repaired_overflow"
-set detours [clock_detours 20.0]
-puts $handle [format "clock_nets_detoured_over_20um %d worst_um %.1f %s" [llength $detours] \
+set detours [concat [clock_detours 20.0] {{0.0 none}}]
+puts $handle [format "clock_nets_detoured_over_20um %d worst_um %.1f %s" [expr {[llength $detours] - 1}] \
     [lindex $detours 0 0] [lindex $detours 0 1]]
 close $handle
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
