@@ -181,3 +181,39 @@ ECO stage
 * Useful skew on 484 capture registers (628 BUFx4): TNS -18,892.7 to -4,111.5 ps. WNS stays
   at -217.0 ps, an SRAM write data pin, whose clock is the macro's.
 * Setup repair: RSZ-0062, not every miss repaired.
+* Long clock leaves: 21 leaf nets over 60 ps of sink slew at SS, 20 split with 31 buffers.
+* Electrical: 421 slew violations found, 313 buffers in 418 nets.
+* Hold: 1,265 endpoints, 1,989 hold buffers.
+* Setup: 230 endpoints, RSZ-0062 (not every miss repaired).
+
+ECO route
+---------
+
+The first ECO route session was killed by the kernel's out-of-memory handler while route12's
+sign-off subset ran beside it: the guard meant to pause it had stopped the shell that started
+it, not the router (``dmesg``: ``Killed process 12548 (openroad.bin)``, 32.2 GB resident).
+``make`` would then have rebuilt the shift hold stage, whose script had changed since (commit
+f815441), so the ECO route (``flow/scripts/eco_route.tcl`` of commit fef5f74) and the finish
+stage (``FINISH_DB=5_3_eco.odb``) were run by hand on route12's folder, alone on the machine
+apart from the CI run of commit 78dce04 in its first 15 minutes. The route: the fresh global
+route of the whole design, then 16 detailed routing iterations, 1 violation left, 82 min 30 s,
+peak 38.1 GB. ``reports/5_3_eco.txt``:
+
+.. code-block:: text
+
+   after setup_wns_ss_ps -346.3 setup_tns_ss_ps -50437.1 hold_wns_ff_ps -130.8 hold_wns_ss_ps -89.0
+   after slew_violations 530 cap_violations 1
+   drc_violations 1
+
+Against the detailed route before the ECO (-217.0, -18,892.7, -198.4, -155.2; 601 slew
+misses), hold and slew improved and setup got worse. The worst setup path after the ECO route
+starts at ``u_pair_table.u_read_mux.record[139]``, whose clock the useful skew delayed behind
+two BUFx4 (``skew_delay33091``, ``skew_delay33092``), and the hold repair then put an HB4xp67
+delay cell (``hold34562``, 200.3 ps at SS) on the same register's output, on the path to
+``u_pair_table.data_b_n_q[1]``: the two repairs, each made on the extraction with the new
+cells' wires estimated, together cost that path more than its slack. The useful skew checks a
+register's outgoing slack before it delays the clock, but the hold repair that follows sees
+the extraction's hold misses that the later clock created and fills them with delay on the
+outgoing paths. The one DRC marker is again an M2 wire at a north-tier macro's pin edge, this
+time bank 1's A macro at (101.28, 121.07) um. The finish stage on ``5_3_eco.odb`` reads WNS
+-344.4 ps, TNS -50,157.0 ps and hold -130.8 ps.
