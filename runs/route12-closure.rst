@@ -211,9 +211,10 @@ starts at ``u_pair_table.u_read_mux.record[139]``, whose clock the useful skew d
 two BUFx4 (``skew_delay33091``, ``skew_delay33092``), and the hold repair then put an HB4xp67
 delay cell (``hold34562``, 200.3 ps at SS) on the same register's output, on the path to
 ``u_pair_table.data_b_n_q[1]``: the two repairs, each made on the extraction with the new
-cells' wires estimated, together cost that path more than its slack. The useful skew checks a
-register's outgoing slack before it delays the clock, but the hold repair that follows sees
-the extraction's hold misses that the later clock created and fills them with delay on the
-outgoing paths. The one DRC marker is again an M2 wire at a north-tier macro's pin edge, this
+cells' wires estimated, together cost that path more than its slack. The likely mechanism, not
+traced further: the useful skew checks a register's outgoing setup slack before it delays the
+clock, the later clock then creates hold misses on the outgoing paths, and the hold repair
+(setup margin 20 ps on its own estimate) fills them with delay that the routed wires no longer
+leave room for. The one DRC marker is again an M2 wire at a north-tier macro's pin edge, this
 time bank 1's A macro at (101.28, 121.07) um. The finish stage on ``5_3_eco.odb`` reads WNS
 -344.4 ps, TNS -50,157.0 ps and hold -130.8 ps.
