@@ -307,12 +307,13 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - commit 92353a6 by ``make`` with the shift hold stage of 81caded and the ECO of
        fef5f74: supply pins clipped (LVS clean), spares on their supplies, chain reorder,
        shift hold with every scan input timed; sign-off subset of the detailed route
-       (``build/r12n``): LVS, IR and DRC pass
-     - -217.0 (detailed route extraction)
-     - -18,892.7
-     - -198.4
+       (``build/r12n``): LVS, IR and DRC pass; ECO and ECO route by hand: setup worse, hold
+       better
+     - -217.0 (detailed route extraction), -346.3 (after the ECO route)
+     - -18,892.7, -50,437.1
+     - -198.4, -130.8
      - 152 (191 after repair)
-     - 1
+     - 1, 1
      - 12,057.7
      - ``route12-closure.rst``
 

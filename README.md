@@ -54,7 +54,11 @@ the ECO session's incremental global route had given its new nets detours of up 
 (setup -1,102.9 ps after the route). The ECO route now routes the whole design globally again
 before the detailed route; on route11's repaired database that route reads setup -137.6 ps
 and hold -71.0 ps on its own parasitics, with the AHB read data no longer missing. Route12's
-ECO stage and this ECO route are the subject of its run record.
+ECO stage with this ECO route (run by hand after an out-of-memory kill) improved hold at FF
+from -198.4 to -130.8 ps and the slew misses from 601 to 530, and made setup worse, from
+-217.0 to -346.3 ps at SS on its extraction: on the worst path the useful skew delayed a
+register's clock and the hold repair then put a 200 ps delay cell on its output. The ECO
+stage therefore does not yet converge, and its order of repairs is open (C-2, C-3).
 
 All 17 reordered chains shift in `make scan-sim SCAN_NETLIST=build/r12n/6_final.v` (20
 passed, 0 failed, route12's routed netlist). `make release-analyses` writes the analyses of a
