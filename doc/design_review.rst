@@ -306,7 +306,11 @@ open until a sign-off run passes the check that it names.
        ECO stage gives capture registers of setup misses a later clock where their outgoing
        paths have slack (run route11: 374 registers, TNS -9,801.8 to -670.8 ps on the routed
        extraction). The worst misses are now port paths, the AHB read data (-90.9 ps at global
-       route in run route11) and the ingress inputs, which the skew may not touch. Open.
+       route in run route11) and the ingress inputs, which the skew may not touch. Run
+       route11's ECO route had routed the repairs on detoured guides (setup -1,102.9 ps); the
+       ECO route now routes the design globally again. With it, run route12's ECO took hold at
+       FF from -198.4 to -130.8 ps and setup at SS from -217.0 to -346.3 ps: the useful skew
+       and the hold repair met on the same registers (run record route12-closure). Open.
      - sign-off item slack
    * - C-3
      - Hold: -129.1 ps at FF in func (892 endpoints, scan inputs and the write-data register
