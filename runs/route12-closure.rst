@@ -218,3 +218,31 @@ clock, the later clock then creates hold misses on the outgoing paths, and the h
 leave room for. The one DRC marker is again an M2 wire at a north-tier macro's pin edge, this
 time bank 1's A macro at (101.28, 121.07) um. The finish stage on ``5_3_eco.odb`` reads WNS
 -344.4 ps, TNS -50,157.0 ps and hold -130.8 ps.
+
+Sign-off subset after the ECO
+-----------------------------
+
+``signoff run signoff/tcp_splice.toml -D flow_dir=build/r12 --only slack,clocks,electrical,lvs
+--out build/signoff/r12eco`` on the final database of the ECO route:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 208 s
+   OPEN  electrical   1 of 19 items passed, 1491 s
+           fail slew/func/SS: 520 pins over; worst _96518_/A2 0.6811 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst _96276_/Y 24.34 fF (at most 23.04)
+   OPEN  slack        56 of 72 items passed, 1492 s
+           fail setup/func/SS: -0.34442 ns, u_pair_table.u_read_mux.record[139]$_DFF_P_/QN to
+                u_pair_table.data_b_n_q[1]$_DFF_P_/D; 563 of 31003 endpoints miss
+           fail hold/func/FF: -0.097237 ns, in_tlast to beat_error_q$_SDFF_PN0_/D;
+                229 of 30992 endpoints miss
+           fail removal/shift/SS: -0.064851 ns, core_rst_n to
+                u_clock_reset.u_core_reset_sync.stage2$_DFF_PN0_/RESETN
+           fail hold/shift/SS: -0.087262 ns, scan_in[1] to
+                u_delay_line.g_stage[1].g_group[0].data_q[32]$_DFF_P_/SI; 84 of 31009 endpoints miss
+
+Against the detailed route before the ECO (sign-off subset ``r12n``): hold endpoints at FF 473
+-> 229 and worst -198.4 -> -97.2 ps; hold at SS in shift -155.2 -> -87.3 ps, with a scan port
+back among the worst; setup -217.0 -> -344.4 ps; slew misses at SS 595 -> 520. The sign-off's
+hold at FF (-97.2 ps) differs from the ECO route's own extraction (-130.8 ps), which this
+session did not trace. LVS stays clean after the ECO.
