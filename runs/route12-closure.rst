@@ -246,3 +246,21 @@ Against the detailed route before the ECO (sign-off subset ``r12n``): hold endpo
 back among the worst; setup -217.0 -> -344.4 ps; slew misses at SS 595 -> 520. The sign-off's
 hold at FF (-97.2 ps) differs from the ECO route's own extraction (-130.8 ps), which this
 session did not trace. LVS stays clean after the ECO.
+
+The clocks item of the same run:
+
+.. code-block:: text
+
+   OPEN  clocks       15 of 24 items passed, 3693 s
+           fail port_skew/func/FF/core_clk: 0.10218 ns (at most 0.05),
+                beat_error_q$_SDFF_PN0_/CLK at 0.4953, mean 0.3931; 7 of 1191 port registers over
+           fail slew/func/TT: 308.15 ps (at most 60), in_core_reset_q$_DFF_P_/CLK; 80 of 14209 pins over
+
+The port register retap did not hold: ``beat_error_q`` and the other ingress registers moved
+from behind ``clock_split21218`` to its input net are still 102 ps after the mean at FF
+(before the ECO 87.5 ps), so the lateness is in the leaf above the split buffer, not in the
+buffer. The worst clock slew pin is now ``in_core_reset_q``, one of the registers moved onto
+an input net of a split buffer, which adds load to a net that the split had relieved. Clock
+slew misses fell from 118 to 80 pins, and the worst rose from 285.6 to 308.2 ps. The retap
+(commit 5f2b3c3) is a weakness of its own and listed here: it measures only the buffer and not
+the net it moves a register onto.
