@@ -58,7 +58,10 @@ ECO stage with this ECO route (run by hand after an out-of-memory kill) improved
 from -198.4 to -130.8 ps and the slew misses from 601 to 530, and made setup worse, from
 -217.0 to -346.3 ps at SS on its extraction: on the worst path the useful skew delayed a
 register's clock and the hold repair then put a 200 ps delay cell on its output. The ECO
-stage therefore does not yet converge, and its order of repairs is open (C-2, C-3).
+stage therefore does not yet converge, and its order of repairs is open (C-2, C-3). Its move
+of late port registers from behind split buffers did not hold either: the ingress registers
+are still 102 ps after the mean at FF after it, and the sign-off's clock slew misses fell
+from 118 to 80 pins but the worst rose to 308.2 ps on one of the moved registers.
 
 All 17 reordered chains shift in `make scan-sim SCAN_NETLIST=build/r12n/6_final.v` (20
 passed, 0 failed, route12's routed netlist). `make release-analyses` writes the analyses of a
