@@ -73,8 +73,8 @@ delay chains), closure finding C-1 of the review table; a tree of the stage's ow
 global route (`runs/ctstrials.rst`), so the flow keeps the builder's tree. The hand-off views
 of run route9 are committed under `views/tcp_splice/`; `make check-views` still fails on them
 (output hold 40 ps easier at a two-instance top than in the flat block, listed in
-`signoff/pending`). CI passed on a clean clone of commit 78dce04 (9 passed, 0 failed, 15 min 6
-s); its grid stage clipped one VDD M9 pin and its placement has the 90 spare cells. CI runs the
+`signoff/pending`). CI passed on clean clones of commit 78dce04 (9 passed, 0 failed, 15 min 6
+s) and commit 3b8fead (9 passed, 0 failed, 14 min 8 s); its grid stage clipped one VDD M9 pin and its placement has the 90 spare cells. CI runs the
 flow to placement only, so the shift hold, global route, ECO and finish stages of the present
 flow have not run in it.
 
