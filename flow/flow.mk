@@ -213,6 +213,9 @@ $(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/stamps/shift_hold $(FLOW_DIR)/4_cts.odb
 export GRT_ITERATIONS ?= 10
 # Repair on the global route's parasitics runs only below this overflow (flow/scripts/grt.tcl).
 export GRT_REPAIR_OVERFLOW ?= 200
+# Fanout bound and setup margin of that repair, in loads and ps.
+export GRT_MAX_FANOUT ?= 24
+export GRT_SETUP_MARGIN ?= 40
 
 # The stage runs three sessions: the clock nets routed alone (clock_route.tcl), the first route
 # of the whole design with the clock nets' guides replaced by those of the first session
@@ -220,7 +223,7 @@ export GRT_REPAIR_OVERFLOW ?= 200
 $(FLOW_DIR)/stamps/grt: $(SCRIPTS)/grt.tcl $(SCRIPTS)/grt_route.tcl $(SCRIPTS)/clock_route.tcl \
     $(SCRIPTS)/clock_guides.tcl $(SCRIPTS)/route_settings.tcl $(SCRIPTS)/clock_detours.tcl \
     $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(GRT_ITERATIONS) $(GRT_REPAIR_OVERFLOW))
+	$(call stamp,$(GRT_ITERATIONS) $(GRT_REPAIR_OVERFLOW) $(GRT_MAX_FANOUT) $(GRT_SETUP_MARGIN))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/4_2_shift.odb
 	$(call clock_route,grt_clock,$(FLOW_DIR)/4_2_shift.odb,$(FLOW_DIR)/5_0_clock.guide)

@@ -76,13 +76,46 @@ proc replace_clock_guides {guide_file} {
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
         }
+        # Vias
+        # The file holds a via as one gcell box on each of its two layers. A guide in the
+        # database names its via by its second layer, and a guide whose two layers are the same
+        # is a wire, so a box read as a wire on each layer leaves the route unconnected from
+        # its pins to its wires: run route13's global route stage read every clock net with a
+        # wire capacitance of 0.00 fF (clknet_1_0_1_core_clk_regs: 40.0 fF on the placement
+        # estimate, 55.7 fF extracted after the detailed route), and timed its repairs on that.
+        # A box that lies inside a box of the same net one layer up is therefore a via to that
+        # layer. Adjacent layers run across each other, so a wire of more than one gcell never
+        # lies inside a box of the next layer.
+        set by_level {}
         foreach box $boxes {
             lassign $box x0 y0 x1 y1 layer_name
             set layer [$tech findLayer $layer_name]
             if {$layer eq "NULL"} {
                 utl::error FLW 174 "$guide_file: no layer $layer_name"
             }
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+            dict lappend by_level [$layer getRoutingLevel] [list $x0 $y0 $x1 $y1]
+        }
+        set made {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 layer_name
+            set layer [$tech findLayer $layer_name]
+            set level [$layer getRoutingLevel]
+            set via_layer $layer
+            if {[dict exists $by_level [expr {$level + 1}]]} {
+                foreach upper [dict get $by_level [expr {$level + 1}]] {
+                    lassign $upper u0 v0 u1 v1
+                    if {$u0 <= $x0 && $v0 <= $y0 && $u1 >= $x1 && $v1 >= $y1} {
+                        set via_layer [$tech findRoutingLayer [expr {$level + 1}]]
+                        break
+                    }
+                }
+            }
+            set key [list $x0 $y0 $x1 $y1 $level [$via_layer getName]]
+            if {[dict exists $made $key]} {
+                continue
+            }
+            dict set made $key 1
+            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
         }
         incr replaced
     }

@@ -43,7 +43,7 @@ if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLO
     estimate_parasitics -placement
     unset_case_analysis [get_ports scan_en]
     unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
-    if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 100 -max_buffer_percent 10} message]} {
+    if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 100 -max_buffer_percent 10} message]} {
         utl::warn FLW 109 "hold repair stopped: $message"
     }
     foreach pattern $::env(DONT_USE) {
@@ -54,8 +54,23 @@ if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLO
     set hold_overflow [route_overflow {global_route -end_incremental -allow_congestion}]
     utl::info FLW 113 "hold repair done, overflow $hold_overflow after the incremental route"
     estimate_parasitics -global_routing
-    repair_design
-    repair_timing -setup -repair_tns 0 -max_passes 2
+    # Electrical repair
+    # scan_en is freed as at placement, since repair_design leaves a net under case analysis
+    # alone: run route13 signed off the scan enable tree at the clock gates' SE pins with
+    # 0.86 ns of slew at SS, the gates having moved with the tree. The margins cover the
+    # estimate's shortfall against the extraction (route13: signal nets 7 to 39% more
+    # capacitance extracted than estimated on the worst setup path; 459 slew misses at SS at
+    # sign-off after a stage that repaired to the limit). The fanout bound splits the select
+    # nets of the read mux and the option shifters (route13: x5 and x10 buffers with 56 to 86
+    # loads on the worst setup paths of the three largest classes, 560 of 672 endpoints).
+    unset_case_analysis [get_ports scan_en]
+    set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
+    repair_design -slew_margin 20 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    # Setup repair
+    # Every violating endpoint, with a margin for the same shortfall: route13's worst path read
+    # -31.0 ps here with the clock wires restored (clock_guides.tcl) and -111.7 ps extracted.
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -max_passes 4
     global_route -start_incremental
     detailed_placement
     set repaired_overflow [route_overflow {global_route -end_incremental -allow_congestion}]

@@ -84,10 +84,13 @@ puts $handle [format "before hold_wns_ss_ps %.1f hold_wns_ff_ps %.1f %s" \
 # were never repaired, in this session or in the functional ones, which cut the scan ports (run
 # route11: -119.5 ps at SS in shift from scan_in[2] at sign-off). So timed, 14,578 endpoints of
 # route11's tree were under the margin and the 2% buffer cap stopped the repair at -44.8 ps on
-# the scan inputs (trial on route11's tree), so the cap is 4%.
+# the scan inputs (trial on route11's tree), so the cap was raised to 4%. Run route13 hit that
+# cap too (RSZ-0060 after 3,460 buffers, 14,578 endpoints under the margin) with the scan
+# inputs at -47.5 ps, and signed off -55.2 ps at SS in shift from scan_in[7], whose port buffer
+# drives the first flop's SI with no hold buffer at all; the cap is 8%.
 set cells [llength [$block getInsts]]
 hold_scan_enable_at flops
-if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 4} message]} {
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 8} message]} {
     utl::warn FLW 130 "hold repair in shift mode stopped: $message"
 }
 hold_scan_enable_at port
