@@ -213,9 +213,9 @@ $(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/stamps/shift_hold $(FLOW_DIR)/4_cts.odb
 export GRT_ITERATIONS ?= 10
 # Repair on the global route's parasitics runs only below this overflow (flow/scripts/grt.tcl).
 export GRT_REPAIR_OVERFLOW ?= 200
-# Fanout bound and setup margin of that repair, in loads and ps.
+# Fanout bound and setup margin of that repair, in loads and ps (flow/scripts/grt.tcl).
 export GRT_MAX_FANOUT ?= 24
-export GRT_SETUP_MARGIN ?= 40
+export GRT_SETUP_MARGIN ?= 50
 
 # The stage runs three sessions: the clock nets routed alone (clock_route.tcl), the first route
 # of the whole design with the clock nets' guides replaced by those of the first session

@@ -69,7 +69,8 @@ if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLO
     set_case_analysis 0 [get_ports scan_en]
     # Setup repair
     # Every violating endpoint, with a margin for the same shortfall: route13's worst path read
-    # -31.0 ps here with the clock wires restored (clock_guides.tcl) and -111.7 ps extracted.
+    # -31.0 ps here with the clock wires restored (clock_guides.tcl) and -111.7 ps extracted, and
+    # the worst slack of the stage -51.6 ps against -111.7 ps.
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -max_passes 4
     global_route -start_incremental
     detailed_placement

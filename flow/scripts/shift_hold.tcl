@@ -86,15 +86,49 @@ puts $handle [format "before hold_wns_ss_ps %.1f hold_wns_ff_ps %.1f %s" \
 # route11's tree were under the margin and the 2% buffer cap stopped the repair at -44.8 ps on
 # the scan inputs (trial on route11's tree), so the cap was raised to 4%. Run route13 hit that
 # cap too (RSZ-0060 after 3,460 buffers, 14,578 endpoints under the margin) with the scan
-# inputs at -47.5 ps, and signed off -55.2 ps at SS in shift from scan_in[7], whose port buffer
-# drives the first flop's SI with no hold buffer at all; the cap is 8%.
+# inputs at -47.5 ps, but run route14 with an 8% cap inserted 6,919 buffers and left the same
+# worst slack and TNS (-47.5 ps, -112.6 ps): the repair never takes those few scan inputs,
+# so the cap stays at 4% and they get delay cells of their own below.
 set cells [llength [$block getInsts]]
 hold_scan_enable_at flops
-if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 8} message]} {
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 4} message]} {
     utl::warn FLW 130 "hold repair in shift mode stopped: $message"
 }
 hold_scan_enable_at port
 puts $handle "hold_buffers [expr {[llength [$block getInsts]] - $cells}]"
+
+# Scan inputs left by the repair
+# Each scan input still under 5 ps of hold slack gets an HB4 delay cell before its pin, one a
+# pass, for at most four passes, and the cells are dont_touch. Shift has the 10 ns shift period
+# of setup to spare, and func cuts the scan ports. Run route13 signed off -55.2 ps at SS in
+# shift on 12 such endpoints, the first flops of scan ports whose port buffer drives SI directly.
+set scan_delay_cells 0
+hold_scan_enable_at flops
+for {set pass 0} {$pass < 4} {incr pass} {
+    set late {}
+    foreach pin [get_pins */SI] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < 5.0} {
+            lappend late $pin
+        }
+    }
+    if {![llength $late]} {
+        break
+    }
+    foreach pin $late {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name scan_delay -net_name scan_delay
+        set delay_cell [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        [$delay_cell getInst] setDoNotTouch 1
+        incr scan_delay_cells
+    }
+    estimate_parasitics -placement
+}
+hold_scan_enable_at port
+puts $handle "scan_input_delay_cells $scan_delay_cells"
+utl::info FLW 183 "$scan_delay_cells delay cells before scan inputs under 5 ps of hold slack"
 
 # Reset synchronizer removal
 # In shift the core reset port reaches the synchronizers' reset pins with no synchronizer in
