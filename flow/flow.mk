@@ -268,8 +268,10 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco_route $(FLOW_DIR)/5_3_eco_placed
 	$(call openroad_stage,eco_route)
 
 # Fill and final views
-# With ECO at 0 the finish stage takes the detailed route as it stands (run route11).
-export ECO ?= 1
+# With ECO at 0 the finish stage takes the detailed route as it stands, with ECO at 1 the ECO
+# stage's route. The default is 0 until the ECO route converges: run route13's ECO route left 15
+# routing violations with 4 LVS shorts and setup -196.9 ps at SS against -111.7 ps before it.
+export ECO ?= 0
 export FINISH_DB := $(if $(filter 0,$(ECO)),5_2_route.odb,5_3_eco.odb)
 
 $(FLOW_DIR)/stamps/finish: $(SCRIPTS)/finish.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
