@@ -6,6 +6,39 @@ if {![grt::have_routes]} {
     utl::error FLW 110 "5_1_grt.odb holds no global route"
 }
 
+# SRAM edge strips
+# M2 is barred in a 0.5 um strip around every SRAM, inside the macros' one-micron row halo where
+# no cell sits; the SRAM pins are on M4. Runs route10 to route13 each ended with one M2 marker
+# where a passing net's M2 jog in the halo ended against a macro's M2 obstruction (route13:
+# u_pair_table.bank_record[404] at (101.284, 77.832) um on the east edge of bank 5's A macro,
+# a net between bank 1's A macro and a cell at (102.8, 53.3) um), which 16 iterations left.
+set block [ord::get_db_block]
+set m2 [[ord::get_db_tech] findLayer M2]
+set die [$block getDieArea]
+set strip [ord::microns_to_dbu 0.5]
+set strips 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {max([$box xMin] - $strip, [$die xMin])}]
+    set y0 [expr {max([$box yMin] - $strip, [$die yMin])}]
+    set x1 [expr {min([$box xMax] + $strip, [$die xMax])}]
+    set y1 [expr {min([$box yMax] + $strip, [$die yMax])}]
+    foreach {a b c d} [list $x0 $y0 [$box xMin] $y1  [$box xMax] $y0 $x1 $y1 \
+            [$box xMin] $y0 [$box xMax] [$box yMin]  [$box xMin] [$box yMax] [$box xMax] $y1] {
+        if {$c > $a && $d > $b} {
+            odb::dbObstruction_create $block $m2 $a $b $c $d
+            incr strips
+        }
+    }
+}
+if {$strips == 0} {
+    utl::error FLW 184 "no SRAM found for the M2 edge strips"
+}
+utl::info FLW 185 "$strips M2 strips around the SRAMs"
+
 # Route
 # The same layers as the global route. M8 and M9 stay power only.
 set_routing_layers -signal M2-M7 -clock M4-M7
