@@ -25,9 +25,10 @@ if {![regexp -line {^overflow (\S+)$} [read $handle] -> first_overflow]} {
 close $handle
 
 # Repair on global route parasitics
-# Hold is repaired first, on the placement's estimate, with scan_en free as at the clock tree
-# stage: on the global route's parasitics the resizer routes each new hold buffer's nets again
-# at once (updateDirtyRoutes under makeHoldDelay in a debugger backtrace), and run route8's hold
+# Slew, fanout, setup and hold are repaired first, on the placement's estimate, hold with
+# scan_en free as at the clock tree stage: on the global route's parasitics the resizer routes
+# each new hold buffer's nets again at once (updateDirtyRoutes under makeHoldDelay in a debugger
+# backtrace), and run route8's hold
 # repair had not ended after 45 minutes for 2,370 endpoints. Hold paths are short, so the
 # estimate serves. The repair keeps 100 ps of setup slack on the estimate: in run route8 it put
 # two HB4xp67 delay cells (190 ps at sign-off) on the read mux register's path to the pair
@@ -41,6 +42,28 @@ close $handle
 if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLOW)} {
     global_route -start_incremental
     estimate_parasitics -placement
+    # Electrical repair on the placement's estimate
+    # scan_en is freed as at placement, since repair_design leaves a net under case analysis
+    # alone: run route13 signed off the scan enable tree at the clock gates' SE pins with
+    # 0.86 ns of slew at SS, the gates having moved with the tree. The margins cover the
+    # estimate's shortfall against the extraction (route13: signal nets 7 to 39% more
+    # capacitance extracted than estimated on the worst setup path; 459 slew misses at SS at
+    # sign-off after a stage that repaired to the limit). The fanout bound splits the select
+    # nets of the read mux and the option shifters (route13: x5 and x10 buffers with 56 to 86
+    # loads on the worst setup paths of the three largest classes, 560 of 672 endpoints). On the
+    # global route's parasitics each fanout buffer routed its nets again at once
+    # (updateDirtyRoutes under makeFanoutRepeater in a debugger backtrace), and run route14's
+    # first start of this repair there had not ended after 26 minutes.
+    unset_case_analysis [get_ports scan_en]
+    set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
+    repair_design -slew_margin 20 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    # Setup repair on the placement's estimate
+    # Every violating endpoint, with a margin for the shortfall: route13's worst path read
+    # -31.0 ps on the global route with the clock wires restored (clock_guides.tcl) and
+    # -111.7 ps extracted, and the worst slack of its stage -51.6 ps against -111.7 ps.
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -max_passes 4
+    # Hold repair on the placement's estimate
     unset_case_analysis [get_ports scan_en]
     unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
     if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 100 -max_buffer_percent 10} message]} {
@@ -52,26 +75,15 @@ if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLO
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     set hold_overflow [route_overflow {global_route -end_incremental -allow_congestion}]
-    utl::info FLW 113 "hold repair done, overflow $hold_overflow after the incremental route"
+    utl::info FLW 113 "repairs on the placement estimate done, overflow $hold_overflow after the incremental route"
+    # Slew and the worst setup path on the global route's parasitics
+    # The fanout bound is lifted, so that no fanout buffer is routed here.
     estimate_parasitics -global_routing
-    # Electrical repair
-    # scan_en is freed as at placement, since repair_design leaves a net under case analysis
-    # alone: run route13 signed off the scan enable tree at the clock gates' SE pins with
-    # 0.86 ns of slew at SS, the gates having moved with the tree. The margins cover the
-    # estimate's shortfall against the extraction (route13: signal nets 7 to 39% more
-    # capacitance extracted than estimated on the worst setup path; 459 slew misses at SS at
-    # sign-off after a stage that repaired to the limit). The fanout bound splits the select
-    # nets of the read mux and the option shifters (route13: x5 and x10 buffers with 56 to 86
-    # loads on the worst setup paths of the three largest classes, 560 of 672 endpoints).
+    set_max_fanout 100000 [current_design]
     unset_case_analysis [get_ports scan_en]
-    set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
     repair_design -slew_margin 20 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    # Setup repair
-    # Every violating endpoint, with a margin for the same shortfall: route13's worst path read
-    # -31.0 ps here with the clock wires restored (clock_guides.tcl) and -111.7 ps extracted, and
-    # the worst slack of the stage -51.6 ps against -111.7 ps.
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -max_passes 4
+    repair_timing -setup -repair_tns 0 -max_passes 2
     global_route -start_incremental
     detailed_placement
     set repaired_overflow [route_overflow {global_route -end_incremental -allow_congestion}]
