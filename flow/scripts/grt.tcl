@@ -77,11 +77,13 @@ if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLO
     set hold_overflow [route_overflow {global_route -end_incremental -allow_congestion}]
     utl::info FLW 113 "repairs on the placement estimate done, overflow $hold_overflow after the incremental route"
     # Slew and the worst setup path on the global route's parasitics
-    # The fanout bound is lifted, so that no fanout buffer is routed here.
+    # The fanout bound is lifted and no margin is kept, so that few buffers are routed here: each
+    # routes its nets again at once, and with the 20% slew margin run route14's repair had not
+    # ended after 18 minutes.
     estimate_parasitics -global_routing
     set_max_fanout 100000 [current_design]
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -repair_tns 0 -max_passes 2
     global_route -start_incremental
