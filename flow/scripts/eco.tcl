@@ -81,7 +81,10 @@ flush $handle
 # whose own outgoing paths have setup slack to spare gets its clock later instead: its clock pin
 # moves behind a string of BUFx4 on its leaf, one per 20 ps needed, as far as its outgoing slack
 # allows with 20 ps kept. A later clock takes the same time from the hold slack at the
-# register's own data pin, so the string is also bounded by that slack at FF with 10 ps kept.
+# register's own data pins, so the string is also bounded by that slack with 10 ps kept, at
+# both corners and on the scan input too, which func times with scan_en held (run route13: a
+# bound on D at FF alone left 598 hold misses after the skew, worst -86.4 ps at SS; with this
+# bound, tried by hand on route13's routed database, 115 registers were skewed against 587).
 # Without that bound, in run route12's ECO, the skew and the hold repair met on one path
 # (record[139] to data_b_n_q[1]: two skew buffers on the launch clock, a 200 ps hold cell on
 # the data), and setup at SS fell from -217.0 to -344.4 ps after the ECO route. Buffers are
@@ -118,12 +121,14 @@ foreach miss $misses {
     foreach outgoing [find_timing_paths -from $clock_pin -path_delay max -corner ss -group_path_count 1] {
         set spare [expr {min($spare, [get_property $outgoing slack] - 20.0)}]
     }
-    set data_pin [get_pins -quiet $name/D]
-    if {$data_pin eq ""} {
+    set data_pins [get_pins -quiet [list $name/D $name/SI]]
+    if {$data_pins eq ""} {
         continue
     }
-    foreach incoming [find_timing_paths -to $data_pin -path_delay min -corner ff -group_path_count 1] {
-        set spare [expr {min($spare, [get_property $incoming slack] - 10.0)}]
+    foreach corner {ff ss} {
+        foreach incoming [find_timing_paths -to $data_pins -path_delay min -corner $corner -group_path_count 1] {
+            set spare [expr {min($spare, [get_property $incoming slack] - 10.0)}]
+        }
     }
     set needed [expr {5.0 - $slack}]
     set buffers [expr {int(floor(min($needed + 19.9, $spare) / 20.0))}]
