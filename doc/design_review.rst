@@ -298,7 +298,10 @@ open until a sign-off run passes the check that it names.
        clocks item passes for the first time: clock slew 46.1 ps at worst
        (at most 60), every port register within its limit (``build/signoff/r13n``). The
        core clock latency (641 ps at SS by the sign-off's figure) is still
-       above the plan's 300 ps. Open.
+       above the plan's 300 ps. Run route14 found that the guides so replaced had lost their
+       vias, so the global route stage timed every clock net without wire (route13's stage
+       database: 0.00 fF on a net that extracts at 55.7 fF); the replacement keeps them now
+       (run record route14-closure). Open.
      - sign-off items slack and clocks, ``make check-clock-tree``
    * - C-2
      - Setup at SS: -103.1 ps on 393 endpoints in run route9, the worst from the state
@@ -322,7 +325,11 @@ open until a sign-off run passes the check that it names.
        16.2 fF, placement buffers with 56 and 85 loads) behind the read mux's select
        register. Its first ECO route was spoilt by stale guides (run record route13-closure);
        after the fix the second read -196.9 ps on 331 endpoints at sign-off, with hold passing
-       in func and bypass but 4 LVS shorts from its 15 routing violations. Open.
+       in func and bypass but 4 LVS shorts from its 15 routing violations. Run route14 repairs
+       fanout (bound 24), slew and setup (50 ps margin, every endpoint) on the placement's
+       estimate at the global route stage, with the clock wires counted: -87.0 ps and TNS
+       -4,072.3 ps at SS on the finish stage's extraction (route13: -111.7 and -24,220.7 ps),
+       at the cost of 76 routing violations in the middle band (C-6). Open.
      - sign-off item slack
    * - C-3
      - Hold: -129.1 ps at FF in func (892 endpoints, scan inputs and the write-data register
@@ -347,7 +354,11 @@ open until a sign-off run passes the check that it names.
        synchronizer: -37.9 ps in route12; the stage now keeps 150 ps of margin with dont_touch
        delay cells. Run route13's detailed route, with the clock nets routed alone (C-1):
        hold -10.9 ps at FF on 15 endpoints (route12: -198.4 ps on 473), -55.2 ps at SS in
-       shift on 12 endpoints from ``scan_in[7]``, and removal passes. Open.
+       shift on 12 endpoints from ``scan_in[7]``, and removal passes. The shift stage's repair
+       never took those scan inputs, whatever its buffer cap (route14's first start: 6,919
+       buffers, the same -47.5 ps); each scan input under 5 ps now gets a delay cell (route14:
+       7 cells, scan inputs -44.8 to +7.9 ps at the stage; hold -9.1 ps at FF on the finish
+       stage's extraction). Open.
      - sign-off item slack
    * - C-4
      - Electrical: 475 slew misses at SS. One tie cell drove 32 loads across the die
@@ -358,7 +369,9 @@ open until a sign-off run passes the check that it names.
        ``repair_design`` on the extraction with scan_en free (run route11: slew misses 471 to
        173 over both corners in func, before the ECO route). Run route13's detailed route:
        459 slew misses at SS, the worst (0.86 ns) on the scan enable tree at the clock gates'
-       SE pins. Open.
+       SE pins. The global route stage now repairs slew with scan_en free and a 20% margin on
+       the placement's estimate (route14: 329 misses over both corners on the finish stage's
+       extraction, route13 495). Open.
      - sign-off item electrical
    * - C-5
      - Static drop on VDD 2.65% at (173.6, 54.8) um. The band of the C macros and the channel
@@ -386,5 +399,9 @@ open until a sign-off run passes the check that it names.
        cut-back. Traced in the GDS: the block's VDD M9 pin kept the strap's old length over
        the PLL's VSS strap extension; the grid stage now clips every M9 pin to its wire, and
        run route12's LVS passes (0 shorts). Route12 leaves the same M2 marker at bank 1's B
-       macro; it and the overflow (route12: 152, 191 after the repairs) are open.
+       macro; it and the overflow (route12: 152, 191 after the repairs) are open. The detailed
+       route now bars M2 in a 0.5 um strip around every SRAM, and run route14 has no marker at
+       an SRAM edge, but 76 violations (28 shorts), 68 of them in one window of the middle band
+       (x 160 to 180 um, y 100 to 140 um) where the global route stage's repair buffers went.
+       Open.
      - sign-off items lvs and routing

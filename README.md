@@ -32,30 +32,40 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 The design is not signed off, and run route9 is still the recorded sign-off (below).
 
-Run route13 (`runs/route13-closure.rst`) is the latest build: route12's databases up to the
-clock tree (no script of those stages has changed) and the present flow from the shift hold
-stage on. Its global route stage routes the clock nets alone first and gives every clock net
-those guides in the route of the whole design, because the router had detoured clock nets
-around overflow like any other net (route12: 32 clock nets more than 20 um beyond their pins'
-box; the full route of route13 detoured 42, none remain). The stage's timing went from WNS
--194.4 ps, hold -206.5 ps (route12) to -7.8 ps and -31.2 ps. A sign-off subset of its detailed
-route (`signoff run ... --only slack,clocks,electrical`, folder `build/signoff/r13n`, the
-finish stage run on the detailed route without the ECO) passes the clocks item for the first
-time (clock slew at most 46.1 ps against 60, route12 285.6 ps; every port register within
-50 ps of its clock's mean, the latest 49.9 ps at FF), and hold falls from -198.4 ps on 473
-endpoints to -10.9 ps on 15 at FF, -55.2 ps on 12 in shift (a scan port); removal passes.
-Still failing: setup -111.7 ps at SS on 672 endpoints (weak drivers on long nets of the read
-mux's select logic), 459 slew misses at SS (worst the scan enable tree at the clock gates'
-SE pins) and one M2 marker at an SRAM pin edge from the detailed route. Route13's first ECO
-route failed (setup -914.7 ps) because the clock route session wrote the old guides of every
-net into its guide file, which the ECO route then set back on the repaired design; fixed in
-commit afe7bcc. The second ECO route (by hand; sign-off subset `build/signoff/r13eco`) passes
-hold in func and bypass at every corner and DRC, but leaves 15 detailed route violations, 4 LVS
-shorts among them, setup -196.9 ps at SS on 331 endpoints, 482 slew misses and one port
-register 51.6 ps from the mean at FF (limit 50): the ECO does not
-yet converge, and its final database cannot be signed off.
+Run route14 (`runs/route14-closure.rst`) is the latest build: route13's databases up to the
+clock tree and the present flow from the shift hold stage on, with the finish stage on the
+detailed route (`ECO=0`, now the default). It found that the global route stage had timed every
+clock net without wire: the clock guides replaced from the clock-only route were all read as
+wires on single layers, so the route never reached the pins (route13's stage database:
+`clknet_1_0_1_core_clk_regs` 0.00 fF, 50.2 fF with the vias restored, 55.7 fF extracted; stage
+WNS +7.0 ps on the path that signed off at -111.7 ps). `clock_guides.tcl` now keeps the vias,
+and the stage repairs fanout (bound 24), slew (20% margin, scan_en free) and setup (50 ps
+margin, every endpoint) on the placement's estimate before its repair on the global route.
+The shift hold stage puts a delay cell before each scan input that its repair leaves under
+5 ps (scan inputs at the stage -44.8 to +7.9 ps), and the detailed route bars M2 in a 0.5 um
+strip around every SRAM. On the finish stage's extraction: setup at SS -111.7 to -87.0 ps,
+TNS -24,220.7 to -4,072.3 ps, hold at FF -10.9 to -9.1 ps, slew misses 495 to 329 over both
+corners (route13 to route14, both without ECO). The detailed route got worse: 76 violations
+(28 shorts) against route13's 1, 68 of them in one window of the middle band between the C
+macro stacks, where the stage's some 2,100 extra cells went; the SRAM edge marker of every run
+since route10 is gone. Its sign-off subset (`signoff run ... --only slack,electrical`, folder
+`build/signoff/r14a`): setup -87.0 ps at SS on 197 endpoints (read mux register to the
+sequence adder; route13 -111.7 ps on 672), hold -16.1 ps at FF on 8 endpoints (the `in_tvalid`
+port to `beat_error_q`), shift hold -64.7 ps at SS from `scan_in[7]` (9 endpoints; the delay
+cells went to other scan inputs: the shift stage's estimate gave this one at least 5 ps, and on
+the extraction its capture flop's clock arrives 111 ps after that of the register its input
+delay refers to), and 329 slew misses at SS
+(route13 459), 38 at TT and 20 at FF. CLOCKS_R14
 
-Run route12 (`runs/route12-closure.rst`) is the build before: its sign-off subset passes LVS
+Run route13 (`runs/route13-closure.rst`) is the build before: the clock nets routed alone before
+the global route (route12: 32 clock nets detoured more than 20 um; none after). Its sign-off
+subset of the detailed route (`build/signoff/r13n`) passed the clocks item for the first time
+(clock slew at most 46.1 ps, port registers within 50 ps, the latest 49.9 ps at FF), with hold
+-10.9 ps at FF, -55.2 ps in shift, setup -111.7 ps on 672 endpoints and 459 slew misses at SS.
+Its ECO route left 15 routing violations with 4 LVS shorts and setup -196.9 ps, so the finish
+stage now takes the detailed route by default.
+
+Run route12 (`runs/route12-closure.rst`) is the build before that: its sign-off subset passes LVS
 (the VDD M9 pin clipped to its wire; the short of runs route9 to route11 gone), static IR
 (VDD 2.39%, VSS 2.01%, VDDPLL 0.02%) and DRC. Its ECO showed that the useful skew and the hold
 repair met on the same paths (setup -217.0 to -344.4 ps after its ECO route); the useful skew
@@ -63,8 +73,8 @@ is now bounded by the hold slack at the skewed register's D pin, and the port re
 of that ECO, which made port skew worse, is gone. The scan ports are no longer among the worst
 shift hold paths since route12.
 
-All 17 reordered chains shift in `make scan-sim SCAN_NETLIST=build/r13n/6_final.v` (20
-passed, 0 failed, route13's routed netlist without the ECO). `make release-analyses` writes the analyses of a
+All 17 reordered chains shift in `make scan-sim SCAN_NETLIST=build/r14/6_final.v` (20
+passed, 0 failed, route14's routed netlist, with the scan input delay cells). `make release-analyses` writes the analyses of a
 hand-off (power by group, static drop, SLVT share, timing by mode and corner, utilization and
 cell growth) from a run and its sign-off, so far for run route9 (`runs/route9-analyses.rst`).
 The measurements of run route9's databases in `runs/route9-anatomy.rst` place the cause of
@@ -109,10 +119,10 @@ since, made for DR-1 (doc/plan.rst, RTL freeze). CI passed on clean clones of co
 stage cut back one VDD M9 wire by commit 51b7998's rule, and `vdd_cutout` passed on its
 placement); the later commit changes documents only.
 
-![Routed design](runs/route13-layout.png)
+![Routed design](runs/route14-layout.png)
 
-The picture is the signal routing of run route13's detailed route (M1 to M7; power, M8 and M9
-hidden; `make routed-picture ROUTED_ODB=build/r13n/6_final.odb`): M6 (light blue) carries the horizontal wiring over the SRAM tiers, and the
+The picture is the signal routing of run route14's detailed route (M1 to M7; power, M8 and M9
+hidden; `make routed-picture ROUTED_ODB=build/r14/6_final.odb`): M6 (light blue) carries the horizontal wiring over the SRAM tiers, and the
 vertical bundles (pink, M5 and M7) run in the channels. The PLL sits at the south edge.
 
 | Target | Specification | Measured | Run |
