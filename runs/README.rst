@@ -328,6 +328,18 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 1, 2
      - 12,050.4
      - ``route13-closure.rst``
+   * - route14
+     - route13's databases to the clock tree, then the flow of commit 704ac90 by ``make``
+       (``ECO=0``): clock guides with their vias, fanout, slew and setup repaired on the
+       placement's estimate at global route, scan input delay cells, M2 strips at the SRAMs;
+       sign-off subset ``build/signoff/r14a``
+     - -87.0 (detailed route extraction)
+     - -4,072.3
+     - -16.1
+     - 120 (first route), 0 after the repairs
+     - 76
+     - 12,252.0
+     - ``route14-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,
