@@ -402,6 +402,6 @@ open until a sign-off run passes the check that it names.
        macro; it and the overflow (route12: 152, 191 after the repairs) are open. The detailed
        route now bars M2 in a 0.5 um strip around every SRAM, and run route14 has no marker at
        an SRAM edge, but 76 violations (28 shorts), 68 of them in one window of the middle band
-       (x 160 to 180 um, y 100 to 140 um) where the global route stage's repair buffers went.
-       Open.
+       (x 160 to 180 um, y 100 to 140 um), whose cell count hardly changed (1,974 against
+       1,932 in route13); the cause is not yet found. Open.
      - sign-off items lvs and routing

@@ -125,10 +125,14 @@ route converged more slowly than route13's and ended with 76 violations after it
 
 68 of the 76 markers lie in one window of the middle band, x 160 to 180 um and y 100 to 140 um
 (31 on M6, 18 on M4, 11 on M5), the band between the C macro stacks; none lies at an SRAM edge,
-where every run since route10 had left its M2 marker. The stage added some 2,100 cells over
-route13 (92,446 against 90,347: 1,775 fanout and slew buffers, 2,020 setup buffers and 41
-clones, 408 and 328 more), and the cells of the select nets' fanout trees sit where the
-route was already densest. The window was not yet read cell by cell.
+where every run since route10 had left its M2 marker. The design has 2,099 cells more than
+route13's (92,446 against 90,347; the global route stage's repairs inserted 1,775, 2,020, 408
+and 328 buffers and 41 clones, and the net growth is smaller, so they also took buffers out).
+The window itself hardly changed: counted on both detailed routes by a session by hand (cells
+placed in the window, taps and fill left out), 1,974 cells and 249.8 um² against 1,932 and
+243.5 um², with 15 fanout and 6 rebuffer cells and 12 more wire repeaters among the new ones.
+So the markers are not explained by the window's own cells; the nets that cross it (the
+global route's congestion there) were not read.
 
 Finish stage and timing on the extraction
 -----------------------------------------

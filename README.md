@@ -47,8 +47,8 @@ strip around every SRAM. On the finish stage's extraction: setup at SS -111.7 to
 TNS -24,220.7 to -4,072.3 ps, hold at FF -10.9 to -9.1 ps, slew misses 495 to 329 over both
 corners (route13 to route14, both without ECO). The detailed route got worse: 76 violations
 (28 shorts) against route13's 1, 68 of them in one window of the middle band between the C
-macro stacks, where the stage's some 2,100 extra cells went; the SRAM edge marker of every run
-since route10 is gone. Its sign-off subset (`signoff run ... --only slack,electrical`, folder
+macro stacks, which holds only 42 more cells than in route13 (1,974 against 1,932), so its
+cause is not yet known; the SRAM edge marker of every run since route10 is gone. Its sign-off subset (`signoff run ... --only slack,electrical`, folder
 `build/signoff/r14a`): setup -87.0 ps at SS on 197 endpoints (read mux register to the
 sequence adder; route13 -111.7 ps on 672), hold -16.1 ps at FF on 8 endpoints (the `in_tvalid`
 port to `beat_error_q`), shift hold -64.7 ps at SS from `scan_in[7]` (9 endpoints; the delay
