@@ -200,10 +200,12 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb $(SRAM_CTS
 # Hold repair in shift mode
 # With SCAN_REORDER at 0 the chains keep the order cut at global placement.
 export SCAN_REORDER ?= 1
+# Hold margin in ps kept at the first flops of the scan ports (flow/scripts/shift_hold.tcl).
+export SCAN_PORT_HOLD_MARGIN ?= 80
 
 $(FLOW_DIR)/stamps/shift_hold: $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/chain_order.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl \
     $(SDC_FILES) FORCE
-	$(call stamp,$(SCAN_REORDER))
+	$(call stamp,$(SCAN_REORDER) $(SCAN_PORT_HOLD_MARGIN))
 
 $(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/stamps/shift_hold $(FLOW_DIR)/4_cts.odb
 	$(call openroad_stage,shift_hold)

@@ -102,13 +102,43 @@ puts $handle "hold_buffers [expr {[llength [$block getInsts]] - $cells}]"
 # pass, for at most four passes, and the cells are dont_touch. Shift has the 10 ns shift period
 # of setup to spare, and func cuts the scan ports. Run route13 signed off -55.2 ps at SS in
 # shift on 12 such endpoints, the first flops of scan ports whose port buffer drives SI directly.
+# The first flops of the scan ports keep SCAN_PORT_HOLD_MARGIN instead: their input delay refers
+# to another register's clock, and the estimate misses the clock skew between the two. In run
+# route14 scan_in[7]'s first flop read at least 5 ps here and -64.7 ps at SS at sign-off, its
+# clock 111 ps after the reference register's on the extraction.
+set port_inputs {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set followers [list $iterm]
+        foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend followers {*}[[$out getNet] getITerms]
+            }
+        }
+        foreach follower $followers {
+            if {[[$follower getMTerm] getName] eq "SI"} {
+                dict set port_inputs $follower 1
+            }
+        }
+    }
+}
+if {[dict size $port_inputs] == 0} {
+    utl::error FLW 186 "no scan input found behind the scan ports"
+}
 set scan_delay_cells 0
 hold_scan_enable_at flops
 for {set pass 0} {$pass < 4} {incr pass} {
     set late {}
     foreach pin [get_pins */SI] {
         set slack [get_property $pin slack_min]
-        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < 5.0} {
+        set margin 5.0
+        if {[dict exists $port_inputs [sta::sta_to_db_pin $pin]]} {
+            set margin $::env(SCAN_PORT_HOLD_MARGIN)
+        }
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < $margin} {
             lappend late $pin
         }
     }
@@ -127,8 +157,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
 }
 hold_scan_enable_at port
-puts $handle "scan_input_delay_cells $scan_delay_cells"
-utl::info FLW 183 "$scan_delay_cells delay cells before scan inputs under 5 ps of hold slack"
+puts $handle "scan_input_delay_cells $scan_delay_cells scan_port_inputs [dict size $port_inputs]"
+utl::info FLW 183 "$scan_delay_cells delay cells before scan inputs under their hold margin"
 
 # Reset synchronizer removal
 # In shift the core reset port reaches the synchronizers' reset pins with no synchronizer in
