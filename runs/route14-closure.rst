@@ -193,8 +193,11 @@ Open next
   sequence adder. The ECO stage on the extraction (its skew bound now on D and SI at both
   corners, commit 8bb93cd) has not run on this database.
 * Hold: the ingress port path to ``beat_error_q`` (-16.1 ps at FF) and the shift scan inputs
-  (-64.7 ps at SS): a larger threshold for the scan input delay cells, or their repair on the
-  extraction.
+  (-64.7 ps at SS). Commit 3efe899 keeps an 80 ps margin (``SCAN_PORT_HOLD_MARGIN``) at the
+  first flops of the 17 scan ports for their delay cells; on route14's tree (shift stage by
+  hand at four threads, ``build/sh14b``) it gave 13 delay cells against 7. It has not been in a
+  routed run, and its stop on finding no scan port input (FLW-0186) has not been seen to fire;
+  nor has the strips' stop on finding no SRAM (FLW-0184).
 * Slew: 329 misses at SS after the margins; class them as in route9's anatomy.
 * The estimate's shortfall against the extraction on signal nets (7 to 39% of capacitance on
   route13's worst path) was measured on one path only.
