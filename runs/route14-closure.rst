@@ -181,7 +181,13 @@ on its estimate), slew misses at SS 459 to 329, at FF 137 to 20; shift hold at S
 least 5 ps, and on the extraction its capture flop's clock arrives 111 ps after that of the
 register its input delay refers to (``u_header_merge.frame_q[596]``, 0.572 ns, against
 0.683 ns). The stage's 5 ps threshold is too small for the estimate's error on these paths.
-CLOCKS_RECORD
+
+The clocks subset (2,057 s) passed all 24 of its checks and failed only on its pending row
+(route13's ECO figures), which is now removed: clock slew at most 51.1 ps at TT (limit 60;
+``data_a_n_q[64]``), core port registers within 26.5 ps of their clock's mean at SS, 39.2 ps
+at TT and 45.0 ps at FF (limit 50; the latest ``out_core_reset_q``; route13 49.9 ps at FF),
+fabric port registers within 30.2 ps (limit 100), clock latency 645.8 ps at SS (route13 641),
+clock skew 157.6 ps.
 
 Open next
 ---------

@@ -55,7 +55,10 @@ port to `beat_error_q`), shift hold -64.7 ps at SS from `scan_in[7]` (9 endpoint
 cells went to other scan inputs: the shift stage's estimate gave this one at least 5 ps, and on
 the extraction its capture flop's clock arrives 111 ps after that of the register its input
 delay refers to), and 329 slew misses at SS
-(route13 459), 38 at TT and 20 at FF. CLOCKS_R14
+(route13 459), 38 at TT and 20 at FF. The clocks item passes all 24 of its
+checks (`--only clocks`, folder `build/signoff/r14c`; clock slew at most 51.1 ps against 60,
+the latest core port register `out_core_reset_q` 45.0 ps after its clock's mean at FF against
+50, clock latency 645.8 ps at SS against the plan's 300), and its pending row is gone.
 
 Run route13 (`runs/route13-closure.rst`) is the build before: the clock nets routed alone before
 the global route (route12: 32 clock nets detoured more than 20 um; none after). Its sign-off
