@@ -138,16 +138,16 @@ vertical bundles (pink, M5 and M7) run in the channels. The PLL sits at the sout
 | Middle band density at placement | about a third (plan) | 39.4% | CI on bb34b84, `make check-floorplan` |
 | Setup at SS after the clock tree | WNS 0 | WNS -3.1 ps, TNS -4.2 ps (missed) | route9, clock tree |
 | Hold at FF after the clock tree | 0 | WNS -40.4 ps, 185 hold buffers (missed) | route9, clock tree |
-| Global route overflow | 0 | 49, 60 after the repairs' incremental routes (missed) | route9, global route |
-| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -52.9 ps, TNS -801.6 ps, hold -108.6 ps (missed) | route9, global route |
-| Detailed route | no violation | 1 after 16 iterations (missed) | route12 |
-| Setup at SS, sign-off | WNS 0 | WNS -103.1 ps, 393 endpoints (missed) | route9, sign-off |
-| Hold at FF, sign-off | 0 | WNS -129.1 ps, 892 endpoints, mostly scan inputs (missed) | route9, sign-off |
+| Global route overflow | 0 | 120, 0 after the repairs' incremental routes | route14, global route |
+| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -26.7 ps, TNS -163.3 ps, hold -13.8 ps (missed) | route14, global route |
+| Detailed route | no violation | 76 after 16 iterations, 28 shorts (missed; route13: 1) | route14 |
+| Setup at SS, sign-off | WNS 0 | WNS -87.0 ps, 197 endpoints (missed) | route14, sign-off subset |
+| Hold at FF, sign-off | 0 | WNS -16.1 ps, 8 endpoints, an ingress port path (missed); shift -64.7 ps at SS | route14, sign-off subset |
 | Hold at the SRAM data inputs (DR-9) | 0 | +25.6 ps least, all 24 SRAMs, both corners | route9, finish stage |
 | Hold from the SRAM read data (DR-9) | 0 | -60.0 ps at SS, +13.7 ps at FF (missed) | route9, finish stage |
 | Static drop | 2.5% | VDD 2.39%, VSS 2.01%, VDDPLL 0.02% | route12, sign-off subset |
 | DRC and LVS | clean | DRC clean in the windows checked, LVS clean | route12, sign-off subset |
-| Clock slew | at most 60 ps at TT | 107.6 ps on 88 of 14,209 clock pins (missed) | route9, sign-off |
+| Clock slew | at most 60 ps at TT | 51.1 ps, 0 of 14,209 clock pins over | route14, sign-off subset |
 | Clock insertion from the mux, SS | 250 to 300 ps (plan) | 546.2 ps (stage report; missed) | route9, clock tree |
 | Port registers from the mean clock arrival | at most 30 ps | 20.6 ps (stage report) | route9, clock tree |
 | SRAM clock lead at FF (DR-9) | at least 45 ps | +55.5 ps least | route9, clock tree |
