@@ -206,9 +206,12 @@ The project needs these tools on the machine:
 The own checks are described in `doc/checks.rst`. A stage reruns when the content of its
 inputs or settings changes, not their dates. `THREADS` (default 8) pins the thread count of
 every OpenROAD stage, so runs repeat exactly. `SCAN_REORDER=0` keeps the scan chains in the
-order cut at global placement, and `ECO=0` makes the finish stage take the detailed route as
-it stands; run route11 is rebuilt with both. The ECO stage's route needs a machine of its own:
-a full detailed route of this design peaks at about 37 GB.
+order cut at global placement (run route11 is rebuilt with it and `ECO=0`). The finish stage
+takes the detailed route as it stands by default (`ECO=0`), since the ECO route does not yet
+converge (run route13); `ECO=1` runs the ECO stage and takes its route. `GRT_MAX_FANOUT`,
+`GRT_SETUP_MARGIN` and `SCAN_PORT_HOLD_MARGIN` set the global route stage's fanout bound and
+setup margin and the hold margin at the scan ports' first flops. The ECO stage's route needs a
+machine of its own: a full detailed route of this design peaks at about 37 GB.
 
 ## Tests
 
