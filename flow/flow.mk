@@ -223,7 +223,7 @@ export GRT_SETUP_MARGIN ?= 50
 # of the whole design with the clock nets' guides replaced by those of the first session
 # (grt_route.tcl), and the repair on the global route (grt.tcl).
 $(FLOW_DIR)/stamps/grt: $(SCRIPTS)/grt.tcl $(SCRIPTS)/grt_route.tcl $(SCRIPTS)/clock_route.tcl \
-    $(SCRIPTS)/clock_guides.tcl $(SCRIPTS)/route_settings.tcl $(SCRIPTS)/clock_detours.tcl \
+    $(SCRIPTS)/rc_calibration.tcl $(SCRIPTS)/clock_guides.tcl $(SCRIPTS)/route_settings.tcl $(SCRIPTS)/clock_detours.tcl \
     $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(GRT_ITERATIONS) $(GRT_REPAIR_OVERFLOW) $(GRT_MAX_FANOUT) $(GRT_SETUP_MARGIN))
 
@@ -243,8 +243,10 @@ grt-picture: $(FLOW_DIR)/5_1_grt.odb
 # Detailed route
 # The router's iterations are capped so that the stage ends in bounded time on a global route
 # that still overflows. The violations left are counted in the stage report and judged by
-# sign-off.
-export DRT_END_ITER ?= 15
+# sign-off. Run route14 still converged at its cap of 15 (145, 85, 76 after the last three
+# iterations, about 3 minutes each), so the cap is 24: at most about half an hour more, and
+# nothing more where the route ends clean sooner.
+export DRT_END_ITER ?= 24
 
 $(FLOW_DIR)/stamps/drt: $(SCRIPTS)/drt.tcl $(SCRIPTS)/open.tcl FORCE
 	$(call stamp,$(DRT_END_ITER))

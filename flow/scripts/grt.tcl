@@ -3,6 +3,7 @@ source flow/scripts/open.tcl
 source flow/scripts/port_nets.tcl
 source flow/scripts/route_settings.tcl
 source flow/scripts/clock_detours.tcl
+source flow/scripts/rc_calibration.tcl
 
 read_db $flow_dir/5_1_grt_route.odb
 if {![grt::have_routes]} {
@@ -11,6 +12,7 @@ if {![grt::have_routes]} {
 set ::clock_tree_built 1
 read_mode func
 set_parasitics
+calibrate_parasitics
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells -quiet */$pattern]
 }
@@ -28,9 +30,9 @@ close $handle
 # Slew, fanout, setup and hold are repaired first, on the placement's estimate, hold with
 # scan_en free as at the clock tree stage: on the global route's parasitics the resizer routes
 # each new hold buffer's nets again at once (updateDirtyRoutes under makeHoldDelay in a debugger
-# backtrace), and run route8's hold
-# repair had not ended after 45 minutes for 2,370 endpoints. Hold paths are short, so the
-# estimate serves. The repair keeps 100 ps of setup slack on the estimate: in run route8 it put
+# backtrace), and run route8's hold repair had not ended after 45 minutes for 2,370 endpoints.
+# Hold paths are short, so the estimate serves. Both estimates take the wire capacitance
+# calibrated to the extraction (rc_calibration.tcl). The repair keeps 100 ps of setup slack on the estimate: in run route8 it put
 # two HB4xp67 delay cells (190 ps at sign-off) on the read mux register's path to the pair
 # table's write data, where the estimate saw slack that the global route did not, after the
 # setup repair had taken that path to -21.5 ps, and the stage ended at -247.5 ps. The kit's
