@@ -32,21 +32,6 @@ proc set_route_settings {} {
     set_global_routing_layer_adjustment M5 0.15
     set_global_routing_layer_adjustment M6 0.05
     set_global_routing_layer_adjustment M7 0.15
-
-    # Channel mouths under the north macro row
-    # The north SRAMs' pins stand on their channel edges, and their nets come down the channels
-    # into the middle band. The detailed routes left their last markers where three of the
-    # channels open into the band: route13 after 10 iterations 129 markers, 85 in x 190 to
-    # 210 um and 34 in x 110 to 120 um at y 110 to 130 um; route14 484 after 10 iterations in the
-    # same places and in the C channel, and its 76 at the end, 68 of them on M4 to M6 at the
-    # C macro's pin edge (x 163 to 166 um, y 118 to 136 um), where the global route had its most
-    # overflow (30 of 111 first markers in x 160 to 180, y 120 to 140 um). The global route
-    # keeps a fifth of M4 to M6 free there for the pin nets, so that other nets pass beside.
-    foreach box {{100 105 122 140} {155 105 185 140} {195 105 215 140}} {
-        foreach layer {M4 M5 M6} {
-            set_global_routing_region_adjustment $box -layer $layer -adjustment 0.2
-        }
-    }
 }
 
 # Overflow of the last global route
