@@ -39,9 +39,11 @@ views_session = @mkdir -p $(VIEWS_DIR)/logs && echo "openroad $(1)" && \
     $(3) openroad -exit -no_init -threads 1 -log $(VIEWS_DIR)/logs/$(1).log flow/scripts/$(2).tcl > /dev/null \
     || { tail -n 20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 
-# Liberty, one session for each corner
+# Liberty, one session for each corner, with the late and the early model
+# The early model of a corner also matches the late one's pattern, with a longer stem, so make
+# takes the stem of the corner.
 .SECONDEXPANSION:
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/stamps/views $(VIEWS_DIR)/stamps/final \
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%_early.lib: $(VIEWS_DIR)/stamps/views $(VIEWS_DIR)/stamps/final \
     $$(call view_libs,$$*)
 	$(call views_session,views_lib_$*,views_lib,VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)")
 
@@ -76,7 +78,8 @@ $(VIEWS_DIR)/MANIFEST: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/stamps/final
 	   echo "# Rebuilt by: make views FLOW_DIR=<run folder>"; \
 	   cd $(VIEWS_DIR) && sha256sum -b $(TOP).v $(TOP).def $(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef); } > $@
 
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef \
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner)_early.lib) \
+    $(VIEWS_DIR)/$(TOP).lef \
     $(VIEWS_DIR)/pins.rst $(foreach mode,$(MODES) model,$(VIEWS_DIR)/sdc/$(mode).sdc) $(VIEWS_DIR)/MANIFEST
 
 .PHONY: views views-commit
@@ -89,9 +92,9 @@ views-commit: views
 	cp $(filter $(VIEWS_DIR)/sdc/%,$(VIEW_FILES)) $(VIEWS_COMMIT)/sdc/
 
 # Check of the views
-# A top of two instances read from the LEF and the Liberty model is timed port by port against
-# the flat block (scripts/check_views.py). The check must fail on the damaged views that
-# bad-views writes (make check-views VIEWS_CHECK_DIR=build/checks/bad_views).
+# A top of two instances read from the LEF and the late and early Liberty models is timed port
+# by port against the flat block (scripts/check_views.py). The check must fail on each damaged
+# copy that bad-views writes (make check-views VIEWS_CHECK_DIR=build/checks/bad_views/NAME).
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
 VIEWS_CHECK_CORNERS ?= ss ff
 VIEWS_TOLERANCE_PS ?= 2.0
