@@ -1,11 +1,13 @@
 """Port timing and pins of the hand-off views against the flat block.
 
-A top holding two instances of the block, read from the abstract LEF and the Liberty model, is
-timed with the model's own constraints, and so is the flat block (OpenSTA on the final netlist
-and SPEF). Every input is given a zero input delay and every output a zero output delay and a
-10 fF load. The items compare, port by port, the setup and hold slack from each input to the
-first instance's registers, the slack from the second instance's registers to each output, and
-how far out_tdata[0] trails core_clk_out. The LEF pins are compared with the final database.
+A top holding two instances of the block, read from the abstract LEF and the Liberty models
+(the late one with read_liberty -max, the early one with -min), is timed with the model's own
+constraints, and so is the flat block (OpenSTA on the final netlist and SPEF). Every input is
+given a zero input delay and every output a zero output delay and a 10 fF load. The items
+compare, port by port, the setup and hold slack from each input to the first instance's
+registers, the slack from the second instance's registers to each output, and how far
+out_tdata[0] trails core_clk_out. The LEF pins are compared with the final database, and the
+early model's ports and arcs with the late one's.
 
 usage: check_views.py --views DIR --flow DIR --corner ss --work DIR [--tolerance-ps 2.0]
 """
@@ -100,8 +102,9 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     lib_file = f"{args.views}/{TOP}_{args.corner}.lib"
+    early_file = f"{args.views}/{TOP}_{args.corner}_early.lib"
     lef_file = f"{args.views}/{TOP}.lef"
-    for path in (lib_file, lef_file, f"{args.flow}/6_final.v", f"{args.flow}/6_final.spef", f"{args.flow}/6_final.odb"):
+    for path in (lib_file, early_file, lef_file, f"{args.flow}/6_final.v", f"{args.flow}/6_final.spef", f"{args.flow}/6_final.odb"):
         if not os.path.isfile(path):
             cannot_run(f"no {path}")
 
@@ -234,7 +237,8 @@ foreach leg {{pll bypass}} case {{0 1}} clock {{{' '.join(CORE_CLOCKS)}}} {{
 
     top_tcl = f"{args.work}/top.tcl"
     with open(top_tcl, "w") as handle:
-        handle.write(f"read_lef $::env(TECH_LEF)\nread_lef {lef_file}\nread_liberty {lib_file}\n")
+        handle.write(f"read_lef $::env(TECH_LEF)\nread_lef {lef_file}\n"
+                     f"read_liberty -max {lib_file}\nread_liberty -min {early_file}\n")
         handle.write(f"read_verilog {top_v}\nlink_design views_top\n")
         handle.write(report)
 
@@ -262,6 +266,20 @@ foreach leg {{pll bypass}} case {{0 1}} clock {{{' '.join(CORE_CLOCKS)}}} {{
     supply_layers = {shape[0] for name in ("VDD", "VSS", "VDDPLL") for shape in pins.get(name, [])}
     item("lef_supply_pins", supply_layers == {"M9"} and all(pins.get(n) for n in ("VDD", "VSS", "VDDPLL")),
          ", ".join(f"{n} {len(pins.get(n, []))}" for n in ("VDD", "VSS", "VDDPLL")) + f" shapes on {sorted(supply_layers)}")
+
+    # Early model against the late one
+    # OpenSTA takes the late model's arc for the early analysis wherever the early model lacks a
+    # port or an arc, and only warns (STA-1110, STA-1111).
+    early_ports, _ = liberty_ports(early_file)
+    with open(f"{args.work}/top.log") as handle:
+        unmapped = [line.strip() for line in handle if re.search(r"STA-111[01]", line)]
+    differing = sorted(set(ports) ^ set(early_ports))
+    figure = f"{len(early_ports)} ports, {len(unmapped)} ports or arcs of one model missing in the other"
+    if differing:
+        figure += f", ports on one side only {differing[:5]}"
+    if unmapped:
+        figure += f", first: {unmapped[0]}"
+    item("early_model", not differing and not unmapped, figure)
 
     # Port timing, flat block against the two-instance top
     flat = read_figures(f"{args.work}/flat.log")
