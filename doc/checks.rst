@@ -247,7 +247,11 @@ ones just built.
        the sign-off configuration (28 and 34), VDDPLL keeps its three straps over the PLL, and
        M9 is blocked everywhere else
    * - ``tcp_splice_ss.lib``, ``_tt``, ``_ff``
-     - ``write_timing_model`` from ``flow/sdc/views/model.sdc``, one session for each corner
+     - the late model: ``write_timing_model`` from ``flow/sdc/views/model.sdc``, one session
+       for each corner
+   * - ``tcp_splice_ss_early.lib``, ``_tt_early``, ``_ff_early``
+     - the early model, written in the same session: the late model with each clock-to-output
+       table moved down by the block's own late minus early arrival at that output
    * - ``tcp_splice.v``
      - ``write_verilog -include_pwr_gnd``, for the top's LVS
    * - ``sdc/func.sdc``, ``bypass.sdc``, ``shift.sdc``, ``model.sdc``
@@ -262,19 +266,40 @@ The model SDC has no ``set_driving_cell``, since ``write_timing_model`` would ad
 port's driver to every arc. It puts the core clock on ``pll_ref_clk`` at the core period: the
 session reads a copy of the PLL view whose ``ref_clk`` to ``clk_out`` arc is combinational, so
 that the clock reaches the core with the PLL's delay. The top must run a 1 ns clock on
-``pll_ref_clk`` to time the model in functional mode, and ``test_clk`` at 1 ns in bypass. Each leg of the clock mux is modelled with ``test_pll_bypass``
-set to it, and the arcs are merged.
+``pll_ref_clk`` to time the model in functional mode, and ``test_clk`` at 1 ns in bypass. Each
+leg of the clock mux is modelled with ``test_pll_bypass`` set to it, and the arcs are merged.
 ``core_clk_out`` gets a combinational arc from each clock port, so that the top's clock runs
 through the model to the forwarded clock.
 
+``write_timing_model`` gives each clock-to-output arc the late arrival only. In the block the
+early arrival at an output comes sooner although the model SDC has no derate, because the kit
+gives each input pin a capacitance range (0.62 to 0.82 fF on the input of
+``BUFx8_ASAP7_75t_L`` at SS) and the early analysis loads every net with its low end. At
+``out_tdata[0]`` in run route14 the clock tree and the output path then arrive 38.9 ps sooner
+at SS (733.5 against 772.3 ps for a rising output). A top that reads the late model alone
+times hold at the outputs on the late value, so we write an early model beside it. After the
+late model is written, the session reads the latest and earliest arrival at each output for
+each launch clock and output edge, and moves the late tables down by the difference. It first
+checks that each late table gives the late arrival at the pin's own load (within 0.1 ps), and
+it stops on an arc it does not cover, such as a falling-edge or an input-to-output arc. The
+early tables are exact at the block's own port load and keep the late load slope and output
+transitions elsewhere. In run route14 the 2,526 tables of each corner moved by up to 44.7 ps
+at SS, 30.5 ps at TT and 22.6 ps at FF.
+
+A top reads both models of a corner, the late one with ``read_liberty -max`` and the early one
+with ``read_liberty -min`` (OpenSTA), or as the late and early library of one delay corner in
+other tools. The early arcs cannot share the late file: on a small test cell this OpenSTA
+ignored the Liberty attribute ``min_delay_flag`` and kept only the last of two timing groups
+with the same pins and type, for setup and hold alike.
+
 ``make check-views`` (``scripts/check_views.py``) builds a top of two instances from the LEF and
-the Liberty model. Every input feeds the first instance, its egress beat feeds the second's
-ingress, and the outputs come from the second. The same ports of the flat block are timed by
-OpenSTA on the final netlist and SPEF, with the model SDC, zero port delays and 10 fF on each
-output, at SS and FF (``VIEWS_CHECK_CORNERS``). Each leg of the clock mux is timed with the mode pin
-set to it, as it was modelled. Every scalar port and bits 0, 64, ... and the last of each bus are compared. An
-item fails when a figure differs by more than 2 ps (``VIEWS_TOLERANCE_PS``) or is timed on one
-side only.
+the two Liberty models, read as above. Every input feeds the first instance, its egress beat
+feeds the second's ingress, and the outputs come from the second. The same ports of the flat
+block are timed by OpenSTA on the final netlist and SPEF, with the model SDC, zero port delays
+and 10 fF on each output, at SS and FF (``VIEWS_CHECK_CORNERS``). Each leg of the clock mux is timed with the mode
+pin set to it, as it was modelled. Every scalar port and bits 0, 64, ... and the last of each
+bus are compared. An item fails when a figure differs by more than 2 ps
+(``VIEWS_TOLERANCE_PS``) or is timed on one side only.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +315,10 @@ side only.
      - Each LEF signal pin touches a die edge.
    * - ``lef_supply_pins``
      - VDD, VSS and VDDPLL have pins, all on M9.
+   * - ``early_model``
+     - The early model has the ports of the late one, and the top finds every arc of the late
+       model in it. OpenSTA takes the late arc for the early analysis wherever the early model
+       lacks one, and only warns (STA-1110, STA-1111), so the item fails on those warnings.
    * - ``input_setup``, ``input_hold``
      - Worst slack from each input port to the first instance's registers.
    * - ``output_setup``, ``output_hold``
@@ -297,61 +326,71 @@ side only.
    * - ``clock_out_lag``
      - How far ``out_tdata[0]`` trails the rising ``core_clk_out``, for each leg.
 
-Results on run route9
-~~~~~~~~~~~~~~~~~~~~~
+Results on run route14
+~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` and ``make check-views`` were run on run route9's final database and SPEF. The
-table gives the worst difference of each item over the compared ports, top minus flat, and one
-port of each kind for scale (slack in ps, pll and bypass legs).
+``make views`` and ``make check-views`` were run on run route14's final database and SPEF,
+once with the late model alone (the scripts of commit 9185328) and once with both models.
+The table gives the range of the differences over the compared ports, top minus flat, in ps.
+A positive output difference means the top reads more slack than the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 22 20 20 19 19
 
    * - Item
-     - SS
-     - FF
-     - Example at SS, flat and top
+     - SS, late model only
+     - SS, both models
+     - FF, late model only
+     - FF, both models
    * - ``input_setup``
-     - 0.00 over 43, PASS
-     - 0.00 over 43, PASS
-     - ``in_tdata[0]``, pll: 1407.66 and 1407.66
+     - 0.00 over 43
+     - 0.00 over 43
+     - 0.00 over 43
+     - 0.00 over 43
    * - ``input_hold``
-     - 0.00 over 40, PASS
-     - 0.00 over 40, PASS
-     - ``in_tdata[0]``, pll: -502.61 and -502.61
+     - 0.00 over 40
+     - 0.00 over 40
+     - 0.00 over 40
+     - 0.00 over 40
    * - ``output_setup``
-     - +1.61 over 40, PASS
-     - +1.66 over 40, PASS
-     - ``out_tdata[0]``, pll: 91.26 and 91.92
+     - +0.54 to +1.54
+     - +0.54 to +1.54
+     - +0.51 to +1.46
+     - +0.51 to +1.46
    * - ``output_hold``
-     - +40.15 over 40, FAIL
-     - +20.87 over 40, FAIL
-     - ``out_tdata[0]``, pll: 867.24 and 906.20
+     - +11.25 to +43.52, FAIL
+     - -1.58 to -0.58
+     - +5.35 to +21.50, FAIL
+     - -1.57 to -0.59
    * - ``clock_out_lag``
-     - +0.27 over 2, PASS
-     - +0.39 over 2, PASS
-     - ``out_tdata[0]`` after ``core_clk_out``, pll: 679.19 and 679.47
+     - +0.26 to +0.36
+     - +0.26 to +0.36
+     - +0.24 to +0.32
+     - +0.24 to +0.32
+   * - ``early_model``
+     - (not run)
+     - PASS
+     - (not run)
+     - PASS
 
-Inputs agree to the hundredth of a picosecond, since the model's setup and hold values are the
-block's own margins. Output setup and the forwarded clock agree within 1.7 ps, most likely from
+With both models every item passes at both corners, 10 of 10. At ``out_tdata[0]`` (pll leg, SS)
+the hold slack is 749.46 ps in the block, 787.60 ps at the top with the late model alone and
+748.74 ps with both. Inputs agree to the hundredth of a picosecond, since the model's setup and
+hold values are the block's own margins. The outputs differ by up to 1.6 ps, most likely from
 the output load: the model drives the 10 fF alone, while in the block the driver also sees the
-wire to the pin. The negative input hold slack is the hold that the top must give each input
-after the clock edge at the block's pin, about 0.5 ns at SS, because the block's clock tree
-delays the capturing edge (about 0.3 ns at FF).
-
-``output_hold`` fails at both corners. In the flat block, the early arrival at an output is up
-to 40.2 ps (SS) and 20.9 ps (FF) before the late one on the same path, although the model SDC has
-no derate. ``write_timing_model`` keeps one clock-to-output value for each arc, the late one, so
-the top sees hold at the block's outputs that much easier than it is. We have not found where
-early and late part, and the item stays failing until the model carries the early arrival too.
+wire to the pin. That makes the top's setup slightly easier and its hold slightly harder than
+the block's. The negative input hold slack (-445.24 ps at ``in_tdata[0]``, SS) is the hold that
+the top must give each input after the clock edge at the block's pin, because the block's clock
+tree delays the capturing edge.
 
 Faulty views
 ~~~~~~~~~~~~
 
-``make bad-views`` (``scripts/bad_views.py``) writes three damaged copies of the views into
+``make bad-views`` (``scripts/bad_views.py``) writes five damaged copies of the views into
 ``build/checks/bad_views``, and ``make check-views VIEWS_CHECK_DIR=build/checks/bad_views/NAME``
-must fail on each.
+must fail on each. The results below are for run route14's views at SS
+(``VIEWS_CHECK_CORNERS=ss``).
 
 .. list-table::
    :header-rows: 1
@@ -359,22 +398,36 @@ must fail on each.
 
    * - Copy
      - Fault
-     - Result at SS
+     - Result at SS, run route14
    * - ``slow_arc``
-     - the clock-to-output tables of ``out_tdata[0]`` three times slower
-     - ``output_setup_ss`` fails at ``out_tdata[0]`` (slack 91.26 ps in the block, -1724.23 ps at
-       the top), and ``clock_out_lag_ss`` with it
+     - the clock-to-output tables of ``out_tdata[0]`` three times slower in both models
+     - ``output_setup_ss`` fails at ``out_tdata[0]`` (slack 210.01 ps in the block, -1367.97 ps
+       at the top), and ``output_hold_ss`` and ``clock_out_lag_ss`` with it
    * - ``no_setup``
-     - the setup arcs of ``in_tvalid`` removed
+     - the setup arcs of ``in_tvalid`` removed from both models
      - ``input_setup_ss`` fails, ``in_tvalid`` timed in the block only, in both legs
    * - ``moved_pin``
      - the LEF pin of ``ahb_hsel`` moved 2.16 um along the north edge
      - ``lef_pins_as_built`` fails, naming ``ahb_hsel``
+   * - ``late_early``
+     - the early clock-to-output arcs of ``out_tdata[0]`` replaced by the late ones
+     - ``output_hold_ss`` fails at ``out_tdata[0]`` (hold slack 749.46 ps in the block,
+       787.60 ps at the top, pll leg, and 38.56 ps apart in bypass)
+   * - ``no_early``
+     - the early clock-to-output arcs of ``out_tdata[0]`` removed
+     - ``early_model`` fails on two STA-1111 warnings (``pll_ref_clk`` and ``test_clk`` to
+       ``out_tdata[0]``), and ``output_hold_ss`` as for ``late_early``, because the top falls
+       back to the late arcs
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
-The model covers the functional and bypass modes with scan off. Scan ports have no arcs, so the
-top times shift mode from the block's netlist and ``shift.sdc``. The check compares every scalar
-port and bits 0, 64, ... and the last of each bus, not every bit. The one SPEF of the run serves
-all three corners.
+The model covers the functional and bypass modes with scan off. Scan inputs have no arcs, and
+the arcs to ``scan_out`` are those of the functional clocks, so the top times shift mode from
+the block's netlist and ``shift.sdc``. The check compares every scalar port and bits 0, 64, ...
+and the last of each bus, not every bit, and the outputs at 10 fF only, while the early tables
+are exact at the block's own port load alone. The one SPEF of the run serves all three corners.
+
+The views committed under ``views/tcp_splice/`` are run route9's and have no early models.
+``make views-commit`` on the final run adds them. Until then the built early models match the
+``[[rebuilt]]`` entry for ``tcp_splice_*.lib`` without a committed copy.

@@ -238,6 +238,32 @@ AHB misses on the read data and staging registers. They are part of the open tim
 `Residual risks`_, and the classifier and deparser owners should not take the slack of run route9
 as their margin.
 
+Timing models
+~~~~~~~~~~~~~
+
+The block's Liberty models come in pairs, one pair for each corner. ``tcp_splice_ss.lib`` holds
+the late arcs and ``tcp_splice_ss_early.lib`` the early ones, and likewise for TT and FF. The
+chip must read both, the late model for setup and the early one for hold. In OpenSTA this is::
+
+    read_liberty -max tcp_splice_ss.lib
+    read_liberty -min tcp_splice_ss_early.lib
+
+Other tools take them as the late and early library of one delay corner. The two differ only
+in the clock-to-output arcs, by the block's own spread between its early and late arrival at
+each output. With the late model alone, hold at the block's outputs reads up to 43.5 ps (SS) and
+21.5 ps (FF) easier than in the block (run route14).
+
+The models are timed with ``sdc/model.sdc``, which has scan off. In functional mode the arcs
+refer to a 1 ns clock on ``pll_ref_clk``, since the model carries the PLL's delay inside, and in
+bypass to ``test_clk`` at 1 ns. ``core_clk_out`` follows either clock through a combinational
+arc. Shift mode is timed from the block's netlist and ``sdc/shift.sdc``.
+
+``make check-views`` times a top of two instances, built from the abstract LEF and both models,
+against the flat block. On run route14, after ``make views`` and ``make check-views``, every
+compared port agrees within 1.6 ps at SS and FF. The models read output setup up to 1.5 ps
+easier and output hold up to 1.6 ps harder than the block, and input setup and hold exactly as
+the block.
+
 Resets
 ------
 
@@ -612,6 +638,11 @@ Timing views and constraints
        They assume the outside registers are clocked at the block's mean arrival, 492.9 ps
        after ``core_clk_out`` at SS. The measured insertion from the clock mux, 599.2 ps at
        SS, is about twice the plan's 250 to 300 ps, which the chip's branches must match.
+   * - Block models
+     - The early model is the late one with each clock-to-output table moved down by the
+       block's spread between early and late arrival at that output, measured at the block's
+       own port load. At other loads its tables keep the late load slope and output
+       transitions. The views check compares the models with the block at 10 fF only.
    * - PLL model
      - The PLL is a black box timed by the views we wrote from the analog team's sheet: a
        reference-to-output delay of 60 to 95 ps at SS, 12 ps period jitter inside the 30 ps
@@ -683,6 +714,8 @@ folder, one mode and corner per session::
 
     make port-clock-report FLOW_DIR=build/r9
 
-The scan chain lengths come from the scan shift check on the run's final netlist, and the
-latency, throughput, power, drop and pending figures from the run's sign-off and its record.
-When the final run is made, every table that names run route9 is to be renewed from it.
+The comparison of the timing models with the block comes from ``make views`` and then
+``make check-views`` on the same run folder. The scan chain lengths come from the scan shift
+check on the run's final netlist, and the latency, throughput, power, drop and pending figures
+from the run's sign-off and its record. When the final run is made, every table that names run
+route9 or run route14 is to be renewed from it.

@@ -84,9 +84,10 @@ The measurements of run route9's databases in `runs/route9-anatomy.rst` place th
 most timing misses in the clock tree (599 ps mean insertion, a third of it the tree builder's
 delay chains), closure finding C-1 of the review table; a tree of the stage's own lost at
 global route (`runs/ctstrials.rst`), so the flow keeps the builder's tree. The hand-off views
-of run route9 are committed under `views/tcp_splice/`; `make check-views` still fails on them
-(output hold 40 ps easier at a two-instance top than in the flat block, listed in
-`signoff/pending`). CI passed on clean clones of commit 78dce04 (9 passed, 0 failed, 15 min 6
+of run route9 are committed under `views/tcp_splice/`, without the early Liberty models that
+`make views` now writes beside the late ones. On run route14's views `make check-views` passes
+at SS and FF, output hold included (within 1.6 ps of the flat block, as the layout and scan
+checks document gives under Hand-off views). CI passed on clean clones of commit 78dce04 (9 passed, 0 failed, 15 min 6
 s) and commit 3b8fead (9 passed, 0 failed, 14 min 8 s); its grid stage clipped one VDD M9 pin and its placement has the 90 spare cells. CI runs the
 flow to placement only, so the shift hold, global route, ECO and finish stages of the present
 flow have not run in it.
@@ -184,7 +185,7 @@ The project needs these tools on the machine:
 |---|---|
 | `make place` | synthesis, scan flop swap and stitching, constraints, floorplan, macros, power grid, placement |
 | `make cts`, `make shift-hold`, `make grt`, `make route`, `make eco`, `make finish` | clock tree, hold repair in shift mode, global route, detailed route, timing repair on the routed database, fill and final views with the GDS |
-| `make views` | hand-off views of the final database: abstract LEF, Liberty at SS, TT and FF, netlist with supplies, SDCs, pin table and a manifest of the large files (`VIEWS_DIR`, default `FLOW_DIR/views`); `make views-commit` copies the small ones to `views/tcp_splice/` |
+| `make views` | hand-off views of the final database: abstract LEF, late and early Liberty at SS, TT and FF, netlist with supplies, SDCs, pin table and a manifest of the large files (`VIEWS_DIR`, default `FLOW_DIR/views`); `make views-commit` copies the small ones to `views/tcp_splice/` |
 | `make check-views` | the views timed in a two-instance top against the flat block; `make bad-views` writes damaged copies |
 | `make report-cell-growth`, `make report-clock-anatomy`, `make report-slew-classes` | measurements of a run's databases for its record |
 | `make port-clock-report` | clock arrivals and interface slack of a routed run, for the integration notes |
