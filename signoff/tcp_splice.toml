@@ -139,8 +139,8 @@ sources.VSS = [
 # Faults of the own checks
 # Each build writes its faulty file under a new name and moves it over the copy's, so that a
 # database shared with the real build folder is never written in place.
-# check-clock-tree has none, since it fails on run route9's tree (insertion delay and port
-# registers), and a fault must turn a passing command into a failing one.
+# check-clock-tree has none, since it fails on every tree built so far (insertion delay against
+# the plan's 300 ps), and a fault must turn a passing command into a failing one.
 [[fault]]
 name = "macro_turned"
 needs = ["$flow_dir/3_place.odb"]
@@ -255,6 +255,21 @@ mv $flow_dir/3_place.odb.fault $flow_dir/3_place.odb
 '''
 command = "make --no-print-directory scan-sim FLOW_DIR=$flow_dir"
 says = "FAIL  chain_"
+
+# The early clock-to-output arcs of out_tdata[0] in the SS views are the late ones, so the
+# two-instance top times that output's hold on the late arrival.
+[[fault]]
+name = "views_late_early"
+needs = ["$flow_dir/6_final.odb", "$flow_dir/6_final.spef", "$flow_dir/1_synth.v"]
+build = '''
+make --no-print-directory views FLOW_DIR=$flow_dir
+make --no-print-directory bad-views FLOW_DIR=$flow_dir
+cp build/checks/bad_views/late_early/tcp_splice_ss_early.lib $flow_dir/views/tcp_splice_ss_early.lib.fault
+mv $flow_dir/views/tcp_splice_ss_early.lib.fault $flow_dir/views/tcp_splice_ss_early.lib
+'''
+command = "make --no-print-directory check-views FLOW_DIR=$flow_dir VIEWS_CHECK_CORNERS=ss"
+says = "FAIL output_hold_ss"
+release = true
 
 # Hand-off views
 # make views writes them into $flow_dir/views, and make views-commit copies the small ones here.
