@@ -66,6 +66,9 @@ export WEST_SHARE ?= 0.4
 # overflowed (211). At 0.45 the band holds 39%, nearer the third of the plan, and the ends of
 # the core take their share.
 export PLACE_DENSITY ?= 0.45
+# Share of the sites left to global placement at the north tier's channel mouths, in percent
+# (flow/scripts/place_global.tcl). At 50% setup after placement lost 29 ps (run mouthtrial).
+export MOUTH_DENSITY ?= 70
 
 # Content stamps
 # A stage reruns when the content of its inputs or its settings change, never for a date
@@ -148,7 +151,7 @@ $(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/stamps/pdn $(FLOW_DIR)/2_3_macro.odb
 	$(call openroad_stage,pdn)
 
 $(FLOW_DIR)/stamps/place_global: $(SCRIPTS)/place_global.tcl $(SCRIPTS)/open.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(PLACE_DENSITY))
+	$(call stamp,$(PLACE_DENSITY) $(MOUTH_DENSITY))
 
 $(FLOW_DIR)/3_1_place_gp.odb: $(FLOW_DIR)/stamps/place_global $(FLOW_DIR)/2_4_pdn.odb
 	$(call openroad_stage,place_global)

@@ -8,8 +8,52 @@ foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells -quiet */$pattern]
 }
 
+# Channel mouths
+# The detailed routes of runs route13 to route15 left most of their violations where the bank 1,
+# C and bank 2 channels of the north tier open into the middle band. Global placement sees a
+# partial blockage over each of these mouths, 10 um into the band and 8 um into the channel, with
+# MOUTH_DENSITY percent of its sites left free, so that the channel nets have room to turn into
+# the band. At 70% the global route of the placed design overflowed 37 gcells against route15's
+# 46, 7 of them at the mouths against 20, and setup after placement was +6.1 against +16.3 ps
+# (run mouthtrial). create_blockage drops the soft flag when given a density (ODB-1016), so the
+# blockages are made in odb, soft, and removed after global placement: detailed placement would
+# treat a hard one as full and empty the mouth.
+set block [ord::get_db_block]
+set mouth_depth 10.0
+set mouth_reach 8.0
+set mouth_margin 4.0
+set mouths {}
+foreach {west east} {
+    {u_pair_table.g_bank\[1\].u_bank.u_a.u_macro} {u_pair_table.g_bank\[1\].u_bank.u_b.u_macro}
+    {u_pair_table.g_bank\[0\].u_bank.u_c.u_macro} {u_pair_table.g_bank\[2\].u_bank.u_c.u_macro}
+    {u_pair_table.g_bank\[2\].u_bank.u_a.u_macro} {u_pair_table.g_bank\[2\].u_bank.u_b.u_macro}
+} {
+    foreach name [list $west $east] {
+        if {[$block findInst $name] eq "NULL"} {
+            utl::error FLW 43 "no SRAM $name beside a channel mouth"
+        }
+    }
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set edge [expr {min([$west_box yMin], [$east_box yMin])}]
+    set x0 [expr {[$west_box xMax] - [ord::microns_to_dbu $mouth_margin]}]
+    set x1 [expr {[$east_box xMin] + [ord::microns_to_dbu $mouth_margin]}]
+    set y0 [expr {$edge - [ord::microns_to_dbu $mouth_depth]}]
+    set y1 [expr {$edge + [ord::microns_to_dbu $mouth_reach]}]
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    $blockage setMaxDensity $::env(MOUTH_DENSITY)
+    lappend mouths $blockage
+    utl::info FLW 42 [format "channel mouth x %.1f to %.1f um, y %.1f to %.1f um, %s%% of its sites free" \
+        [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] \
+        [ord::dbu_to_microns $y1] $::env(MOUTH_DENSITY)]
+}
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach blockage $mouths {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Core reset output registers
 # Both take the synchronized reset, whose net spans the die, and the placer put both on the
@@ -44,7 +88,6 @@ proc follow_to_port {register x y} {
     }
 }
 
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu 3.0]
 foreach port {in_core_reset out_core_reset} {
