@@ -340,6 +340,17 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 76
      - 12,252.0
      - ``route14-closure.rst``
+   * - mouthtrial
+     - route15's floorplan placed again with partial blockages at three north channel mouths,
+       then one global route of the placed database (no clock tree); three variants, V3 (70% of
+       the sites free) adopted
+     - +6.1 (placement)
+     - 0.0
+     - not run
+     - 37 (route15's placement: 46)
+     - not run
+     - 10,475.8
+     - ``mouthtrial.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,
