@@ -340,6 +340,18 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 76
      - 12,252.0
      - ``route14-closure.rst``
+   * - route15
+     - route14's databases to the clock tree, then the flow of commit 9185328 by ``make``:
+       wire capacitance calibrated to the extraction at global route, scan port hold margin,
+       up to 24 detailed route iterations; the detailed route had not ended when the record
+       was written
+     - -32.4 (global route, calibrated estimate)
+     - -43.1
+     - -11.0
+     - 151 (first route), 0 after the repairs
+     - 185 after 16 of at most 24 iterations
+     - 12,320.1
+     - ``route15-closure.rst``
    * - mouthtrial
      - route15's floorplan placed again with partial blockages at three north channel mouths,
        then one global route of the placed database (no clock tree); three variants, V3 (70% of

@@ -32,8 +32,22 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 The design is not signed off, and run route9 is still the recorded sign-off (below).
 
-Run route14 (`runs/route14-closure.rst`) is the latest build: route13's databases up to the
-clock tree and the present flow from the shift hold stage on, with the finish stage on the
+Run route15 (`runs/route15-closure.rst`) is the latest build: route14's databases up to the
+clock tree and the flow of commit 9185328 from the shift hold stage on. Its global route stage
+times with wire capacitance fitted to the sign-off extraction. On route14, nets over 10 fF
+extracted 18% above that stage's estimate on the same lengths, and the worst setup path read
++10.0 ps at the stage against -87.0 ps at sign-off (-26.9 ps with the fitted values). Route15's
+stage reads WNS -32.4 ps and TNS -43.1 ps at SS on the calibrated estimate (route14: -26.7 and
+-163.3 ps on the old one), hold -11.0 ps at FF, overflow 151 and 0 after the repairs. Its
+detailed route converged more slowly than route14's (185 violations after 16 iterations; route14
+ended at 76 after 16) and had not ended when these documents were written, so it has no
+sign-off figures yet. Its markers gather where the north tier's channels open into the middle
+band, as route14's did. The placement stage now puts partial blockages at those three mouths
+(run mouthtrial, `runs/mouthtrial.rst`: overflow at the mouths 20 to 7 in a global route of
+the placed design, setup after placement +6.1 ps), which no routed run has yet.
+
+Run route14 (`runs/route14-closure.rst`) is the build before: route13's databases up to the
+clock tree and the flow of its time from the shift hold stage on, with the finish stage on the
 detailed route (`ECO=0`, now the default). It found that the global route stage had timed every
 clock net without wire: the clock guides replaced from the clock-only route were all read as
 wires on single layers, so the route never reached the pins (route13's stage database:
@@ -87,9 +101,8 @@ global route (`runs/ctstrials.rst`), so the flow keeps the builder's tree. The h
 of run route9 are committed under `views/tcp_splice/`, without the early Liberty models that
 `make views` now writes beside the late ones. On run route14's views `make check-views` passes
 at SS and FF, output hold included (within 1.6 ps of the flat block, as the layout and scan
-checks document gives under Hand-off views). CI passed on clean clones of commit 78dce04 (9 passed, 0 failed, 15 min 6
-s) and commit 3b8fead (9 passed, 0 failed, 14 min 8 s); its grid stage clipped one VDD M9 pin and its placement has the 90 spare cells. CI runs the
-flow to placement only, so the shift hold, global route, ECO and finish stages of the present
+checks document gives under Hand-off views). CI passed on a clean clone of commit 8c8c1e9 (9 passed, 0 failed, 12 min 58
+s), with the channel mouth blockages in its placement. CI runs the flow to placement only, so the shift hold, global route, ECO and finish stages of the present
 flow have not run in it.
 
 Run route9's sign-off: Run route9 is the recorded sign-off (`runs/route9-leaves.rst`):
@@ -139,8 +152,8 @@ vertical bundles (pink, M5 and M7) run in the channels. The PLL sits at the sout
 | Middle band density at placement | about a third (plan) | 39.4% | CI on bb34b84, `make check-floorplan` |
 | Setup at SS after the clock tree | WNS 0 | WNS -3.1 ps, TNS -4.2 ps (missed) | route9, clock tree |
 | Hold at FF after the clock tree | 0 | WNS -40.4 ps, 185 hold buffers (missed) | route9, clock tree |
-| Global route overflow | 0 | 120, 0 after the repairs' incremental routes | route14, global route |
-| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -26.7 ps, TNS -163.3 ps, hold -13.8 ps (missed) | route14, global route |
+| Global route overflow | 0 | 151, 0 after the repairs' incremental routes | route15, global route |
+| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -32.4 ps, TNS -43.1 ps on the estimate calibrated to the extraction, hold -11.0 ps (missed) | route15, global route |
 | Detailed route | no violation | 76 after 16 iterations, 28 shorts (missed; route13: 1) | route14 |
 | Setup at SS, sign-off | WNS 0 | WNS -87.0 ps, 197 endpoints (missed) | route14, sign-off subset |
 | Hold at FF, sign-off | 0 | WNS -16.1 ps, 8 endpoints, an ingress port path (missed); shift -64.7 ps at SS | route14, sign-off subset |
@@ -211,8 +224,12 @@ order cut at global placement (run route11 is rebuilt with it and `ECO=0`). The 
 takes the detailed route as it stands by default (`ECO=0`), since the ECO route does not yet
 converge (run route13); `ECO=1` runs the ECO stage and takes its route. `GRT_MAX_FANOUT`,
 `GRT_SETUP_MARGIN` and `SCAN_PORT_HOLD_MARGIN` set the global route stage's fanout bound and
-setup margin and the hold margin at the scan ports' first flops. The ECO stage's route needs a
-machine of its own: a full detailed route of this design peaks at about 37 GB.
+setup margin and the hold margin at the scan ports' first flops, and `MOUTH_DENSITY` the share
+of sites (percent) that global placement may fill at the north channel mouths. The global route
+stage takes the wire capacitance of `flow/scripts/rc_calibration.tcl`, fitted to the sign-off
+extraction of run route14. The detailed route stops after `DRT_END_ITER` iterations (24).
+The ECO stage's route needs a machine of its own: a full detailed route of this design peaks at
+about 37 GB.
 
 ## Tests
 
