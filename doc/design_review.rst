@@ -329,7 +329,12 @@ open until a sign-off run passes the check that it names.
        fanout (bound 24), slew and setup (50 ps margin, every endpoint) on the placement's
        estimate at the global route stage, with the clock wires counted: -87.0 ps and TNS
        -4,072.3 ps at SS on the finish stage's extraction (route13: -111.7 and -24,220.7 ps),
-       at the cost of 76 routing violations in the middle band (C-6). Open.
+       at the cost of 76 routing violations in the middle band (C-6). The stage's estimate
+       still fell short of the extraction: on route14 nets over 10 fF extracted 18% above it on
+       the same lengths, and two x1 stages lost 77 ps of the worst path to it. The global route
+       stage now takes wire capacitance fitted to the extraction (run route15: stage WNS
+       -32.4 ps and TNS -43.1 ps on the calibrated estimate; its detailed route had not ended
+       when this was written, run record route15-closure). Open.
      - sign-off item slack
    * - C-3
      - Hold: -129.1 ps at FF in func (892 endpoints, scan inputs and the write-data register
@@ -403,5 +408,13 @@ open until a sign-off run passes the check that it names.
        route now bars M2 in a 0.5 um strip around every SRAM, and run route14 has no marker at
        an SRAM edge, but 76 violations (28 shorts), 68 of them in one window of the middle band
        (x 160 to 180 um, y 100 to 140 um), whose cell count hardly changed (1,974 against
-       1,932 in route13); the cause is not yet found. Open.
+       1,932 in route13). Read over runs route13 to route15, the markers gather where the
+       north tier's bank 1, C and bank 2 channels open into the middle band (route15: 964 of
+       1,002 after 10 iterations), and the global routes overflow most there; keeping a fifth
+       of M4 to M6 free at the mouths made the first route overflow 1,409. Global placement now
+       leaves 30% of the sites free at the three mouths (run mouthtrial: overflow at the mouths
+       20 to 7 in a global route of the placed design), not yet in a routed run. At the C
+       channel the band's second M5 strap pair (C-5) lies 0.2 to 0.6 um inside both macros'
+       pin edges, beside their M4 read data pins, where route14's last markers were; moving it
+       needs a new grid. Open.
      - sign-off items lvs and routing
