@@ -349,7 +349,7 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - -43.1
      - -11.0
      - 151 (first route), 0 after the repairs
-     - 185 after 16 of at most 24 iterations
+     - 220 after 19 of at most 24 iterations
      - 12,320.1
      - ``route15-closure.rst``
    * - mouthtrial

@@ -94,13 +94,16 @@ with more violations than route14's and converges more slowly; after each iterat
    route14     57,021  14,257  11,154  2,648  1,752  1,540  1,335  1,202  978    798    484    288   239   145   85    76    (end)
    route15     63,200  16,673  13,212  3,702  2,493  2,250  1,942  1,738  1,509  1,462  1,002  713   411   379   273   192   185
 
+   route15, iterations 17 to 19: 880, 285, 220
+
 After 10 iterations (``reports/5_2_route_drc.rpt-10.rpt``) 964 of the 1,002 markers lay in
 three windows where the north tier's channels open into the middle band: 385 in x 185 to
 215 um (bank 2's A and B channel), 418 in x 155 to 185 um (the C channel) and 161 in x 100 to
 122 um (bank 1), each for y 105 to 140 um. By layer: M4 262, M2 257, M3 191, M6 130, M5 87. Route14's markers lay in the same places after 10 iterations. The
-iterations from the eleventh on took 10 to 15 minutes each, so the route's end (24 iterations
-at most) came after this record was written; its figures and the sign-off subset of the route
-are not in it.
+iterations from the eleventh on took 10 to 15 minutes each, and the seventeenth raised the
+count again, so the route's end (24 iterations at
+most) came after this record was written; its figures and the sign-off subset of the route are
+not in it.
 
 The cause is read as the mouths themselves: route14's and route15's global routes overflowed
 most there (30 of route14's 111 first markers in x 160 to 180 um, y 120 to 140 um), and keeping

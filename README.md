@@ -39,8 +39,8 @@ extracted 18% above that stage's estimate on the same lengths, and the worst set
 +10.0 ps at the stage against -87.0 ps at sign-off (-26.9 ps with the fitted values). Route15's
 stage reads WNS -32.4 ps and TNS -43.1 ps at SS on the calibrated estimate (route14: -26.7 and
 -163.3 ps on the old one), hold -11.0 ps at FF, overflow 151 and 0 after the repairs. Its
-detailed route converged more slowly than route14's (185 violations after 16 iterations; route14
-ended at 76 after 16) and had not ended when these documents were written, so it has no
+detailed route converged more slowly than route14's (185 violations after 16 iterations, 220
+after 19; route14 ended at 76 after 16) and had not ended when these documents were written, so it has no
 sign-off figures yet. Its markers gather where the north tier's channels open into the middle
 band, as route14's did. The placement stage now puts partial blockages at those three mouths
 (run mouthtrial, `runs/mouthtrial.rst`: overflow at the mouths 20 to 7 in a global route of
