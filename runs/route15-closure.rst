@@ -96,12 +96,12 @@ with more violations than route14's and converges more slowly; after each iterat
 
    route15, iterations 17 to 19: 880, 285, 220
 
-After 10 iterations (``reports/5_2_route_drc.rpt-10.rpt``) 964 of the 1,002 markers lay in
-three windows where the north tier's channels open into the middle band: 385 in x 185 to
-215 um (bank 2's A and B channel), 418 in x 155 to 185 um (the C channel) and 161 in x 100 to
-122 um (bank 1), each for y 105 to 140 um. By layer: M4 262, M2 257, M3 191, M6 130, M5 87. Route14's markers lay in the same places after 10 iterations. The
-iterations from the eleventh on took 10 to 15 minutes each, and the seventeenth raised the
-count again, so the route's end (24 iterations at
+After 10 iterations (``reports/5_2_route_drc.rpt-10.rpt``) 964 of the 1,002 markers lay in three
+windows where the north tier's channels open into the middle band: 385 in x 185 to 215 um (bank
+2's A and B channel), 418 in x 155 to 185 um (the C channel) and 161 in x 100 to 122 um (bank
+1), each for y 105 to 140 um. By layer: M4 262, M2 257, M3 191, M6 130, M5 87. Route14's markers
+lay in the same places after 10 iterations. The iterations from the eleventh on took 10 to 15
+minutes each, and the seventeenth raised the count again, so the route's end (24 iterations at
 most) came after this record was written; its figures and the sign-off subset of the route are
 not in it.
 
