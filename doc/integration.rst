@@ -417,6 +417,11 @@ is cleared and the counters restart from 0. A loss of lock in functional mode re
 domain at once in the same way. In bypass mode the core runs on ``test_clk`` and a relock does
 not touch it.
 
+In functional mode the PLL stops its output as soon as its reset pin rises (``pll_reset``
+written as 1 or ``core_rst_n`` low), so the last ``core_clk_out`` pulse before a stop can be
+shorter than half a period. The classifier and deparser must not rely on that pulse, and they
+treat the stop like the core reset that follows it.
+
 While ``core_ready`` is 0, the register port never waits on the core:
 
 .. list-table:: Register port while the core is not ready
@@ -426,7 +431,7 @@ While ``core_ready`` is 0, the register port never waits on the core:
    * - Access
      - Response
    * - CMD write
-     - ERROR, no wait state
+     - ERROR after its one wait state
    * - CNTi_LO read
      - ERROR, no wait state, and a read already waiting ends with ERROR at once
    * - ID, STATUS, PLL_CTRL, STAGE, READBACK, CNTi_HI

@@ -250,7 +250,8 @@ Egress
 
 The first beat of every header is on ``out_*`` in cycle 12 and its second beat, if any, in cycle
 13, whatever the header holds. So the deparser can schedule on a fixed latency of 12 cycles from
-the first ingress beat to the first egress beat. ``out_tvalid`` is high only on these beats.
+the first ingress beat to the first egress beat. ``out_tvalid`` is high only on these beats,
+and ``out_tlast`` is 0 whenever ``out_tvalid`` is 0.
 ``out_tdata``, ``out_tkeep`` and ``out_tuser`` are meaningful only when ``out_tvalid`` is high
 and are not reset. ``out_tvalid`` and ``out_tlast`` are 0 from the first core clock edge in
 reset onwards.
@@ -459,7 +460,8 @@ of events 4 to 7, in the order of precedence 5, 6, 4, 7. A doff below 5 counts a
    * - 19
      - header with at least one VLAN tag
    * - 20
-     - slot held for an install or read-back
+     - slot held for an install or read-back, also when ``in_tready`` is high in it because a
+       ``tlast`` beat is owed
    * - 21
      - record taken by forwarding (a header or read-back whose B and C were taken from the
        record register, that is, whose pair was read by the header or read-back of the previous
@@ -543,8 +545,9 @@ of fabric-domain registers complete with OKAY and no wait state. A CMD write tak
 state, in which its data is checked, and then completes with OKAY or ERROR. A CNTi_LO read has
 wait states until the core returns the snapshot. An ERROR response takes two cycles
 (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) with no wait state before it,
-has no effect on any register and returns ``ahb_hrdata`` = 0. Writes to read-only registers
-complete with OKAY and have no effect.
+except after the one wait state of a CMD write, or after the wait states of a CNTi_LO read in
+which ``core_ready`` falls. It has no effect on any register and returns ``ahb_hrdata`` = 0.
+Writes to read-only registers complete with OKAY and have no effect.
 
 Every read returns the state left by all earlier transfers, including a write in the transfer
 just before it. So a STATUS read right after a CMD write already shows ``cmd_busy`` = 1, and a
@@ -619,7 +622,7 @@ STATUS
    * - 2
      - ``table_cleared``
      - Sticky, write 1 to clear. Set when a table clear ends while the register port is out of
-       reset and past its 8-cycle wait after a fabric reset.
+       reset and past its 16-cycle wait after a fabric reset.
    * - 3
      - ``cmd_busy``
      - A command is in progress, or the register port is in its wait after a fabric reset.
@@ -664,6 +667,10 @@ cycles after it rises, and in scan test mode, so the PLL sees ``div`` and ``bw``
 while it is held in reset. After its reset pin falls the PLL locks in 1 us (100 reference
 cycles).
 
+A write while PLL_CTRL is held in reset (``core_rst_n`` low and two fabric cycles after it
+rises) has no lasting effect on it. What a PLL_CTRL read returns then, and whether such a write
+sets ``pll_write_ignored``, are not specified.
+
 The sequence that reprograms the PLL is:
 
 1. Write PLL_CTRL with ``pll_reset`` = 1 and the current ``div`` and ``bw``.
@@ -703,9 +710,10 @@ lock is 0. It is cleared only when none of these hold and the synchronized ready
 So a ready flag of 1 left behind by a core clock that has stopped is never trusted. The
 hold-down is 0 after a fabric reset.
 
-While ``core_ready`` is 0, CMD writes and CNTi_LO reads end with ERROR and no wait state. A
-CNTi_LO read that is waiting when ``core_ready`` falls ends with ERROR at once. ID, STATUS,
-PLL_CTRL, STAGE, READBACK and CNTi_HI stay reachable in every state, so the bus never hangs.
+While ``core_ready`` is 0, CMD writes end with ERROR after their wait state, and CNTi_LO reads
+with ERROR and no wait state. A CNTi_LO read that is waiting when ``core_ready`` falls ends with
+ERROR at once. ID, STATUS, PLL_CTRL, STAGE, READBACK and CNTi_HI stay reachable in every state,
+so the bus never hangs.
 
 ERROR responses
 ~~~~~~~~~~~~~~~
@@ -766,8 +774,9 @@ Core reset at the ports
 The core domain enters reset asynchronously and leaves it synchronously, two core clock edges
 after its cause ends. Core flip-flops take the reset at the first core clock edge after it is
 asserted. ``in_core_reset`` and ``out_core_reset`` are high in every cycle that follows a core
-clock edge at which the core domain was in reset. Let R be the first cycle in which they are
-high.
+clock edge at which the core domain was in reset. The domain is still in reset at the second core
+clock edge after its cause ends, so they fall at the third. Let R be the first cycle in which
+they are high.
 
 * The beat transferred in cycle R - 1, if any, is not taken, although ``in_tready`` was high.
   ``in_tready`` is low from cycle R.
@@ -849,10 +858,12 @@ at the single core clock edge at which the core carries it out, between two head
      - Headers ordered before the install are rewritten with the old record, and their updates
        are lost, because the install replaces the whole record. Headers ordered after it read
        the installed record with only their own updates added. A header whose first beat was
-       transferred at least 4 core cycles before the end of the CMD write's data phase is
-       ordered before the install. A header whose first beat is transferred after STATUS shows
-       ``cmd_busy`` = 0 is ordered after it. Headers between may be on either side, but every
-       header before the split point comes earlier than every header after it.
+       transferred at least 4 core cycles before the end of the CMD write's data phase, counted
+       from the core clock edge that transfers the beat to the fabric clock edge that ends the
+       data phase, is ordered before the install. A header whose first beat is transferred
+       after STATUS shows ``cmd_busy`` = 0 is ordered after it. Headers between may be on
+       either side, but every header before the split point comes earlier than every header
+       after it.
    * - Install against headers of other pairs
      - Their data is unchanged. Ingress may be held for one slot.
    * - Read-back against headers of the same pair
