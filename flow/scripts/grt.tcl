@@ -71,6 +71,12 @@ if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLO
     if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 100 -max_buffer_percent 10} message]} {
         utl::warn FLW 109 "hold repair stopped: $message"
     }
+    # Second hold pass with 20 ps of setup kept
+    # The 100 ps bound left the in_tvalid port's path to beat_error_q short at FF (run route14:
+    # -16.1 ps at sign-off on 8 endpoints; run route15's stage: -11.0 ps).
+    if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 1} message]} {
+        utl::warn FLW 114 "second hold repair stopped: $message"
+    }
     foreach pattern $::env(DONT_USE) {
         set_dont_use [get_lib_cells -quiet */$pattern]
     }
