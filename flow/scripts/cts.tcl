@@ -242,12 +242,25 @@ foreach clock $sram_pins {
 # of port registers), an ungated port register while it is more than 20 ps late, and an SRAM
 # clock pin while its lead at the fast corner is under 50 ps. Each round moves a pin by one
 # level, and the rounds end when nothing moves.
+# A pin stays where it is when the parent net's driver is more than ADVANCE_REACH_UM away:
+# the move then trades a buffer for a long wire. In run route16's first tree, bank 1's C macro
+# was moved onto a net driven from the other side of the tier and read 332 ps of wire delay on
+# its clock pin at FF (SRAM lead -262.6 ps, 8,862 hold misses before repair).
 proc advance {iterm} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         return 0
     }
     set parent [[[$driver getInst] findITerm A] getNet]
+    set source [$parent getFirstOutput]
+    if {$source ne "NULL"} {
+        set from [$source getBBox]
+        set to [$iterm getBBox]
+        set distance [expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}]
+        if {$distance > [ord::microns_to_dbu $::env(ADVANCE_REACH_UM)]} {
+            return 0
+        }
+    }
     $iterm disconnect
     $iterm connect $parent
     return 1
