@@ -76,6 +76,8 @@ module register_port #(
     reg         ready_low_seen;
     reg         pll_write_ignored;
     reg         command_request;
+    reg         command_rerun;
+    reg         command_shown;
     reg [1:0]   command_op;
     reg [10:0]  command_pair_fabric;
     reg [287:0] staging;
@@ -147,6 +149,16 @@ module register_port #(
         .q         (snapshot_request_core)
     );
 
+    // PLL_CTRL write
+    wire write_pll_ctrl = write_pending && (write_word == WORD_PLL_CTRL);
+
+    wire pll_take_write    = pll_reset_bit && ahb_hwdata[0];
+    wire pll_write_differs = (ahb_hwdata[13:8] != pll_div) || (ahb_hwdata[18:16] != pll_bw);
+
+    wire       pll_reset_bit_next = write_pll_ctrl ? ahb_hwdata[0] : pll_reset_bit;
+    wire [5:0] pll_div_next       = (write_pll_ctrl && pll_take_write) ? ahb_hwdata[13:8] : pll_div;
+    wire [2:0] pll_bw_next        = (write_pll_ctrl && pll_take_write) ? ahb_hwdata[18:16] : pll_bw;
+
     // Startup wait
     // The synchronizers restart from zero with a fabric reset, so their outputs are not trusted
     // until the core's own levels have had time to pass through them. 16 fabric cycles cover a
@@ -164,8 +176,9 @@ module register_port #(
 
     // Core ready with hold-down
     // While a cause for a core reset is present, a ready flag of 1 may be stale from a stopped
-    // core clock. The hold-down keeps it masked until the flag has been seen low.
-    wire hold_down_cause = !ctl_rst_n || (func_mode && (pll_reset_bit || !pll_lock_fabric));
+    // core clock. The hold-down keeps it masked until the flag has been seen low. The cause takes
+    // a PLL_CTRL write in its data phase, so the next transfer already sees the core not ready.
+    wire hold_down_cause = !ctl_rst_n || (func_mode && (pll_reset_bit_next || !pll_lock_fabric));
     wire hold_down_next  = hold_down_cause || (hold_down && ready_sync);
     wire core_ready_next = startup_done && ready_sync && !hold_down_next;
 
@@ -179,7 +192,8 @@ module register_port #(
         end
     end
 
-    wire command_busy_fabric = command_request || command_ack_sync || command_busy_sync || !startup_done;
+    wire command_in_progress = command_request || command_ack_sync || command_busy_sync;
+    wire command_busy_fabric = command_in_progress || !startup_done;
 
     // Address phase decode
     wire       access        = ahb_hsel && ahb_htrans[1] && ahb_hready;
@@ -203,20 +217,12 @@ module register_port #(
 
     wire address_error = !size_ok || !mapped ||
                          (ahb_hwrite && is_stage && command_busy_fabric) ||
-                         (!ahb_hwrite && is_counter_low && !core_ready_fabric);
+                         (!ahb_hwrite && is_counter_low && !core_ready_next);
 
     wire register_write = ahb_hwrite && (is_status || is_pll_ctrl || is_stage);
 
     // Data phase writes
-    wire write_status   = write_pending && (write_word == WORD_STATUS);
-    wire write_pll_ctrl = write_pending && (write_word == WORD_PLL_CTRL);
-
-    wire pll_take_write    = pll_reset_bit && ahb_hwdata[0];
-    wire pll_write_differs = (ahb_hwdata[13:8] != pll_div) || (ahb_hwdata[18:16] != pll_bw);
-
-    wire       pll_reset_bit_next = write_pll_ctrl ? ahb_hwdata[0] : pll_reset_bit;
-    wire [5:0] pll_div_next       = (write_pll_ctrl && pll_take_write) ? ahb_hwdata[13:8] : pll_div;
-    wire [2:0] pll_bw_next        = (write_pll_ctrl && pll_take_write) ? ahb_hwdata[18:16] : pll_bw;
+    wire write_status = write_pending && (write_word == WORD_STATUS);
 
     // The ready flag also rises at the end of the wait after a fabric reset alone. That rise is
     // not a table clear, so the flag is set only after the ready flag was seen low past the wait.
@@ -242,9 +248,9 @@ module register_port #(
     // register returns the written data.
     wire [31:0] status_word = {18'd0, COUNTER_COUNT, 3'd0, pll_write_ignored_next,
                                command_busy_fabric, table_cleared_next, pll_lock_fabric,
-                               core_ready_fabric};
+                               core_ready_next};
     wire [31:0] pll_ctrl_word = {13'd0, pll_bw_next, 2'd0, pll_div_next, 7'd0, pll_reset_bit_next};
-    wire [31:0] command_word  = {14'd0, command_op, 5'd0, command_pair_fabric};
+    wire [31:0] command_word  = {32{command_shown}} & {14'd0, command_op, 5'd0, command_pair_fabric};
 
     reg [31:0] read_data;
 
@@ -263,7 +269,7 @@ module register_port #(
 
     // Command check, one wait state after the address phase
     wire command_op_ok = (ahb_hwdata[17:16] == OP_INSTALL) || (ahb_hwdata[17:16] == OP_READBACK);
-    wire command_error = command_busy_fabric || !core_ready_fabric || !command_op_ok;
+    wire command_error = command_busy_fabric || !core_ready_next || !command_op_ok;
 
     // Bus response
     always @(posedge fabric_clk) begin
@@ -356,24 +362,45 @@ module register_port #(
     end
 
     // Command request
-    // A request stays open over a core reset. The core takes it again after its table clear and
-    // carries it out from the staging record.
-    wire command_start = (bus_state == BUS_COMMAND) && !command_error;
-    wire command_end   = command_request && command_ack_sync;
+    // A command that STATUS shows busy when a core reset cause appears is run again after the
+    // table clear. The request is held, or raised again, and no acknowledge ends it until
+    // core_ready returns, since an acknowledge from before the reset may still be crossing.
+    // The decision uses the same cause and busy terms as the STATUS read at that edge.
+    wire command_start     = (bus_state == BUS_COMMAND) && !command_error;
+    wire command_rerun_set = startup_done && hold_down_cause && command_in_progress;
+    wire command_hold      = command_rerun_set || command_rerun;
+    wire command_end       = command_request && command_ack_sync && !command_hold;
 
     always @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
-            command_request     <= 1'b0;
-            command_op          <= 2'd0;
-            command_pair_fabric <= 11'd0;
+            command_rerun <= 1'b0;
         end else begin
-            if (command_start) begin
-                command_request     <= 1'b1;
-                command_op          <= ahb_hwdata[17:16];
-                command_pair_fabric <= ahb_hwdata[10:0];
+            command_rerun <= command_rerun_set || (command_rerun && !core_ready_next);
+        end
+    end
+
+    always @(posedge fabric_clk) begin
+        if (!fabric_rst_n) begin
+            command_request <= 1'b0;
+            command_shown   <= 1'b0;
+        end else begin
+            if (command_start || command_hold) begin
+                command_request <= 1'b1;
             end else if (command_end) begin
                 command_request <= 1'b0;
             end
+            if (command_start) begin
+                command_shown <= 1'b1;
+            end
+        end
+    end
+
+    // Operation and pair keep their values over a fabric reset, like the staging record, because
+    // the core may still take a request that was open when the reset came.
+    always @(posedge fabric_clk) begin
+        if (command_start) begin
+            command_op          <= ahb_hwdata[17:16];
+            command_pair_fabric <= ahb_hwdata[10:0];
         end
     end
 
