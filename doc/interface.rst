@@ -699,7 +699,8 @@ Core readiness
 ``core_ready`` is 1 when the synchronized ready flag of the core is 1 and no hold-down is in
 force. The hold-down is set while the PLL control reset is active (``core_rst_n`` low and two
 fabric cycles after it), or in functional mode while ``pll_reset`` is 1 or the synchronized
-lock is 0. It is cleared only when none of these hold and the synchronized ready flag reads 0.
+lock is 0. A PLL_CTRL write that sets ``pll_reset`` counts from its data phase, so the next
+transfer already sees ``core_ready`` = 0. It is cleared only when none of these hold and the synchronized ready flag reads 0.
 So a ready flag of 1 left behind by a core clock that has stopped is never trusted. The
 hold-down is 0 after a fabric reset.
 
@@ -807,15 +808,22 @@ Reset of each domain alone
        locks again. In the register port ``core_ready`` falls, a waiting CNTi_LO read ends
        with ERROR, and ``table_cleared`` is set when the clear ends. STAGE, READBACK, CMD,
        CNTi_HI and ``pll_write_ignored`` keep their values. A command that was in progress is
-       carried out after the clear, from the staging record, which is still held.
+       carried out after the clear, from the staging record, which is still held, and a
+       read-back then returns the record after the clear. The port decides at the fabric clock
+       edge where it first sees the reset, the edge at which a STATUS read first shows
+       ``core_ready`` = 0: the command is carried out again if that read shows ``cmd_busy`` = 1,
+       and ``cmd_busy`` stays 1 until it is done.
    * - ``fabric_rst_n`` pulse
      - The register port is reset. ``ahb_hreadyout`` is 1 and transfers are ignored while it
        is in reset, which lasts until the second ``fabric_clk`` rising edge after
        ``fabric_rst_n`` rises, so an address phase sampled at the third edge is the first one
        taken. READBACK, CNTi_HI, CMD and the sticky STATUS bits are 0. STAGE and PLL_CTRL keep
        their values and the PLL keeps running. The core domain is not affected: headers, the
-       table and the counters carry on. A command that the core had accepted is completed
-       (a read-back's data is then discarded), and one it had not accepted never starts.
+       table and the counters carry on. A command that the core had accepted, or still accepts
+       before its synchronizer sees the request fall (up to one fabric cycle and two core
+       cycles after the reset is asserted), is completed with
+       the staged operation, pair and record (a read-back's data is then discarded). No other
+       command starts, and no other pair changes.
        ``cmd_busy`` reads 1 until 16 fabric cycles have passed and the core's synchronized busy
        and acknowledge read 0. ``core_ready`` reads 0 for at least the first two cycles.
    * - PLL relock (``pll_reset`` set, or lock lost, functional mode)
