@@ -844,6 +844,18 @@ Changes after the freeze:
        (banks 2, 3, 6, 7), kept as nets, ORed into the register; same function, 61,077 cells
      - global route overflow of 639 in run route6, the eastern banks' read data crossing the
        north tier to a read mux placed there (DR-1, run records route6 and route8)
+   * - 1db1800
+     - ``register_port``: command operation and pair kept over a fabric reset (CMD still reads
+       0 after it); a command that STATUS shows busy when a core reset or PLL relock begins is
+       held and run again after the clear; the hold-down takes a PLL_CTRL write from its data
+       phase, and STATUS, the CMD check and the CNTi_LO check read the ready flag's next state
+     - failing testbench runs ``fabric_reset``, ``core_reset``, ``pll_relock`` and
+       ``registers``: pair 0 overwritten after a fabric reset, installs lost over a core reset,
+       ``core_ready`` read 1 after ``pll_reset`` was written (run route16)
+   * - e02c918
+     - ``header_aligner``, ``rewrite_adders``: the window of a segment with SYN set is not
+       rescaled and counts no saturation
+     - RFC 7323, section 2.2; failing ``options`` run (pair 0x0E5, run route16)
 
 Test
 ----

@@ -23,8 +23,10 @@ Contents
    * - RTL
      - The Verilog of the engine, one module per file, with the SRAMs, clock gates, clock mux,
        clock buffer, synchronizers and reset synchronizers behind wrappers. ``STAT_COUNTERS``
-       is 8. The RTL is frozen, with one change since the freeze, the read mux split by side
-       for routing (commit 77080a0).
+       is 8. The RTL is frozen, with three changes since the freeze: the read mux split by
+       side for routing (commit 77080a0), the register port's command handshake over resets
+       and its ready flag (commit 1db1800), and the unscaled window of a segment with SYN set
+       (commit e02c918).
    * - Testbench
      - The self-checking top-level testbench with its reference model and nine runs
        (``options``, ``framing``, ``install``, ``workload``, ``bypass``, ``core_reset``,

@@ -130,8 +130,11 @@ commit 92353a6 clips the block's VDD M9 pin, which pdngen had drawn at the strap
 to the wire; run route12's LVS is clean. Until commit f5270d4 the finish stage timed
 its extraction without reading it back, so its figures up to run route8 (WNS -5.3 ps, SRAM input
 hold +3.0 ps) were pin loads alone and are void; it now matches the sign-off to the picosecond
-on route8's database. The RTL is frozen at commit c116102; the read mux split is the one change
-since, made for DR-1 (doc/plan.rst, RTL freeze). CI passed on clean clones of commit f5270d4
+on route8's database. The RTL is frozen at commit c116102. Three changes
+since are listed in the design plan (RTL freeze): the read mux split for DR-1, the register
+port's command handshake over resets with its ready flag (commit 1db1800), and the unscaled
+window of a segment with SYN set (commit e02c918). Run route16 is the first layout of the
+last two. CI passed on clean clones of commit f5270d4
 (9 passed, 0 failed, 14 min 51 s) and commit 1001efb (9 passed, 0 failed, 16 min 7 s; its grid
 stage cut back one VDD M9 wire by commit 51b7998's rule, and `vdd_cutout` passed on its
 placement); the later commit changes documents only.
