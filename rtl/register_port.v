@@ -327,7 +327,7 @@ module register_port #(
                 end
 
                 BUS_SNAPSHOT: begin
-                    if (!core_ready_fabric) begin
+                    if (!core_ready_next) begin
                         ahb_hresp  <= 1'b1;
                         ahb_hrdata <= 32'd0;
                         bus_state  <= BUS_ERROR;
@@ -352,7 +352,7 @@ module register_port #(
     always @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
             snapshot_request <= 1'b0;
-        end else if (bus_state != BUS_SNAPSHOT || !core_ready_fabric) begin
+        end else if (bus_state != BUS_SNAPSHOT || !core_ready_next) begin
             snapshot_request <= 1'b0;
         end else if (snapshot_request && snapshot_ack_sync) begin
             snapshot_request <= 1'b0;
