@@ -397,6 +397,10 @@ def options_run():
     for pair in sweep_pairs:
         pairs[pair] = random_record(sweep_rng, wscale_in=(sweep_rng.randint(0, 9), sweep_rng.randint(0, 9)),
                                     wscale_out=(sweep_rng.randint(0, 9), sweep_rng.randint(0, 9)))
+    syn_rng = random.Random("options-syn-%d" % SEED)
+    syn_pair = 0x0E5
+    pairs[syn_pair] = random_record(syn_rng, wscale_in=(7, 2), wscale_out=(0, 5))
+    pairs[syn_pair].hi_seq = [0, 0]
     cases.records(list(pairs.items()))
 
     headers = []
@@ -510,6 +514,19 @@ def options_run():
         data = spec_bytes(sweep_rng, options=options, doff=doff, vlans=index % 3, ipv6=bool(index // 3 % 2),
                           **fields)
         headers.append(Header(data[:128], tuser_of(sweep_pairs[index % 8], index // 8 % 2)))
+
+    # SYN and SYN-ACK windows leave unscaled, plain ACKs of the same pair are scaled
+    syn_options = bytes([2, 4, 0x05, 0xB4, 4, 2, 1, 3, 3, 7]) + random_ts(syn_rng)
+    syn_headers = [(0, FLAG_SYN | FLAG_ACK, 0x6E95, b""),
+                   (0, FLAG_SYN, 0x0123, syn_options),
+                   (0, FLAG_ACK, 0x0123, random_ts(syn_rng)),
+                   (0, FLAG_ACK, 0x6E95, b""),
+                   (1, FLAG_SYN | FLAG_ACK, 0x6E95, syn_options),
+                   (1, FLAG_ACK, 0x6E95, random_ts(syn_rng))]
+    for index, (direction, flags, window, options) in enumerate(syn_headers):
+        data = spec_bytes(syn_rng, seq=0x1000 * (index + 1), ack=syn_rng.getrandbits(32), flags=flags,
+                          window=window, options=options)
+        headers.append(Header(data, tuser_of(syn_pair, direction)))
     cases.headers(headers)
     cases.expect(sorted(pairs))
     cases.expect([0x555], check_a=False, check_b=False)

@@ -347,13 +347,16 @@ def rewrite(record, data, valid_length, tuser, framing_error=False):
         if flags & FLAG_ACK:
             put32(out, position + 4, get32(data, position + 4) - record.ts_off[other])
 
-    shift_in = min(record.wscale_in(direction), 14)
-    shift_out = min(record.wscale_out(direction), 14)
-    scaled = (window << shift_in) >> shift_out
-    if scaled > MASK16:
-        scaled = MASK16
-        events.append(EV_WINDOW_SAT)
-    put16(out, offset + 14, scaled)
+    # The window of a segment with SYN set is never scaled (RFC 7323, section 2.2), so it
+    # leaves as it came.
+    if not flags & FLAG_SYN:
+        shift_in = min(record.wscale_in(direction), 14)
+        shift_out = min(record.wscale_out(direction), 14)
+        scaled = (window << shift_in) >> shift_out
+        if scaled > MASK16:
+            scaled = MASK16
+            events.append(EV_WINDOW_SAT)
+        put16(out, offset + 14, scaled)
 
     put16(out, offset + 16, checksum_patch(data, out, offset, checksum))
 
@@ -602,7 +605,8 @@ def self_test(count, seed):
     for _ in range(count):
         spec = HeaderSpec(vlans=rng.randint(0, 2), ipv6=rng.random() < 0.3, ihl=rng.randint(5, 8),
                           seq=rng.getrandbits(32), ack=rng.getrandbits(32),
-                          flags=rng.choice([FLAG_ACK, 0, FLAG_ACK | FLAG_FIN, FLAG_ACK | FLAG_RST]),
+                          flags=rng.choice([FLAG_ACK, 0, FLAG_ACK | FLAG_FIN, FLAG_ACK | FLAG_RST,
+                                            FLAG_SYN, FLAG_SYN | FLAG_ACK]),
                           window=rng.getrandbits(16), options=random_options(rng),
                           payload=rng.randbytes(rng.randint(0, 9)))
         data = build_header(spec, rng)
@@ -651,6 +655,21 @@ def self_test(count, seed):
     ]
     result = rewrite(record, data, len(data), 0x005)
     checks.append((result.status, STATUS_NOT_ADVANCED))
+
+    # SYN windows pass unscaled, a plain ACK of the same pair is still scaled
+    record = Record(c=Record.make_c(wscale_in=(7, 0), wscale_out=(0, 0)))
+    for flags, window, want, saturated in ((FLAG_SYN | FLAG_ACK, 0x6E95, 0x6E95, False),
+                                           (FLAG_SYN, 0x0123, 0x0123, False),
+                                           (FLAG_ACK, 0x0123, 0x9180, False),
+                                           (FLAG_ACK, 0x6E95, 0xFFFF, True)):
+        data = build_header(HeaderSpec(seq=rng.getrandbits(32), flags=flags, window=window), rng)
+        result = rewrite(record, data, len(data), 0x0E5)
+        offset = result.decoded.tcp_offset
+        source, destination = addresses(result.data, result.decoded)
+        tcp = result.data[offset:result.decoded.tcp_end]
+        checks.append((get16(tcp, 14), want))
+        checks.append((get16(tcp, 16), tcp_checksum(source, destination, tcp)))
+        checks.append((EV_WINDOW_SAT in result.events, saturated))
 
     # malformed and past-end layouts
     for options, error in ((bytes([5, 11]) + bytes(9), EV_MALFORMED),

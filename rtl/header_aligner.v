@@ -25,6 +25,7 @@ module header_aligner (
     output reg  [15:0]  window,
     output reg  [15:0]  checksum,
     output reg          flag_ack,
+    output reg          flag_syn,
     output reg          flag_fin,
     output reg          flag_rst
 );
@@ -204,6 +205,7 @@ module header_aligner (
         window <= {tcp_header[14*8 +: 8], tcp_header[15*8 +: 8]};
         checksum <= {tcp_header[16*8 +: 8], tcp_header[17*8 +: 8]};
         flag_ack <= tcp_header[13*8 + 4];
+        flag_syn <= tcp_header[13*8 + 1];
         flag_fin <= tcp_header[13*8];
         flag_rst <= tcp_header[13*8 + 2];
     end

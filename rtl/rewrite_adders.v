@@ -13,6 +13,7 @@ module rewrite_adders (
     input  wire [15:0]  window,
     input  wire [15:0]  checksum,
     input  wire         flag_ack,
+    input  wire         flag_syn,
     input  wire         direction,
     input  wire [127:0] record_a,
     input  wire [15:0]  record_wscale,
@@ -105,6 +106,10 @@ module rewrite_adders (
     wire [29:0] window_scaled = window_wide >> shift_out;
     wire        saturated = (window_scaled[29:16] != 14'd0);
 
+    // The window of a segment with SYN set is never scaled (RFC 7323, section 2.2), so it keeps
+    // its old value and counts no saturation.
+    wire        window_rescale = rewrite && !flag_syn;
+
     // seq, ack and window, cycle 6
     reg flag_ack_7;
     reg rewrite_7;
@@ -115,14 +120,14 @@ module rewrite_adders (
         ack_old <= ack;
         ack_new <= (rewrite && flag_ack) ? ack - delta_other : ack;
         window_old <= window;
-        if (!rewrite)
+        if (!window_rescale)
             window_new <= window;
         else if (saturated)
             window_new <= 16'hFFFF;
         else
             window_new <= window_scaled[15:0];
         checksum_old <= checksum;
-        window_saturated <= rewrite && saturated;
+        window_saturated <= window_rescale && saturated;
         flag_ack_7 <= flag_ack;
         rewrite_7 <= rewrite;
     end

@@ -97,6 +97,7 @@ module tcp_splice #(
     wire [15:0]  header_window;
     wire [15:0]  header_checksum;
     wire         header_flag_ack;
+    wire         header_flag_syn;
     wire         header_flag_fin;
     wire         header_flag_rst;
     wire         scan_valid;
@@ -315,6 +316,7 @@ module tcp_splice #(
         .window               (header_window),
         .checksum             (header_checksum),
         .flag_ack             (header_flag_ack),
+        .flag_syn             (header_flag_syn),
         .flag_fin             (header_flag_fin),
         .flag_rst             (header_flag_rst)
     );
@@ -358,6 +360,7 @@ module tcp_splice #(
         .window              (header_window),
         .checksum            (header_checksum),
         .flag_ack            (header_flag_ack),
+        .flag_syn            (header_flag_syn),
         .direction           (op_direction),
         .record_a            (table_record[127:0]),
         .record_wscale       (table_record[271:256]),
