@@ -349,7 +349,9 @@ stand before this header's update. Arithmetic is modulo 2\ :sup:`32` unless show
    * - Window
      - ws_in = min(``wscale_in[d]``, 14) and ws_out = min(``wscale_out[d]``, 14).
        w = (win << ws_in) >> ws_out, computed without loss, and the new window is
-       min(w, 0xFFFF). The window is saturated when w > 0xFFFF.
+       min(w, 0xFFFF). The window is saturated when w > 0xFFFF. The window of a segment with
+       SYN set is unchanged and never saturated, because it is not scaled (RFC 7323,
+       section 2.2).
    * - Checksum
      - Incremental update, below
 

@@ -4,10 +4,10 @@ tcp_splice design plan
 The TCP splice engine joins a client connection to a server connection inside the load
 balancer's DPU. Every TCP header that the flow classifier sends it gets the pair's sequence
 delta added, the opposite delta subtracted from its acknowledgment and SACK edges, its
-timestamps offset, its window rescaled and its checksum patched. The engine then passes the
-header to the deparser exactly 12 core cycles after its first beat came in. The payload never
-enters the block. We take one header every two cycles, which is 500 million headers per second
-at 1.0 GHz.
+timestamps offset, its window rescaled (unless SYN is set) and its checksum patched. The engine
+then passes the header to the deparser exactly 12 core cycles after its first beat came in. The
+payload never enters the block. We take one header every two cycles, which is 500 million
+headers per second at 1.0 GHz.
 
 The block is flat, in ASAP7, with 24 SRAM macros for a table of 2,048 pairs and the analog
 team's PLL as a black box. Ports, registers, the rewrite and every outcome seen from outside

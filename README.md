@@ -4,11 +4,12 @@ The TCP splice engine rewrites one TCP header every two core cycles for a load-b
 The classifier hands it the first 128 bytes of each packet in one or two 512-bit beats, with the
 pair index and direction in the sideband. The engine reads that pair's record from a table of
 2,048 records in 24 SRAM macros, adds the sequence delta, subtracts the opposite delta from the
-acknowledgment and the SACK edges, offsets the timestamps, rescales the window, patches the
-checksum incrementally, and raises the highest sequence and acknowledgment of the pair and its
-close state. Every header leaves exactly 12 core cycles after its first beat. Software installs
-and reads records and reads 48-bit statistics counters over an AHB-Lite port, and a PLL black box
-makes the 1.0 GHz core clock. The block is built flat in ASAP7 with Yosys and OpenROAD.
+acknowledgment and the SACK edges, offsets the timestamps, rescales the window unless SYN is
+set, patches the checksum incrementally, and raises the highest sequence and acknowledgment of
+the pair and its close state. Every header leaves exactly 12 core cycles after its first beat.
+Software installs and reads records and reads 48-bit statistics counters over an AHB-Lite port,
+and a PLL black box makes the 1.0 GHz core clock. The block is built flat in ASAP7 with Yosys
+and OpenROAD.
 
 ![Placed design](runs/flow4-place.png)
 
