@@ -712,6 +712,13 @@ module tcp_splice_tb;
   always @(posedge fabric_clk)
     fabric_cycle++;
 
+  // the fabric edge that sampled each transfer's address
+  realtime address_time [int];
+
+  always @(posedge fabric_clk)
+    if (fabric_rst_n && data_phase_valid && ahb_hsel && ahb_htrans[1] && ahb_hready)
+      address_time[data_phase.id] = $realtime;
+
   function automatic void ahb_abort();
     if (data_phase_valid) begin
       result_resp[data_phase.id] = RESP_ABORTED;
@@ -1372,6 +1379,66 @@ module tcp_splice_tb;
     return {14'd0, 2'(op), 5'd0, 11'(pair)};
   endfunction
 
+  // whole records as {C, B, A}, in the word order of STAGE and READBACK
+  function automatic logic [287:0] seeded_record(input int seed);
+    logic [287:0] record;
+    for (int word = 0; word < 8; word++)
+      record[32 * word +: 32] = {8'(seed), 8'(word), 16'(seed * 97 + word)};
+    record[287:256] = {1'b1, 10'(seed), 21'h03_3377};
+    return record;
+  endfunction
+
+  task automatic stage_words(input logic [287:0] record);
+    stage_record(record[127:0], record[255:128], record[287:256]);
+  endtask
+
+  // Install and read-back with no time limit, because these also run on a 100 MHz core clock.
+  task automatic put_pair(input int pair, input logic [287:0] record);
+    int resp;
+    stage_words(record);
+    ahb_write(A_CMD, command_word(1, pair), resp);
+    check(resp == RESP_OKAY, $sformatf("install of pair %03x: response %0d", pair, resp));
+    wait_not_busy();
+  endtask
+
+  task automatic get_readback(output logic [287:0] record);
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [31:0] c;
+    read_readback(a, b, c);
+    record = {c, b, a};
+  endtask
+
+  task automatic get_pair(input int pair, output logic [287:0] record);
+    int resp;
+    ahb_write(A_CMD, command_word(2, pair), resp);
+    check(resp == RESP_OKAY, $sformatf("read-back of pair %03x: response %0d", pair, resp));
+    wait_not_busy();
+    get_readback(record);
+  endtask
+
+  task automatic wait_address(input int id);
+    realtime start;
+    start = $realtime;
+    while (!address_time.exists(id) && !result_done[id] && $realtime - start < 500.0)
+      @(negedge fabric_clk);
+    check(address_time.exists(id), $sformatf("AHB transfer %0d never reached its address phase", id));
+  endtask
+
+  // Switch while test_clk is low, so the clock mux makes no runt pulse. test_pll_bypass may only
+  // change while core_rst_n is low.
+  task automatic enter_bypass();
+    core_rst_n = 0;
+    #20.0;
+    @(negedge test_clk);
+    #0.1;
+    test_pll_bypass = 1;
+    #20.0;
+    core_rst_n = 1;
+    wait_core_ready();
+    take_table_cleared("after the change to PLL bypass");
+  endtask
+
   // core reset cutting traffic between the two beats of a header
   task automatic run_reset_sections(input bit bypass);
     int count;
@@ -1533,6 +1600,75 @@ module tcp_splice_tb;
     endcase
   endtask
 
+  // Fabric reset around the edge that raises a command's request (E1, two edges after the CMD
+  // address). The core may still take that request, and must then use the staged operation and
+  // pair, so no pair other than the commanded one may change.
+  task automatic fabric_reset_in_command(input string what, input real first_offset, input real step,
+                                         input int points);
+    int pairs [3];
+    logic [287:0] kept [3];
+    logic [287:0] staged;
+    logic [287:0] got;
+    int id;
+    int applied;
+    int untouched;
+    int changed;
+    realtime request_edge;
+
+    pairs = '{0, 12'h2B5, 12'h008};
+    for (int index = 0; index < 3; index++) begin
+      kept[index] = seeded_record(20 + index);
+      put_pair(pairs[index], kept[index]);
+    end
+    applied = 0;
+    untouched = 0;
+    changed = 0;
+
+    for (int point = 0; point < points; point++) begin
+      for (int op = 1; op <= 2; op++) begin
+        real offset;
+        string trial;
+        offset = first_offset + step * point;
+        trial = $sformatf("%s, op %0d, fabric_rst_n falls %0.2f ns after the request edge", what, op, offset);
+        staged = seeded_record(100 + 2 * point + op);
+        stage_words(staged);
+        id = ahb_post(A_CMD, 1, command_word(op, pairs[1]));
+        wait_address(id);
+        request_edge = address_time[id] + 2.0;
+        check(request_edge + offset > $realtime, $sformatf("%s: fabric reset point already passed", trial));
+        #(request_edge + offset - $realtime);
+        fabric_reset_pulse(3.0 + (point % 9));
+        wait_not_busy();
+        check_register(A_CMD, 0, trial);
+        if (op == 2) begin
+          get_readback(got);
+          check(got == 0, $sformatf("%s: READBACK C %08x, expected 0", trial, got[287:256]));
+        end
+
+        // every pair keeps its record, except that an install may have reached the commanded one
+        for (int index = 0; index < 3; index++) begin
+          get_pair(pairs[index], got);
+          if (index == 1 && op == 1 && got == staged) begin
+            applied++;
+          end else begin
+            if (index == 1 && op == 1)
+              untouched++;
+            if (got != kept[index])
+              changed++;
+            check(got == kept[index],
+                  $sformatf("%s: pair %03x holds C %08x A %08x, expected C %08x A %08x%s", trial, pairs[index],
+                            got[287:256], got[31:0], kept[index][287:256], kept[index][31:0],
+                            got == staged ? " (the staged record)" : ""));
+          end
+          if (got != kept[index])
+            put_pair(pairs[index], kept[index]);
+        end
+      end
+    end
+    $display("%s: installs cut at the request edge: %0d applied, %0d never started, %0d records changed wrongly",
+             what, applied, untouched, changed);
+  endtask
+
   task automatic run_fabric_reset();
     int count;
     int extra;
@@ -1628,6 +1764,14 @@ module tcp_splice_tb;
     end
     $display("installs cut by a fabric reset: %0d applied, %0d never started", took_new, kept_old);
     counter_section();
+
+    // fabric reset at the request edge, on a 100 MHz core clock and then in PLL bypass
+    legal_pll_program(1, 3);
+    wait_core_ready();
+    take_table_cleared("after the change to div 1");
+    fabric_reset_in_command("core clock 100 MHz", 0.1, 4.1, 8);
+    enter_bypass();
+    fabric_reset_in_command("PLL bypass", -0.35, 0.21, 20);
   endtask
 
   // PLL relock by its reset bit and by core_rst_n
