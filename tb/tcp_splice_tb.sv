@@ -1388,6 +1388,10 @@ module tcp_splice_tb;
     return record;
   endfunction
 
+  function automatic logic [287:0] cleared_record(input logic [287:0] record);
+    return {32'd0, record[255:0]};
+  endfunction
+
   task automatic stage_words(input logic [287:0] record);
     stage_record(record[127:0], record[255:128], record[287:256]);
   endtask
@@ -1525,6 +1529,89 @@ module tcp_splice_tb;
     check_period(period_ns);
   endtask
 
+  // A core_rst_n pulse swept over the 30 ns after a command, with STATUS read in every transfer
+  // behind it. The first STATUS read whose address phase comes after the fall decides: with
+  // cmd_busy 1 the command is carried out after the clear, with cmd_busy 0 it had ended before.
+  task automatic core_reset_in_command();
+    int pair;
+    int command_id;
+    int status_ids [20];
+    int first;
+    int carried;
+    int ended;
+    int missed;
+    bit busy;
+    logic [31:0] status;
+    logic [287:0] record;
+    logic [287:0] got;
+    logic [287:0] want;
+    realtime data_end;
+    realtime fall;
+
+    pair = 12'h35A;
+    carried = 0;
+    ended = 0;
+    missed = 0;
+    for (int trial = 0; trial < 39; trial++) begin
+      int op;
+      real offset;
+      string what;
+      op = (trial % 3 == 2) ? 2 : 1;
+      offset = 0.15 + 0.77 * trial;
+      what = $sformatf("op %0d, core_rst_n falls %0.2f ns after the CMD data phase", op, offset);
+      record = seeded_record(300 + trial);
+      if (op == 2)
+        put_pair(pair, record);
+      else
+        stage_words(record);
+
+      command_id = ahb_post(A_CMD, 1, command_word(op, pair));
+      foreach (status_ids[index])
+        status_ids[index] = ahb_post(A_STATUS, 0, 0);
+      wait_address(command_id);
+      data_end = address_time[command_id] + 4.0;
+      check(data_end + offset > $realtime, $sformatf("%s: core reset point already passed", what));
+      #(data_end + offset - $realtime);
+      fall = $realtime;
+      core_rst_n = 0;
+      #(2.0 + (trial % 5));
+      core_rst_n = 1;
+      ahb_wait(status_ids[19]);
+      check(result_resp[command_id] == RESP_OKAY && result_waits[command_id] == 1,
+            $sformatf("%s: CMD response %0d after %0d wait states", what, result_resp[command_id],
+                      result_waits[command_id]));
+
+      first = -1;
+      foreach (status_ids[index])
+        if (first < 0 && address_time.exists(status_ids[index]) && address_time[status_ids[index]] > fall)
+          first = index;
+      check(first >= 0, $sformatf("%s: no STATUS read after the fall", what));
+      status = first >= 0 ? result_data[status_ids[first]] : 32'h0;
+      busy = status[3];
+      check(!status[0], $sformatf("%s: first STATUS read after the fall shows core_ready 1", what));
+      if (busy)
+        carried++;
+      else
+        ended++;
+
+      wait_core_ready();
+      wait_not_busy();
+      take_table_cleared(what);
+      if (op == 1)
+        get_pair(pair, got);
+      else
+        get_readback(got);
+      want = (busy == (op == 1)) ? record : cleared_record(record);
+      if (got != want)
+        missed++;
+      check(got == want,
+            $sformatf("%s, cmd_busy %0d at the first STATUS read after it: %s C %08x A %08x, expected C %08x A %08x",
+                      what, busy, op == 1 ? "pair" : "READBACK", got[287:256], got[31:0], want[287:256], want[31:0]));
+    end
+    $display("commands met by a core reset: %0d in progress, %0d ended before it, %0d with the wrong outcome",
+             carried, ended, missed);
+  endtask
+
   task automatic run_core_reset();
     int count;
     int extra;
@@ -1565,6 +1652,9 @@ module tcp_splice_tb;
     run_headers();
     expect_section();
     counter_section();
+
+    enter_bypass();
+    core_reset_in_command();
   endtask
 
   // fabric reset in mid-traffic, then in every cycle of an install
@@ -1774,6 +1864,59 @@ module tcp_splice_tb;
     fabric_reset_in_command("PLL bypass", -0.35, 0.21, 20);
   endtask
 
+  // An install followed one to six fabric cycles later by the write that sets pll_reset, and a
+  // STATUS read right behind that write. With cmd_busy 1 there, the pair holds the install after
+  // the relock and its table clear.
+  task automatic relock_in_command();
+    int pair;
+    int command_id;
+    int pll_id;
+    int status_id;
+    int id;
+    int carried;
+    int missed;
+    bit busy;
+    logic [31:0] pll_value;
+    logic [31:0] status;
+    logic [287:0] record;
+    logic [287:0] got;
+    logic [287:0] want;
+
+    pair = 12'h1C6;
+    carried = 0;
+    missed = 0;
+    read_okay(A_PLL, pll_value);
+    for (int delay = 1; delay <= 6; delay++) begin
+      string what;
+      what = $sformatf("install, pll_reset set %0d fabric cycles after the CMD", delay);
+      record = seeded_record(400 + delay);
+      stage_words(record);
+      command_id = ahb_post(A_CMD, 1, command_word(1, pair));
+      for (int spacer = 1; spacer < delay; spacer++)
+        id = ahb_post(A_ID, 0, 0);
+      pll_id = ahb_post(A_PLL, 1, pll_value | 32'h1);
+      status_id = ahb_post(A_STATUS, 0, 0);
+      expect_response(command_id, RESP_OKAY, {what, ", CMD write"});
+      expect_response(pll_id, RESP_OKAY, {what, ", PLL_CTRL write"});
+      expect_response(status_id, RESP_OKAY, {what, ", STATUS read"});
+      status = result_data.exists(status_id) ? result_data[status_id] : 32'h0;
+      busy = status[3];
+      check(!status[0], $sformatf("%s: STATUS right after the PLL_CTRL write shows core_ready 1", what));
+
+      write_okay(A_PLL, pll_value);
+      wait_core_ready();
+      wait_not_busy();
+      take_table_cleared(what);
+      get_pair(pair, got);
+      want = busy ? record : cleared_record(record);
+      carried += busy;
+      missed += got != want;
+      check(got == want, $sformatf("%s, cmd_busy %0d right after it: pair C %08x A %08x, expected C %08x A %08x",
+                                   what, busy, got[287:256], got[31:0], want[287:256], want[31:0]));
+    end
+    $display("installs met by a PLL relock: %0d of 6 in progress, %0d with the wrong outcome", carried, missed);
+  endtask
+
   // PLL relock by its reset bit and by core_rst_n
   task automatic run_pll_relock();
     int count;
@@ -1856,6 +1999,8 @@ module tcp_splice_tb;
     run_headers();
     expect_section();
     counter_section();
+
+    relock_in_command();
   endtask
 
   // register port transfers, responses and read-backs under load
