@@ -1917,6 +1917,35 @@ module tcp_splice_tb;
     $display("installs met by a PLL relock: %0d of 6 in progress, %0d with the wrong outcome", carried, missed);
   endtask
 
+  // STATUS and CMD in the transfer right after the write that sets pll_reset
+  task automatic ready_after_pll_reset();
+    int pll_id;
+    int status_id;
+    int command_id;
+    logic [31:0] pll_value;
+
+    read_okay(A_PLL, pll_value);
+    pll_id = ahb_post(A_PLL, 1, pll_value | 32'h1);
+    status_id = ahb_post(A_STATUS, 0, 0);
+    expect_response(pll_id, RESP_OKAY, "PLL_CTRL write that sets pll_reset");
+    expect_response(status_id, RESP_OKAY, "STATUS read right after the write that sets pll_reset");
+    check(result_data.exists(status_id) && result_data[status_id][0] == 0,
+          "STATUS read right after the write that sets pll_reset shows core_ready 1");
+    write_okay(A_PLL, pll_value);
+    wait_core_ready();
+    take_table_cleared("after the relock for the STATUS read");
+
+    pll_id = ahb_post(A_PLL, 1, pll_value | 32'h1);
+    command_id = ahb_post(A_CMD, 1, command_word(1, 16'h0C3));
+    expect_response(pll_id, RESP_OKAY, "PLL_CTRL write that sets pll_reset");
+    expect_response(command_id, RESP_ERROR, "CMD write right after the write that sets pll_reset");
+    check_status("after the CMD write behind pll_reset", 0, 0);
+    write_okay(A_PLL, pll_value);
+    wait_core_ready();
+    wait_not_busy();
+    take_table_cleared("after the relock for the CMD write");
+  endtask
+
   // PLL relock by its reset bit and by core_rst_n
   task automatic run_pll_relock();
     int count;
@@ -1940,6 +1969,9 @@ module tcp_splice_tb;
     status_id = ahb_post(A_STATUS, 0, 0);
     expect_response(id, RESP_OKAY, "PLL_CTRL write setting pll_reset");
     expect_response(counter_id, RESP_ERROR, "CNT0_LO read behind the pll_reset write");
+    check(result_waits.exists(counter_id) && result_waits[counter_id] == 0,
+          $sformatf("CNT0_LO read right after the pll_reset write: %0d wait states before its ERROR",
+                    result_waits.exists(counter_id) ? result_waits[counter_id] : -1));
     expect_response(status_id, RESP_OKAY, "STATUS read behind the pll_reset write");
     check(result_data.exists(status_id) && result_data[status_id][0] == 0, "core_ready still 1 after pll_reset was set");
 
@@ -2000,6 +2032,7 @@ module tcp_splice_tb;
     expect_section();
     counter_section();
 
+    ready_after_pll_reset();
     relock_in_command();
   endtask
 
