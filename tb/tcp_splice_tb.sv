@@ -1612,6 +1612,75 @@ module tcp_splice_tb;
              carried, ended, missed);
   endtask
 
+  // A one-beat frame that is not TCP, to make counter 0 count. A group number other than 0 skips
+  // the data and status check at egress, so only latency and framing are checked for it.
+  task automatic queue_counted_frame();
+    header_t header;
+    header.id = next_header_id++;
+    header.beats = 1;
+    for (int beat = 0; beat < 4; beat++) begin
+      header.data[beat] = '0;
+      header.keep[beat] = beat == 0 ? '1 : '0;
+    end
+    header.gap = 0;
+    header.other_tuser = 0;
+    header.idle = 0;
+    header.tuser = '0;
+    header.egress_beats = 1;
+    header.expected = '0;
+    header.expected_tuser = '0;
+    header.group = 255;
+    if (!group_count.exists(255))
+      group_count[255] = 0;
+    header.group_index = group_count[255]++;
+    header.pair = 0;
+    header.tcp_offset = 0;
+    jobs.push_back(header);
+  endtask
+
+  // core_rst_n swept over the wait states of a CNT0_LO read. The read ends with ERROR, or, when
+  // its acknowledge arrives at the edge where the port first sees the reset, with OKAY. It is
+  // then ordered before the reset and must return the count from before the fall.
+  task automatic core_reset_in_counter_read();
+    int id;
+    int resp;
+    int waits;
+    int ended_okay;
+    logic [47:0] counted;
+
+    ended_okay = 0;
+    for (int trial = 0; trial < 27; trial++) begin
+      real offset;
+      string what;
+      offset = 2.0 + 0.3 * trial;
+      what = $sformatf("CNT0_LO read, core_rst_n falls %0.2f ns after its address phase", offset);
+      queue_counted_frame();
+      wait_headers_done();
+      read_counter(0, counted, resp, waits);
+      check(resp == RESP_OKAY && counted != 0, $sformatf("%s: counter 0 reads %0d before the reset", what, counted));
+
+      id = ahb_post(A_COUNTER, 0, 0);
+      wait_address(id);
+      check(address_time[id] + offset > $realtime, $sformatf("%s: core reset point already passed", what));
+      #(address_time[id] + offset - $realtime);
+      core_rst_n = 0;
+      #3.0;
+      core_rst_n = 1;
+      ahb_wait(id);
+      if (result_resp[id] == RESP_OKAY) begin
+        ended_okay++;
+        check(result_data[id] == counted[31:0],
+              $sformatf("%s: ends OKAY with %08x, the count before the fall was %08x", what, result_data[id],
+                        counted[31:0]));
+      end else begin
+        check(result_resp[id] == RESP_ERROR, $sformatf("%s: response %0d", what, result_resp[id]));
+      end
+      wait_core_ready();
+      take_table_cleared(what);
+    end
+    $display("CNT0_LO reads met by a core reset in their wait states: %0d of 27 ended OKAY", ended_okay);
+  endtask
+
   task automatic run_core_reset();
     int count;
     int extra;
@@ -1655,6 +1724,7 @@ module tcp_splice_tb;
 
     enter_bypass();
     core_reset_in_command();
+    core_reset_in_counter_read();
   endtask
 
   // fabric reset in mid-traffic, then in every cycle of an install
