@@ -1556,6 +1556,7 @@ module tcp_splice_tb;
       int op;
       real offset;
       string what;
+      string holder;
       op = (trial % 3 == 2) ? 2 : 1;
       offset = 0.15 + 0.77 * trial;
       what = $sformatf("op %0d, core_rst_n falls %0.2f ns after the CMD data phase", op, offset);
@@ -1597,16 +1598,19 @@ module tcp_splice_tb;
       wait_core_ready();
       wait_not_busy();
       take_table_cleared(what);
-      if (op == 1)
+      if (op == 1) begin
         get_pair(pair, got);
-      else
+        holder = "pair";
+      end else begin
         get_readback(got);
+        holder = "READBACK";
+      end
       want = (busy == (op == 1)) ? record : cleared_record(record);
       if (got != want)
         missed++;
       check(got == want,
             $sformatf("%s, cmd_busy %0d at the first STATUS read after it: %s C %08x A %08x, expected C %08x A %08x",
-                      what, busy, op == 1 ? "pair" : "READBACK", got[287:256], got[31:0], want[287:256], want[31:0]));
+                      what, busy, holder, got[287:256], got[31:0], want[287:256], want[31:0]));
     end
     $display("commands met by a core reset: %0d in progress, %0d ended before it, %0d with the wrong outcome",
              carried, ended, missed);
