@@ -1642,21 +1642,35 @@ module tcp_splice_tb;
     jobs.push_back(header);
   endtask
 
-  // core_rst_n swept over the wait states of a CNT0_LO read. The read ends with ERROR, or, when
-  // its acknowledge arrives at the edge where the port first sees the reset, with OKAY. It is
-  // then ordered before the reset and must return the count from before the fall.
+  function automatic string response_name(input int resp);
+    return resp == RESP_OKAY ? "OKAY" : resp == RESP_ERROR ? "ERROR" : "none";
+  endfunction
+
+  // core_rst_n swept over a CNT0_LO read, 50 ps off every clock edge so that no fall races one.
+  // A STATUS read would first show core_ready = 0 at the fabric edge after the fall. If that edge
+  // is no later than the one ending the read's last wait state, the read must end with ERROR
+  // there. Otherwise it must end OKAY after the wait states of the undisturbed read just before,
+  // with the count from before the fall. Both clocks keep a fixed phase in this run, so the
+  // undisturbed read's wait states hold for the swept one.
   task automatic core_reset_in_counter_read();
     int id;
     int resp;
     int waits;
     int ended_okay;
+    int ended_error;
+    int falls_before;
+    logic [31:0] high;
     logic [47:0] counted;
 
     ended_okay = 0;
-    for (int trial = 0; trial < 27; trial++) begin
+    ended_error = 0;
+    falls_before = 0;
+    for (int trial = 0; trial < 34; trial++) begin
       real offset;
+      realtime last_wait_end;
+      realtime first_seen;
       string what;
-      offset = 2.0 + 0.3 * trial;
+      offset = 2.05 + 0.3 * trial;
       what = $sformatf("CNT0_LO read, core_rst_n falls %0.2f ns after its address phase", offset);
       queue_counted_frame();
       wait_headers_done();
@@ -1671,18 +1685,37 @@ module tcp_splice_tb;
       #3.0;
       core_rst_n = 1;
       ahb_wait(id);
-      if (result_resp[id] == RESP_OKAY) begin
-        ended_okay++;
-        check(result_data[id] == counted[31:0],
-              $sformatf("%s: ends OKAY with %08x, the count before the fall was %08x", what, result_data[id],
-                        counted[31:0]));
+
+      // expected outcome from the two edges
+      last_wait_end = address_time[id] + 2.0 * waits;
+      first_seen = address_time[id] + 2.0 * $ceil(offset / 2.0);
+      if (first_seen <= last_wait_end) begin
+        check(result_resp[id] == RESP_ERROR && result_data[id] == 0,
+              $sformatf("%s, STATUS shows core_ready 0 from %0.1f ns, last wait state ends %0.1f ns: %s with %08x, expected ERROR",
+                        what, first_seen - address_time[id], last_wait_end - address_time[id], response_name(result_resp[id]),
+                        result_data[id]));
+        check(result_waits[id] == int'((first_seen - address_time[id]) / 2.0),
+              $sformatf("%s: ERROR after %0d wait states, expected %0d", what, result_waits[id],
+                        int'((first_seen - address_time[id]) / 2.0)));
+        falls_before++;
       end else begin
-        check(result_resp[id] == RESP_ERROR, $sformatf("%s: response %0d", what, result_resp[id]));
+        check(result_resp[id] == RESP_OKAY && result_data[id] == counted[31:0],
+              $sformatf("%s, after its last wait state: %s with %08x, expected OKAY with %08x", what,
+                        response_name(result_resp[id]), result_data[id], counted[31:0]));
+        check(result_waits[id] == waits,
+              $sformatf("%s: %0d wait states, %0d without the reset", what, result_waits[id], waits));
       end
+      ended_okay += result_resp[id] == RESP_OKAY;
+      ended_error += result_resp[id] == RESP_ERROR;
+      read_okay(A_COUNTER + 12'd4, high);
+      check(high[15:0] == counted[47:32], $sformatf("%s: CNT0_HI %04x, expected %04x", what, high[15:0], counted[47:32]));
+
       wait_core_ready();
       take_table_cleared(what);
     end
-    $display("CNT0_LO reads met by a core reset in their wait states: %0d of 27 ended OKAY", ended_okay);
+    check(falls_before != 0 && falls_before != 34, "core reset sweep of CNT0_LO reaches only one side of the last wait state");
+    $display("CNT0_LO reads met by a core reset: %0d of 34 falls seen before the last wait state ended, %0d reads ended with ERROR, %0d OKAY",
+             falls_before, ended_error, ended_okay);
   endtask
 
   task automatic run_core_reset();
