@@ -1866,6 +1866,29 @@ module tcp_splice_tb;
              what, applied, untouched, changed);
   endtask
 
+  // CNT0_LO and CNT1_LO read in turn after three frames that are not TCP, which count in event 0
+  // and never in event 1. With a core clock slower than the acknowledge crossing (100 MHz here),
+  // a snapshot that is not held from its capture cycle on returns the counter of the read before.
+  task automatic counters_in_turn(input string what);
+    int resp;
+    int waits;
+    logic [47:0] value;
+
+    for (int frame = 0; frame < 3; frame++)
+      queue_counted_frame();
+    wait_headers_done();
+    for (int read = 0; read < 4; read++) begin
+      int index;
+      logic [47:0] want;
+      index = read % 2;
+      want = index == 0 ? 48'd3 : 48'd0;
+      read_counter(index, value, resp, waits);
+      check(resp == RESP_OKAY && value == want,
+            $sformatf("%s: CNT%0d_LO read %0d: %s with counter %0d, expected OKAY with %0d", what, index, read,
+                      response_name(resp), value, want));
+    end
+  endtask
+
   task automatic run_fabric_reset();
     int count;
     int extra;
@@ -1966,6 +1989,7 @@ module tcp_splice_tb;
     legal_pll_program(1, 3);
     wait_core_ready();
     take_table_cleared("after the change to div 1");
+    counters_in_turn("core clock 100 MHz");
     fabric_reset_in_command("core clock 100 MHz", 0.1, 4.1, 8);
     enter_bypass();
     fabric_reset_in_command("PLL bypass", -0.35, 0.21, 20);
