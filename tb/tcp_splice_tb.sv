@@ -712,6 +712,13 @@ module tcp_splice_tb;
   always @(posedge fabric_clk)
     fabric_cycle++;
 
+  // the fabric edge that sampled each transfer's address
+  realtime address_time [int];
+
+  always @(posedge fabric_clk)
+    if (fabric_rst_n && data_phase_valid && ahb_hsel && ahb_htrans[1] && ahb_hready)
+      address_time[data_phase.id] = $realtime;
+
   function automatic void ahb_abort();
     if (data_phase_valid) begin
       result_resp[data_phase.id] = RESP_ABORTED;
@@ -1372,6 +1379,70 @@ module tcp_splice_tb;
     return {14'd0, 2'(op), 5'd0, 11'(pair)};
   endfunction
 
+  // whole records as {C, B, A}, in the word order of STAGE and READBACK
+  function automatic logic [287:0] seeded_record(input int seed);
+    logic [287:0] record;
+    for (int word = 0; word < 8; word++)
+      record[32 * word +: 32] = {8'(seed), 8'(word), 16'(seed * 97 + word)};
+    record[287:256] = {1'b1, 10'(seed), 21'h03_3377};
+    return record;
+  endfunction
+
+  function automatic logic [287:0] cleared_record(input logic [287:0] record);
+    return {32'd0, record[255:0]};
+  endfunction
+
+  task automatic stage_words(input logic [287:0] record);
+    stage_record(record[127:0], record[255:128], record[287:256]);
+  endtask
+
+  // Install and read-back with no time limit, because these also run on a 100 MHz core clock.
+  task automatic put_pair(input int pair, input logic [287:0] record);
+    int resp;
+    stage_words(record);
+    ahb_write(A_CMD, command_word(1, pair), resp);
+    check(resp == RESP_OKAY, $sformatf("install of pair %03x: response %0d", pair, resp));
+    wait_not_busy();
+  endtask
+
+  task automatic get_readback(output logic [287:0] record);
+    logic [127:0] a;
+    logic [127:0] b;
+    logic [31:0] c;
+    read_readback(a, b, c);
+    record = {c, b, a};
+  endtask
+
+  task automatic get_pair(input int pair, output logic [287:0] record);
+    int resp;
+    ahb_write(A_CMD, command_word(2, pair), resp);
+    check(resp == RESP_OKAY, $sformatf("read-back of pair %03x: response %0d", pair, resp));
+    wait_not_busy();
+    get_readback(record);
+  endtask
+
+  task automatic wait_address(input int id);
+    realtime start;
+    start = $realtime;
+    while (!address_time.exists(id) && !result_done[id] && $realtime - start < 500.0)
+      @(negedge fabric_clk);
+    check(address_time.exists(id), $sformatf("AHB transfer %0d never reached its address phase", id));
+  endtask
+
+  // Switch while test_clk is low, so the clock mux makes no runt pulse. test_pll_bypass may only
+  // change while core_rst_n is low.
+  task automatic enter_bypass();
+    core_rst_n = 0;
+    #20.0;
+    @(negedge test_clk);
+    #0.1;
+    test_pll_bypass = 1;
+    #20.0;
+    core_rst_n = 1;
+    wait_core_ready();
+    take_table_cleared("after the change to PLL bypass");
+  endtask
+
   // core reset cutting traffic between the two beats of a header
   task automatic run_reset_sections(input bit bypass);
     int count;
@@ -1458,6 +1529,195 @@ module tcp_splice_tb;
     check_period(period_ns);
   endtask
 
+  // A core_rst_n pulse swept over the 30 ns after a command, with STATUS read in every transfer
+  // behind it. The first STATUS read whose address phase comes after the fall decides: with
+  // cmd_busy 1 the command is carried out after the clear, with cmd_busy 0 it had ended before.
+  task automatic core_reset_in_command();
+    int pair;
+    int command_id;
+    int status_ids [20];
+    int first;
+    int carried;
+    int ended;
+    int missed;
+    bit busy;
+    logic [31:0] status;
+    logic [287:0] record;
+    logic [287:0] got;
+    logic [287:0] want;
+    realtime data_end;
+    realtime fall;
+
+    pair = 12'h35A;
+    carried = 0;
+    ended = 0;
+    missed = 0;
+    for (int trial = 0; trial < 39; trial++) begin
+      int op;
+      real offset;
+      string what;
+      string holder;
+      op = (trial % 3 == 2) ? 2 : 1;
+      offset = 0.15 + 0.77 * trial;
+      what = $sformatf("op %0d, core_rst_n falls %0.2f ns after the CMD data phase", op, offset);
+      record = seeded_record(300 + trial);
+      if (op == 2)
+        put_pair(pair, record);
+      else
+        stage_words(record);
+
+      command_id = ahb_post(A_CMD, 1, command_word(op, pair));
+      foreach (status_ids[index])
+        status_ids[index] = ahb_post(A_STATUS, 0, 0);
+      wait_address(command_id);
+      data_end = address_time[command_id] + 4.0;
+      check(data_end + offset > $realtime, $sformatf("%s: core reset point already passed", what));
+      #(data_end + offset - $realtime);
+      fall = $realtime;
+      core_rst_n = 0;
+      #(2.0 + (trial % 5));
+      core_rst_n = 1;
+      ahb_wait(status_ids[19]);
+      check(result_resp[command_id] == RESP_OKAY && result_waits[command_id] == 1,
+            $sformatf("%s: CMD response %0d after %0d wait states", what, result_resp[command_id],
+                      result_waits[command_id]));
+
+      first = -1;
+      foreach (status_ids[index])
+        if (first < 0 && address_time.exists(status_ids[index]) && address_time[status_ids[index]] > fall)
+          first = index;
+      check(first >= 0, $sformatf("%s: no STATUS read after the fall", what));
+      status = first >= 0 ? result_data[status_ids[first]] : 32'h0;
+      busy = status[3];
+      check(!status[0], $sformatf("%s: first STATUS read after the fall shows core_ready 1", what));
+      if (busy)
+        carried++;
+      else
+        ended++;
+
+      wait_core_ready();
+      wait_not_busy();
+      take_table_cleared(what);
+      if (op == 1) begin
+        get_pair(pair, got);
+        holder = "pair";
+      end else begin
+        get_readback(got);
+        holder = "READBACK";
+      end
+      want = (busy == (op == 1)) ? record : cleared_record(record);
+      if (got != want)
+        missed++;
+      check(got == want,
+            $sformatf("%s, cmd_busy %0d at the first STATUS read after it: %s C %08x A %08x, expected C %08x A %08x",
+                      what, busy, holder, got[287:256], got[31:0], want[287:256], want[31:0]));
+    end
+    $display("commands met by a core reset: %0d in progress, %0d ended before it, %0d with the wrong outcome",
+             carried, ended, missed);
+  endtask
+
+  // A one-beat frame that is not TCP, to make counter 0 count. A group number other than 0 skips
+  // the data and status check at egress, so only latency and framing are checked for it.
+  task automatic queue_counted_frame();
+    header_t header;
+    header.id = next_header_id++;
+    header.beats = 1;
+    for (int beat = 0; beat < 4; beat++) begin
+      header.data[beat] = '0;
+      header.keep[beat] = beat == 0 ? '1 : '0;
+    end
+    header.gap = 0;
+    header.other_tuser = 0;
+    header.idle = 0;
+    header.tuser = '0;
+    header.egress_beats = 1;
+    header.expected = '0;
+    header.expected_tuser = '0;
+    header.group = 255;
+    if (!group_count.exists(255))
+      group_count[255] = 0;
+    header.group_index = group_count[255]++;
+    header.pair = 0;
+    header.tcp_offset = 0;
+    jobs.push_back(header);
+  endtask
+
+  function automatic string response_name(input int resp);
+    return resp == RESP_OKAY ? "OKAY" : resp == RESP_ERROR ? "ERROR" : "none";
+  endfunction
+
+  // core_rst_n swept over a CNT0_LO read, 50 ps off every clock edge so that no fall races one.
+  // A STATUS read would first show core_ready = 0 at the fabric edge after the fall. If that edge
+  // is no later than the one ending the read's last wait state, the read must end with ERROR
+  // there. Otherwise it must end OKAY after the wait states of the undisturbed read just before,
+  // with the count from before the fall. Both clocks keep a fixed phase in this run, so the
+  // undisturbed read's wait states hold for the swept one.
+  task automatic core_reset_in_counter_read();
+    int id;
+    int resp;
+    int waits;
+    int ended_okay;
+    int ended_error;
+    int falls_before;
+    logic [31:0] high;
+    logic [47:0] counted;
+
+    ended_okay = 0;
+    ended_error = 0;
+    falls_before = 0;
+    for (int trial = 0; trial < 34; trial++) begin
+      real offset;
+      realtime last_wait_end;
+      realtime first_seen;
+      string what;
+      offset = 2.05 + 0.3 * trial;
+      what = $sformatf("CNT0_LO read, core_rst_n falls %0.2f ns after its address phase", offset);
+      queue_counted_frame();
+      wait_headers_done();
+      read_counter(0, counted, resp, waits);
+      check(resp == RESP_OKAY && counted != 0, $sformatf("%s: counter 0 reads %0d before the reset", what, counted));
+
+      id = ahb_post(A_COUNTER, 0, 0);
+      wait_address(id);
+      check(address_time[id] + offset > $realtime, $sformatf("%s: core reset point already passed", what));
+      #(address_time[id] + offset - $realtime);
+      core_rst_n = 0;
+      #3.0;
+      core_rst_n = 1;
+      ahb_wait(id);
+
+      // expected outcome from the two edges
+      last_wait_end = address_time[id] + 2.0 * waits;
+      first_seen = address_time[id] + 2.0 * $ceil(offset / 2.0);
+      if (first_seen <= last_wait_end) begin
+        check(result_resp[id] == RESP_ERROR && result_data[id] == 0,
+              $sformatf("%s, STATUS shows core_ready 0 from %0.1f ns, last wait state ends %0.1f ns: %s with %08x, expected ERROR",
+                        what, first_seen - address_time[id], last_wait_end - address_time[id], response_name(result_resp[id]),
+                        result_data[id]));
+        check(result_waits[id] == int'((first_seen - address_time[id]) / 2.0),
+              $sformatf("%s: ERROR after %0d wait states, expected %0d", what, result_waits[id],
+                        int'((first_seen - address_time[id]) / 2.0)));
+        falls_before++;
+      end else begin
+        check(result_resp[id] == RESP_OKAY && result_data[id] == counted[31:0],
+              $sformatf("%s, after its last wait state: %s with %08x, expected OKAY with %08x", what,
+                        response_name(result_resp[id]), result_data[id], counted[31:0]));
+        check(result_waits[id] == waits,
+              $sformatf("%s: %0d wait states, %0d without the reset", what, result_waits[id], waits));
+      end
+      ended_okay += result_resp[id] == RESP_OKAY;
+      ended_error += result_resp[id] == RESP_ERROR;
+      read_okay(A_COUNTER + 12'd4, high);
+      check(high[15:0] == counted[47:32], $sformatf("%s: CNT0_HI %04x, expected %04x", what, high[15:0], counted[47:32]));
+
+      wait_core_ready();
+      take_table_cleared(what);
+    end
+    check(falls_before != 0 && falls_before != 34, "core reset sweep of CNT0_LO reaches only one side of the last wait state");
+    $display("CNT0_LO reads met by a core reset: %0d of 34 falls seen before the last wait state ended, %0d reads ended with ERROR, %0d OKAY",
+             falls_before, ended_error, ended_okay);
+  endtask
+
   task automatic run_core_reset();
     int count;
     int extra;
@@ -1498,6 +1758,10 @@ module tcp_splice_tb;
     run_headers();
     expect_section();
     counter_section();
+
+    enter_bypass();
+    core_reset_in_command();
+    core_reset_in_counter_read();
   endtask
 
   // fabric reset in mid-traffic, then in every cycle of an install
@@ -1531,6 +1795,98 @@ module tcp_splice_tb;
       4, 8: check(value == 0, $sformatf("%s: first access %0d reads %08x, expected 0", what, kind, value));
       default: ;
     endcase
+  endtask
+
+  // Fabric reset around the edge that raises a command's request (E1, two edges after the CMD
+  // address). The core may still take that request, and must then use the staged operation and
+  // pair, so no pair other than the commanded one may change.
+  task automatic fabric_reset_in_command(input string what, input real first_offset, input real step,
+                                         input int points);
+    int pairs [3];
+    logic [287:0] kept [3];
+    logic [287:0] staged;
+    logic [287:0] got;
+    int id;
+    int applied;
+    int untouched;
+    int changed;
+    realtime request_edge;
+
+    pairs = '{0, 12'h2B5, 12'h008};
+    for (int index = 0; index < 3; index++) begin
+      kept[index] = seeded_record(20 + index);
+      put_pair(pairs[index], kept[index]);
+    end
+    applied = 0;
+    untouched = 0;
+    changed = 0;
+
+    for (int point = 0; point < points; point++) begin
+      for (int op = 1; op <= 2; op++) begin
+        real offset;
+        string trial;
+        offset = first_offset + step * point;
+        trial = $sformatf("%s, op %0d, fabric_rst_n falls %0.2f ns after the request edge", what, op, offset);
+        staged = seeded_record(100 + 2 * point + op);
+        stage_words(staged);
+        id = ahb_post(A_CMD, 1, command_word(op, pairs[1]));
+        wait_address(id);
+        request_edge = address_time[id] + 2.0;
+        check(request_edge + offset > $realtime, $sformatf("%s: fabric reset point already passed", trial));
+        #(request_edge + offset - $realtime);
+        fabric_reset_pulse(3.0 + (point % 9));
+        wait_not_busy();
+        check_register(A_CMD, 0, trial);
+        if (op == 2) begin
+          get_readback(got);
+          check(got == 0, $sformatf("%s: READBACK C %08x, expected 0", trial, got[287:256]));
+        end
+
+        // every pair keeps its record, except that an install may have reached the commanded one
+        for (int index = 0; index < 3; index++) begin
+          get_pair(pairs[index], got);
+          if (index == 1 && op == 1 && got == staged) begin
+            applied++;
+          end else begin
+            if (index == 1 && op == 1)
+              untouched++;
+            if (got != kept[index])
+              changed++;
+            check(got == kept[index],
+                  $sformatf("%s: pair %03x holds C %08x A %08x, expected C %08x A %08x%s", trial, pairs[index],
+                            got[287:256], got[31:0], kept[index][287:256], kept[index][31:0],
+                            got == staged ? " (the staged record)" : ""));
+          end
+          if (got != kept[index])
+            put_pair(pairs[index], kept[index]);
+        end
+      end
+    end
+    $display("%s: installs cut at the request edge: %0d applied, %0d never started, %0d records changed wrongly",
+             what, applied, untouched, changed);
+  endtask
+
+  // CNT0_LO and CNT1_LO read in turn after three frames that are not TCP, which count in event 0
+  // and never in event 1. With a core clock slower than the acknowledge crossing (100 MHz here),
+  // a snapshot that is not held from its capture cycle on returns the counter of the read before.
+  task automatic counters_in_turn(input string what);
+    int resp;
+    int waits;
+    logic [47:0] value;
+
+    for (int frame = 0; frame < 3; frame++)
+      queue_counted_frame();
+    wait_headers_done();
+    for (int read = 0; read < 4; read++) begin
+      int index;
+      logic [47:0] want;
+      index = read % 2;
+      want = index == 0 ? 48'd3 : 48'd0;
+      read_counter(index, value, resp, waits);
+      check(resp == RESP_OKAY && value == want,
+            $sformatf("%s: CNT%0d_LO read %0d: %s with counter %0d, expected OKAY with %0d", what, index, read,
+                      response_name(resp), value, want));
+    end
   endtask
 
   task automatic run_fabric_reset();
@@ -1628,6 +1984,97 @@ module tcp_splice_tb;
     end
     $display("installs cut by a fabric reset: %0d applied, %0d never started", took_new, kept_old);
     counter_section();
+
+    // fabric reset at the request edge, on a 100 MHz core clock and then in PLL bypass
+    legal_pll_program(1, 3);
+    wait_core_ready();
+    take_table_cleared("after the change to div 1");
+    counters_in_turn("core clock 100 MHz");
+    fabric_reset_in_command("core clock 100 MHz", 0.1, 4.1, 8);
+    enter_bypass();
+    fabric_reset_in_command("PLL bypass", -0.35, 0.21, 20);
+  endtask
+
+  // An install followed one to six fabric cycles later by the write that sets pll_reset, and a
+  // STATUS read right behind that write. With cmd_busy 1 there, the pair holds the install after
+  // the relock and its table clear.
+  task automatic relock_in_command();
+    int pair;
+    int command_id;
+    int pll_id;
+    int status_id;
+    int id;
+    int carried;
+    int missed;
+    bit busy;
+    logic [31:0] pll_value;
+    logic [31:0] status;
+    logic [287:0] record;
+    logic [287:0] got;
+    logic [287:0] want;
+
+    pair = 12'h1C6;
+    carried = 0;
+    missed = 0;
+    read_okay(A_PLL, pll_value);
+    for (int delay = 1; delay <= 6; delay++) begin
+      string what;
+      what = $sformatf("install, pll_reset set %0d fabric cycles after the CMD", delay);
+      record = seeded_record(400 + delay);
+      stage_words(record);
+      command_id = ahb_post(A_CMD, 1, command_word(1, pair));
+      for (int spacer = 1; spacer < delay; spacer++)
+        id = ahb_post(A_ID, 0, 0);
+      pll_id = ahb_post(A_PLL, 1, pll_value | 32'h1);
+      status_id = ahb_post(A_STATUS, 0, 0);
+      expect_response(command_id, RESP_OKAY, {what, ", CMD write"});
+      expect_response(pll_id, RESP_OKAY, {what, ", PLL_CTRL write"});
+      expect_response(status_id, RESP_OKAY, {what, ", STATUS read"});
+      status = result_data.exists(status_id) ? result_data[status_id] : 32'h0;
+      busy = status[3];
+      check(!status[0], $sformatf("%s: STATUS right after the PLL_CTRL write shows core_ready 1", what));
+
+      write_okay(A_PLL, pll_value);
+      wait_core_ready();
+      wait_not_busy();
+      take_table_cleared(what);
+      get_pair(pair, got);
+      want = busy ? record : cleared_record(record);
+      carried += busy;
+      missed += got != want;
+      check(got == want, $sformatf("%s, cmd_busy %0d right after it: pair C %08x A %08x, expected C %08x A %08x",
+                                   what, busy, got[287:256], got[31:0], want[287:256], want[31:0]));
+    end
+    $display("installs met by a PLL relock: %0d of 6 in progress, %0d with the wrong outcome", carried, missed);
+  endtask
+
+  // STATUS and CMD in the transfer right after the write that sets pll_reset
+  task automatic ready_after_pll_reset();
+    int pll_id;
+    int status_id;
+    int command_id;
+    logic [31:0] pll_value;
+
+    read_okay(A_PLL, pll_value);
+    pll_id = ahb_post(A_PLL, 1, pll_value | 32'h1);
+    status_id = ahb_post(A_STATUS, 0, 0);
+    expect_response(pll_id, RESP_OKAY, "PLL_CTRL write that sets pll_reset");
+    expect_response(status_id, RESP_OKAY, "STATUS read right after the write that sets pll_reset");
+    check(result_data.exists(status_id) && result_data[status_id][0] == 0,
+          "STATUS read right after the write that sets pll_reset shows core_ready 1");
+    write_okay(A_PLL, pll_value);
+    wait_core_ready();
+    take_table_cleared("after the relock for the STATUS read");
+
+    pll_id = ahb_post(A_PLL, 1, pll_value | 32'h1);
+    command_id = ahb_post(A_CMD, 1, command_word(1, 16'h0C3));
+    expect_response(pll_id, RESP_OKAY, "PLL_CTRL write that sets pll_reset");
+    expect_response(command_id, RESP_ERROR, "CMD write right after the write that sets pll_reset");
+    check_status("after the CMD write behind pll_reset", 0, 0);
+    write_okay(A_PLL, pll_value);
+    wait_core_ready();
+    wait_not_busy();
+    take_table_cleared("after the relock for the CMD write");
   endtask
 
   // PLL relock by its reset bit and by core_rst_n
@@ -1653,6 +2100,9 @@ module tcp_splice_tb;
     status_id = ahb_post(A_STATUS, 0, 0);
     expect_response(id, RESP_OKAY, "PLL_CTRL write setting pll_reset");
     expect_response(counter_id, RESP_ERROR, "CNT0_LO read behind the pll_reset write");
+    check(result_waits.exists(counter_id) && result_waits[counter_id] == 0,
+          $sformatf("CNT0_LO read right after the pll_reset write: %0d wait states before its ERROR",
+                    result_waits.exists(counter_id) ? result_waits[counter_id] : -1));
     expect_response(status_id, RESP_OKAY, "STATUS read behind the pll_reset write");
     check(result_data.exists(status_id) && result_data[status_id][0] == 0, "core_ready still 1 after pll_reset was set");
 
@@ -1712,6 +2162,9 @@ module tcp_splice_tb;
     run_headers();
     expect_section();
     counter_section();
+
+    ready_after_pll_reset();
+    relock_in_command();
   endtask
 
   // register port transfers, responses and read-backs under load
