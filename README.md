@@ -180,9 +180,11 @@ The clock figures are those of the clock tree stage's own report, on its M5 esti
 clock wires. `make check-clock-tree` estimates them with the platform's resistance and on run
 route9's tree reads insertion 588.7 ps at SS, port registers up to 44.5 ps from the mean (1,555
 registers by its own count; fails, route8: 30.3 ps) and a least SRAM lead of 45.6 ps. The
-sign-off's own port skew item passes (core_clk 16.3 ps at SS, limit 50 ps). The two surviving
-mutants, in the option locator's walk and the register port's snapshot load, are the two
-described for run src4 (`runs/src4-sources.rst`). What is closed and what is open is listed in `runs/README.rst` and in
+sign-off's own port skew item passes (core_clk 16.3 ps at SS, limit 50 ps). One mutant
+survives, in the option locator's walk, as described for run src4 (`runs/src4-sources.rst`).
+The other survivor of run src4, the register port's snapshot load, is caught since the
+`fabric_reset` run reads two counters in turn on the 100 MHz core clock (sign-off of the sources
+on commit 0f672eb: 29 of 30 caught over all modules, 20 of 20 in control logic). What is closed and what is open is listed in `runs/README.rst` and in
 the review table.
 
 ## Tools
