@@ -91,10 +91,14 @@ First review
        core has already seen the request. The core writes a zero record into pair 0, and a
        later request takes the stale acknowledge as its own.
      - high
-     - The staging registers have no reset. The core copies the staging record when it
-       accepts a command and always finishes it. After a fabric reset no request is raised
-       until the wait of R2-5 has ended (plan, Register port and crossings).
-     - ``fabric_reset``, a fabric reset at every step of an install (passes in run bench2)
+     - The staging registers, the command's operation and its pair have no reset, so a
+       request the core still takes after a fabric reset carries the staged command (CMD
+       reads 0 after the reset all the same). The core copies them when it accepts a command
+       and always finishes it. After a fabric reset no request is raised until the wait of
+       R2-5 has ended (plan, Register port and crossings).
+     - ``fabric_reset``, a fabric reset at every step of an install, and at swept points
+       around the request edge of installs and read-backs at 1 GHz and 100 MHz, checking
+       that no pair but the commanded one changes (passes on commit 0f672eb)
    * - DR-5
      - An install accepted shortly after a core reset lands in the 256-cycle table clear. The
        clear then overwrites its C word with valid 0, or both write one macro at one edge.
@@ -103,7 +107,10 @@ First review
        with ERROR while ``core_ready`` is 0. A command in progress when the reset starts is
        carried out after the clear (plan, Table clear, and interface, Where requests meet).
      - ``core_reset`` and ``bypass``, installs during the reset, during the clear and in
-       progress at the reset (passes in run bench2)
+       progress at the reset (passes in run bench2); ``core_reset`` and ``pll_relock``, core
+       resets swept over 30 ns after installs and read-backs and PLL relocks one to six
+       cycles after an install, each command that STATUS shows busy carried out after the
+       clear (passes on commit 0f672eb)
    * - DR-6
      - Software sets the PLL reset bit, the core goes into reset for the relock, and a counter
        read or a CMD write then holds ``ahb_hreadyout`` low for good. The write that releases
