@@ -47,10 +47,12 @@ detailed_route -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 1
 
 # Antennas
 # The kit states no antenna rules, so a violation here means a changed technology file.
-tee -variable ::antenna_messages -quiet {check_antennas -report_file $report_dir/5_2_route_antennas.txt}
+# tee runs its command as written, so the report path is substituted here.
+tee -variable ::antenna_messages -quiet [list check_antennas -report_file $report_dir/5_2_route_antennas.txt]
 puts $::antenna_messages
-set antenna_nets 0
-regexp {violating nets:\s*(\d+)} $::antenna_messages -> antenna_nets
+if {![regexp {Found (\d+) net violations} $::antenna_messages -> antenna_nets]} {
+    utl::error FLW 195 "check_antennas printed no count of violating nets"
+}
 
 # Violations
 # Each marker in the router's report starts with its type.
