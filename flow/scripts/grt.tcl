@@ -42,6 +42,22 @@ close $handle
 # setup repair had not ended in 40 minutes (runs route2 and route3), so the repair runs only on a
 # route that overflows little.
 if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLOW)} {
+    # Nets into the shift hold stage's delay cells
+    # The repairs cannot put a buffer ahead of a dont_touch load, and the fanout repair stopped
+    # on one (run route16: RSZ-3006 on net20723, a scan chain link with more than 24 loads
+    # ahead of scan_delay33413). Those nets stay as they are until the repairs end.
+    set held_nets {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch] || ![string match HB4xp67* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    utl::info FLW 196 "[llength $held_nets] nets into delay cells held through the repairs"
     global_route -start_incremental
     estimate_parasitics -placement
     # Electrical repair on the placement's estimate
@@ -98,6 +114,9 @@ if {$first_overflow ne "unknown" && $first_overflow <= $::env(GRT_REPAIR_OVERFLO
     detailed_placement
     set repaired_overflow [route_overflow {global_route -end_incremental -allow_congestion}]
     utl::info FLW 103 "repair on the global route done, overflow $repaired_overflow after the incremental route"
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
 } else {
     set repaired_overflow "not repaired"
     utl::warn FLW 104 "global route overflow $first_overflow over $::env(GRT_REPAIR_OVERFLOW): no repair on its parasitics"
