@@ -343,8 +343,8 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
    * - route15
      - route14's databases to the clock tree, then the flow of commit 9185328 by ``make``:
        wire capacitance calibrated to the extraction at global route, scan port hold margin,
-       up to 24 detailed route iterations; the detailed route had not ended when the record
-       was written
+       up to 24 detailed route iterations; the machine was replaced before the detailed
+       route ended, and the run's folder was lost
      - -32.4 (global route, calibrated estimate)
      - -43.1
      - -11.0

@@ -110,18 +110,19 @@ most there (30 of route14's 111 first markers in x 160 to 180 um, y 120 to 140 u
 a fifth of M4 to M6 free there made the first route overflow 1,409 (above). Run mouthtrial
 (``runs/mouthtrial.rst``) places the design again with partial blockages at the three mouths
 and takes the mouths' overflow in the global route of the placed design from 20 to 7; that
-change is in the flow since commit 8c8c1e9 and has not yet run through the later stages. A
-second cause is possible at the C channel: the C band's second M5 strap pair (``pdn.tcl``)
-falls 0.25 to 0.56 um inside bank 0's C macro edge (x 164.40 and 164.59 um) and 0.19 to 0.50 um
-inside bank 2's (x 175.20 and 175.39 um), right beside the macros' M4 pins (x 164.936 to
-164.960 um and 175.014 to 175.038 um), with the pair's M7 straps above them. Route14's 68 last
-markers lay on M4 to M6 at bank 0's pin edge, over rows of its read data pins (``rd_out``,
-y 119.95 to 136.3 um). Moving that pair off the pin edges needs a new grid and a new build, and
-is not done.
+change is in the flow since commit 8c8c1e9 and has not yet run through the later stages. An M5
+strap pair of the regular grid falls 0.25 to 0.56 um inside bank 0's C macro edge (x 164.40 and
+164.59 um) and 0.19 to 0.50 um inside bank 2's (x 175.20 and 175.39 um), right beside the
+macros' M4 pins (x 164.936 to 164.960 um and 175.014 to 175.038 um), and route14's 68 last
+markers lay on M4 to M6 at bank 0's pin edge. The C band's second strap pair stands at x 161.7,
+167.1, 172.5 and 177.9 um, clear of both edges (read on run route16's grid, ``2_4_pdn.odb``).
+The south tier's C macros have the same straps at the same pin edges and few markers, so the
+straps are not taken for the cause.
 
 Not checked
 -----------
 
-* The detailed route's end, the finish stage, the sign-off subset and LVS of this run.
-* The ECO stage with a route of the changed nets only, over the kept wires of the rest (branch
-  ``eco-route-changed``, commit 6a5bb41): not run.
+* The detailed route's end, the finish stage, the sign-off subset and LVS of this run: the
+  machine was replaced while the route ran, and its folder was lost with it.
+* The ECO route of the changed nets only, written on a branch at the time, was lost with the
+  machine too; it was written again for run route16.
