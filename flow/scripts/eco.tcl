@@ -4,6 +4,7 @@ source flow/scripts/port_nets.tcl
 source flow/scripts/clock_leaves.tcl
 source flow/scripts/port_clocks.tcl
 source flow/scripts/eco_figures.tcl
+source flow/scripts/route_settings.tcl
 
 read_db $flow_dir/5_2_route.odb
 set ::clock_tree_built 1
@@ -16,21 +17,59 @@ foreach pattern $::env(DONT_USE) {
 }
 set block [ord::get_db_block]
 
+# Extraction
+# The extractor rewrites every wire that it reads and drops the router's patches on the way
+# (the min-area extensions), which a kept wire still needs. Each signal wire is copied first,
+# and the copies take the wires' places after the extraction.
+set copies {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        lappend copies $net $copy
+    }
+}
 extract $flow_dir/5_3_eco_before.spef
+foreach {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+}
 set handle [open $report_dir/5_3_eco.txt w]
 puts $handle [timing_line before]
 puts $handle [electrical_line before]
 flush $handle
 
-# Cells before the repair
+# Pins of a signal net, by instance and pin name
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins "PIN/[$bterm getName]"
+    }
+    return [lsort $pins]
+}
+
+# Cells and nets before the repair
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set before_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set before_pins [$net getName] [net_pins $net]
+    }
+}
 
 # Repair
 # Unchanged cells are locked through the legalisation, so that only new and resized cells move
-# and the routing of the rest stands.
+# and the routing of the rest stands. The incremental global route gets the layers and capacity
+# adjustments of the global route stage: without them, run route11's repair nets took detours
+# of up to 730 um.
+set_route_settings
 global_route -start_incremental
 
 # The legaliser's grid is set up by a placement check. Without it insert_buffer stopped with a
@@ -224,7 +263,9 @@ if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
 }
 
 # Wires of the changed nets
-# Every net on a new, resized or moved cell loses its wires, and the incremental global route
+# Every net on a new, resized or moved cell loses its wires, and so does every net whose pins
+# changed: a removed buffer leaves its surviving net with loads that its wires never reached,
+# and a pin swap moves a net to another pin of an unchanged cell. The incremental global route
 # and the detailed route lay them again.
 set nets {}
 foreach inst $changed {
@@ -235,13 +276,42 @@ foreach inst $changed {
         }
     }
 }
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} {
+        continue
+    }
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+        dict set nets $name $net
+    }
+}
 foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
+
+# Kept wires
+# The incremental global route destroys the wires of every net that it routes again, and it
+# routes again each net of a cell swapped to another threshold voltage. Every wire left is
+# detached through the route and attached again after it.
+set detached {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        $wire detach
+        lappend detached $net $wire
+    }
+}
 global_route -end_incremental -allow_congestion
-utl::info FLW 143 "[llength $changed] cells changed, [dict size $nets] nets rerouted"
+foreach {net wire} $detached {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+}
+utl::info FLW 143 "[llength $changed] cells changed, [dict size $nets] nets rerouted,\
+    [expr {[llength $detached] / 2}] wires kept through the incremental global route"
 
 name_port_nets
 write_db $flow_dir/5_3_eco_placed.odb
