@@ -265,10 +265,15 @@ $(FLOW_DIR)/stamps/eco: $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)
 $(FLOW_DIR)/5_3_eco_placed.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/5_2_route.odb
 	$(call openroad_stage,eco)
 
+# ECO route
+# At all the ECO route lays the whole design again, at changed only the nets whose wires the
+# repair session destroyed, over the kept wires of the rest (flow/scripts/eco_route.tcl).
+export ECO_ROUTE ?= all
+
 $(FLOW_DIR)/stamps/eco_route: $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/open.tcl \
     $(SCRIPTS)/port_nets.tcl $(SCRIPTS)/clock_route.tcl $(SCRIPTS)/clock_guides.tcl $(SCRIPTS)/route_settings.tcl \
     $(SDC_FILES) FORCE
-	$(call stamp,$(DRT_END_ITER) $(GRT_ITERATIONS))
+	$(call stamp,$(DRT_END_ITER) $(GRT_ITERATIONS) $(ECO_ROUTE))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco_route $(FLOW_DIR)/5_3_eco_placed.odb
 	$(call clock_route,eco_clock,$(FLOW_DIR)/5_3_eco_placed.odb,$(FLOW_DIR)/5_3_eco_clock.guide)

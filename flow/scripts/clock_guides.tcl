@@ -31,8 +31,9 @@ proc route_clock_nets_alone {guide_file} {
 # Replace the guides of every clock net of the file
 # Each net block of the file is its name, a line "(", one line "x0 y0 x1 y1 layer" for each
 # guide, and a line ")". Any other line, a net missing from the design, a net that is not a
-# clock net or a clock net left without guides stops the session.
-proc replace_clock_guides {guide_file} {
+# clock net or a clock net left without guides stops the session. With unrouted_only set, a
+# net that still has its wires keeps its guides.
+proc replace_clock_guides {guide_file {unrouted_only 0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set handle [open $guide_file]
@@ -72,6 +73,9 @@ proc replace_clock_guides {guide_file} {
         }
         if {![llength $boxes]} {
             utl::error FLW 173 "$guide_file: net $name has no guides"
+        }
+        if {$unrouted_only && [$net getWire] ne "NULL"} {
+            continue
         }
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
