@@ -79,10 +79,9 @@ if {$eco_route eq "all"} {
 # Over kept wires the router can stop with DRT-1231 on a pin that it finds no access point for,
 # on a net that the repair did not touch. That net loses its wires too, and the route starts
 # again, at most twice.
+set route [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
 set access_nets {}
 for {set attempt 0} {1} {incr attempt} {
-    set route [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
-        -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
     set failed [catch {tee -variable ::detailed_route_messages $route} message]
     if {!$failed} {
         break
