@@ -228,7 +228,11 @@ inputs or settings changes, not their dates. `THREADS` (default 8) pins the thre
 every OpenROAD stage, so runs repeat exactly. `SCAN_REORDER=0` keeps the scan chains in the
 order cut at global placement (run route11 is rebuilt with it and `ECO=0`). The finish stage
 takes the detailed route as it stands by default (`ECO=0`), since the ECO route does not yet
-converge (run route13); `ECO=1` runs the ECO stage and takes its route. `GRT_MAX_FANOUT`,
+converge (run route13); `ECO=1` runs the ECO stage and takes its route. Its route lays every
+net again by default (`ECO_ROUTE=all`); `ECO_ROUTE=changed` keeps the wires of every net that
+the repair left alone and routes the rest over them, which so far has run on a 400-cell test
+block only. `ADVANCE_REACH_UM` (60) is the furthest the clock tree stage moves a clock pin up
+the tree. `GRT_MAX_FANOUT`,
 `GRT_SETUP_MARGIN` and `SCAN_PORT_HOLD_MARGIN` set the global route stage's fanout bound and
 setup margin and the hold margin at the scan ports' first flops, and `MOUTH_DENSITY` the share
 of sites (percent) that global placement may fill at the north channel mouths. The global route
