@@ -420,8 +420,9 @@ open until a sign-off run passes the check that it names.
        1,002 after 10 iterations), and the global routes overflow most there; keeping a fifth
        of M4 to M6 free at the mouths made the first route overflow 1,409. Global placement now
        leaves 30% of the sites free at the three mouths (run mouthtrial: overflow at the mouths
-       20 to 7 in a global route of the placed design), not yet in a routed run. At the C
-       channel the band's second M5 strap pair (C-5) lies 0.2 to 0.6 um inside both macros'
-       pin edges, beside their M4 read data pins, where route14's last markers were; moving it
-       needs a new grid. Open.
+       20 to 7 in a global route of the placed design); run route16, the first routed run with
+       them, overflowed 51 at its first global route (route15: 151). Its detailed route read 56,978 violations after the first pass (route15: 63,200) and had not ended when this was written. The M5 straps
+       beside the C macros' pin edges belong to the regular grid and stand at the same edges
+       in the south tier, which routed with few markers, so they are not taken for the cause.
+       Open.
      - sign-off items lvs and routing

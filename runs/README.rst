@@ -363,6 +363,18 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - not run
      - 10,475.8
      - ``mouthtrial.rst``
+   * - route16
+     - the whole flow by ``make`` from synthesis on the RTL of commit 0bc7f06 (register port
+       and SYN window mends) with the flow of commit 397dbb3: channel mouth blockages, clock
+       pins moved up the tree only to a driver within 60 um, delay cell nets held through the
+       global route repairs, a second hold pass; the detailed route had not ended when the record was written
+     - -27.3 (global route, calibrated estimate)
+     - -49.4
+     - -22.0
+     - 51 (first route), 0 after the repairs
+     - 56,978 after the first pass, not ended
+     - 12,319.2
+     - ``route16-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,

@@ -33,19 +33,25 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 The design is not signed off, and run route9 is still the recorded sign-off (below).
 
-Run route15 (`runs/route15-closure.rst`) is the latest build: route14's databases up to the
-clock tree and the flow of commit 9185328 from the shift hold stage on. Its global route stage
-times with wire capacitance fitted to the sign-off extraction. On route14, nets over 10 fF
-extracted 18% above that stage's estimate on the same lengths, and the worst setup path read
-+10.0 ps at the stage against -87.0 ps at sign-off (-26.9 ps with the fitted values). Route15's
-stage reads WNS -32.4 ps and TNS -43.1 ps at SS on the calibrated estimate (route14: -26.7 and
--163.3 ps on the old one), hold -11.0 ps at FF, overflow 151 and 0 after the repairs. Its
-detailed route converged more slowly than route14's (185 violations after 16 iterations, 220
-after 19; route14 ended at 76 after 16) and had not ended when these documents were written, so it has no
-sign-off figures yet. Its markers gather where the north tier's channels open into the middle
-band, as route14's did. The placement stage now puts partial blockages at those three mouths
-(run mouthtrial, `runs/mouthtrial.rst`: overflow at the mouths 20 to 7 in a global route of
-the placed design, setup after placement +6.1 ps), which no routed run has yet.
+Run route16 (`runs/route16-closure.rst`) is the latest build and the first layout of the
+present RTL, with the register port's command handshake over resets and the unscaled window of
+a segment with SYN set. It ran by `make` from synthesis, with the channel mouth blockages at
+placement in a routed run for the first time. Its first clock tree did not settle: moving
+clock pins up the tree had put bank 1's C macro on a net driven from 183 um away (332 ps of
+wire at FF, SRAM lead -262.6 ps, stage WNS -210.3 ps), so the clock tree stage now moves a pin
+only to a driver within 60 um. The tree of the second build settled (WNS -7.2 ps, hold
+-18.9 ps, SRAM lead +17.3 ps, mean insertion 698.7 ps at SS). Its global route overflowed 51
+at first (route15: 151) and 0 after the repairs, with WNS -27.3 ps and TNS -49.4 ps at SS on
+the calibrated estimate and hold -22.0 ps at FF. Its detailed route
+(at most 24 iterations, 8 threads) read 56,978 violations after its first pass (route15:
+63,200) and had not ended when these documents were written, so route16 has no sign-off
+figures yet. The RTL's own tests pass on it: the sign-off of the sources (lock, design,
+bench, coverage, mutants) on commit 0f672eb, and CI on commit 74af221.
+
+Run route15 (`runs/route15-closure.rst`) was the build before: route14's databases to the clock
+tree with the global route stage's wire capacitance fitted to the sign-off extraction (route14's
+worst path -26.9 ps on the fitted estimate, against +10.0 ps before and -87.0 ps at sign-off).
+The machine was replaced while its detailed route ran, and its folder was lost.
 
 Run route14 (`runs/route14-closure.rst`) is the build before: route13's databases up to the
 clock tree and the flow of its time from the shift hold stage on, with the finish stage on the
@@ -148,16 +154,16 @@ vertical bundles (pink, M5 and M7) run in the channels. The PLL sits at the sout
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 500 Mpps | 500 Mpps | route9 sign-off (testbench run `workload`) |
-| Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | route9 sign-off |
-| Cells | about 61,000 (corrected from the estimate of 48,000, DR-10), at most 96,000 | 61,077 (synthesis) | route9 |
+| Throughput | 500 Mpps | 500 Mpps | sign-off of the sources on commit 0f672eb (testbench run `workload`) |
+| Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | sign-off of the sources on commit 0f672eb |
+| Cells | about 61,000 (corrected from the estimate of 48,000, DR-10), at most 96,000 | 61,018 (synthesis) | route16 |
 | Starting utilization | 53% at 1.6:1 | 53.0%, die 330.9 x 206.8 um | flow4, floorplan |
-| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS +4.3 ps, TNS 0 | route9, placement |
+| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS +1.9 ps, TNS 0 | route16, placement |
 | Middle band density at placement | about a third (plan) | 39.4% | CI on bb34b84, `make check-floorplan` |
-| Setup at SS after the clock tree | WNS 0 | WNS -3.1 ps, TNS -4.2 ps (missed) | route9, clock tree |
-| Hold at FF after the clock tree | 0 | WNS -40.4 ps, 185 hold buffers (missed) | route9, clock tree |
-| Global route overflow | 0 | 151, 0 after the repairs' incremental routes | route15, global route |
-| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -32.4 ps, TNS -43.1 ps on the estimate calibrated to the extraction, hold -11.0 ps (missed) | route15, global route |
+| Setup at SS after the clock tree | WNS 0 | WNS -7.2 ps, TNS -54.8 ps (missed) | route16, clock tree |
+| Hold at FF after the clock tree | 0 | WNS -18.9 ps (missed) | route16, clock tree |
+| Global route overflow | 0 | 51, 0 after the repairs' incremental routes | route16, global route |
+| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -27.3 ps, TNS -49.4 ps on the estimate calibrated to the extraction, hold -22.0 ps (missed) | route16, global route |
 | Detailed route | no violation | 76 after 16 iterations, 28 shorts (missed; route13: 1) | route14 |
 | Setup at SS, sign-off | WNS 0 | WNS -87.0 ps, 197 endpoints (missed) | route14, sign-off subset |
 | Hold at FF, sign-off | 0 | WNS -16.1 ps, 8 endpoints, an ingress port path (missed); shift -64.7 ps at SS | route14, sign-off subset |
@@ -166,13 +172,13 @@ vertical bundles (pink, M5 and M7) run in the channels. The PLL sits at the sout
 | Static drop | 2.5% | VDD 2.39%, VSS 2.01%, VDDPLL 0.02% | route12, sign-off subset |
 | DRC and LVS | clean | DRC clean in the windows checked, LVS clean | route12, sign-off subset |
 | Clock slew | at most 60 ps at TT | 51.1 ps, 0 of 14,209 clock pins over | route14, sign-off subset |
-| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 546.2 ps (stage report; missed) | route9, clock tree |
-| Port registers from the mean clock arrival | at most 30 ps | 20.6 ps (stage report) | route9, clock tree |
-| SRAM clock lead at FF (DR-9) | at least 45 ps | +55.5 ps least | route9, clock tree |
+| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 542.8 ps (stage report; missed) | route16, clock tree |
+| Port registers from the mean clock arrival | at most 30 ps | 80.4 ps at either corner (stage report; missed) | route16, clock tree |
+| SRAM clock lead at FF (DR-9) | at least 45 ps | +17.3 ps least (missed) | route16, clock tree |
 | SLVT share | at most 25% of cells | 4.94% | route9, `make check-slvt-routed` |
 | VDDPLL drop | at most 2% | 0.049% on the routed grid | route9, `make check-vddpll-drop` |
-| Coverage | 90% of lines and branches | 99.56% of lines, 98.69% of branches | route9 sign-off |
-| Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | route9, `make reset-sim` on its synthesis |
+| Coverage | 90% of lines and branches | 99.56% of lines, 99.04% of branches | sign-off of the sources on commit 0f672eb |
+| Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | route16, `make reset-sim` on its synthesis |
 | Scan shift | every chain shifts | 17 chains, 20 passed | route9, `make scan-sim` on the final netlist |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | route9 sign-off |
 
