@@ -367,7 +367,8 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - the whole flow by ``make`` from synthesis on the RTL of commit 0bc7f06 (register port
        and SYN window mends) with the flow of commit 397dbb3: channel mouth blockages, clock
        pins moved up the tree only to a driver within 60 um, delay cell nets held through the
-       global route repairs, a second hold pass; the detailed route had not ended when the record was written
+       global route repairs, a second hold pass; the machine was replaced before the detailed
+       route ended, and the run's folder was lost
      - -27.3 (global route, calibrated estimate)
      - -49.4
      - -22.0

@@ -130,17 +130,18 @@ and finished its first pass after 50 minutes at 35.1 GB:
    [INFO DRT-0267] cpu time = 06:19:44, elapsed time = 00:50:12, memory = 33355.57 (MB), peak = 35095.01 (MB)
 
 Route15's first pass read 63,200. The router writes its log in blocks, and nothing of the
-later iterations had reached the log two hours into the route, when this record was written.
-The route had not ended then, so the record has no count after the first pass, no marker map
-and no timing of the routed database.
+later iterations had reached the log two hours into the route. The machine was then replaced
+while the route ran, and the run's folder was lost with it, so the record has no count after the
+first pass, no marker map and no timing of the routed database. Run route17
+(``route17-closure.rst``) builds the same RTL again from synthesis with the flow of commit
+08f525a.
 
 Not checked
 -----------
 
 * The finish stage, the sign-off of the routed database, LVS and the scan shift simulation of
-  the routed netlist: the detailed route had not ended, and it stops with the session. The run
-  folder keeps the databases up to the global route (``5_1_grt.odb``), from which ``make
-  FLOW_DIR=build/r16b finish`` routes again.
+  the routed netlist: the detailed route had not ended when the machine was replaced, and the
+  run folder was lost.
 * ``ECO_ROUTE=changed`` (merge commit 81f4be6) has run on
   a 400-cell test block only. The ECO stage's own repairs may meet the dont_touch delay cells'
   nets as the global route stage did (RSZ-3006); that stage holds no such guard yet.
