@@ -7,6 +7,35 @@ read_db $flow_dir/$::env(FINISH_DB)
 # Plain filler only, because decap cells placed after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
+
+# Supplies of dont_touch cells
+# odb refuses to connect a dont_touch cell's pins (ODB-0369), so global_connect leaves them on no
+# net: run route17's 18 delay cells of the shift hold stage, which the sign-off's ir item could
+# not count. Each such cell is released, connected by hand and held again.
+set block [ord::get_db_block]
+set unpowered 0
+foreach inst [$block getInsts] {
+    foreach {pin net} {VDD VDD VSS VSS} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+            continue
+        }
+        incr unpowered
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect [$block findNet $net]
+        $inst setDoNotTouch $held
+    }
+}
+utl::info FLW 198 "$unpowered supply pins connected by hand"
+foreach inst [$block getInsts] {
+    foreach pin {VDD VSS} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            utl::error FLW 199 "[$inst getName]/$pin is on no supply net"
+        }
+    }
+}
 tee -variable ::placement_messages -quiet {check_placement -verbose}
 if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
     utl::error FLW 120 "check_placement failed after fill:\n$::placement_messages"
@@ -17,7 +46,6 @@ if {[regexp -nocase {violation|error|fail} $::placement_messages]} {
 # separate counters: the clock tree stage's delay buffers (buffer and net prefix clock_delay)
 # gave an instance and a net the same name, and Yosys refused the netlist in run route5b. A net
 # that shares its name with an instance takes the suffix _net.
-set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
