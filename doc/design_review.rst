@@ -308,7 +308,10 @@ open until a sign-off run passes the check that it names.
        above the plan's 300 ps. Run route14 found that the guides so replaced had lost their
        vias, so the global route stage timed every clock net without wire (route13's stage
        database: 0.00 fF on a net that extracts at 55.7 fF); the replacement keeps them now
-       (run record route14-closure). Open.
+       (run record route14-closure). Run route17's tree, with clock pins moved up the tree
+       only to a driver within 60 um, fails the sign-off's port skew: core port registers up
+       to 77.4 ps from their clock's mean at SS (72 of 1,191 over 50 ps, the latest
+       ``in_core_reset_q``), 62.9 ps at TT and 52.7 ps at FF; its clock slew passes. Open.
      - sign-off items slack and clocks, ``make check-clock-tree``
    * - C-2
      - Setup at SS: -103.1 ps on 393 endpoints in run route9, the worst from the state
@@ -341,7 +344,9 @@ open until a sign-off run passes the check that it names.
        the same lengths, and two x1 stages lost 77 ps of the worst path to it. The global route
        stage now takes wire capacitance fitted to the extraction (run route15: stage WNS
        -32.4 ps and TNS -43.1 ps on the calibrated estimate; its detailed route had not ended
-       when this was written, run record route15-closure). Open.
+       when its machine was replaced, run record route15-closure). Run route17's sign-off:
+       setup -20.4 ps at SS on 13 endpoints (TNS -96.9 ps), from the header aligner's sequence
+       register to the sequence adder and at the read mux registers. Open.
      - sign-off item slack
    * - C-3
      - Hold: -129.1 ps at FF in func (892 endpoints, scan inputs and the write-data register
@@ -370,7 +375,9 @@ open until a sign-off run passes the check that it names.
        never took those scan inputs, whatever its buffer cap (route14's first start: 6,919
        buffers, the same -47.5 ps); each scan input under 5 ps now gets a delay cell (route14:
        7 cells, scan inputs -44.8 to +7.9 ps at the stage; hold -9.1 ps at FF on the finish
-       stage's extraction). Open.
+       stage's extraction). Run route17's sign-off: hold -10.0 ps at FF on 18 endpoints (the
+       ``in_tlast`` port to ``beat_error_q``) and -10.0 ps at SS on delay line scan inputs, in
+       every mode; removal passes. Open.
      - sign-off item slack
    * - C-4
      - Electrical: 475 slew misses at SS. One tie cell drove 32 loads across the die
@@ -383,7 +390,8 @@ open until a sign-off run passes the check that it names.
        459 slew misses at SS, the worst (0.86 ns) on the scan enable tree at the clock gates'
        SE pins. The global route stage now repairs slew with scan_en free and a 20% margin on
        the placement's estimate (route14: 329 misses over both corners on the finish stage's
-       extraction, route13 495). Open.
+       extraction, route13 495). Run route17's sign-off: 112 slew misses at SS, 12 at TT and 9
+       at FF, the worst 0.393 ns against 0.32. Open.
      - sign-off item electrical
    * - C-5
      - Static drop on VDD 2.65% at (173.6, 54.8) um. The band of the C macros and the channel
@@ -421,7 +429,10 @@ open until a sign-off run passes the check that it names.
        of M4 to M6 free at the mouths made the first route overflow 1,409. Global placement now
        leaves 30% of the sites free at the three mouths (run mouthtrial: overflow at the mouths
        20 to 7 in a global route of the placed design); run route16, the first routed run with
-       them, overflowed 51 at its first global route (route15: 151). Its detailed route read 56,978 violations after the first pass (route15: 63,200) and had not ended when this was written. The M5 straps
+       them, overflowed 51 at its first global route (route15: 151). Its machine was replaced during the detailed route, and run route17, the same layout built
+       again, ended its detailed route with 10 violations after 24 iterations, all on M4 where a
+       signal wire meets an SRAM's pin edge, with no short and none in the middle band; its
+       sign-off passes LVS and DRC in the windows checked (run record route17-closure). The M5 straps
        beside the C macros' pin edges belong to the regular grid and stand at the same edges
        in the south tier, which routed with few markers, so they are not taken for the cause.
        Open.

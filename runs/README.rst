@@ -376,6 +376,17 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 56,978 after the first pass, not ended
      - 12,319.2
      - ``route16-closure.rst``
+   * - route17
+     - route16's RTL and flow built again by ``make`` from synthesis (flow of commit 08f525a),
+       the finish stage of commit 9398d53 run again on its detailed route (``build/r17f``:
+       supplies of the dont_touch delay cells), then the whole sign-off with ``--record``
+     - -20.4 (sign-off)
+     - -96.9
+     - -10.0
+     - 51 (first route), 0 after the repairs
+     - 10 after 24 iterations, on M4 at SRAM pin edges, no short
+     - 12,319.2
+     - ``route17-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,
