@@ -71,11 +71,15 @@ puts [format "far VDDPLL bump at %.3f %.3f" [expr {($x0 + $x1) / 2.0 / $dbu}] [e
 odb::write_db $db $out_dir/pll_faults.odb
 
 # SLVT everywhere
-# Every logic cell with an SLVT twin is swapped to it, which breaks the SLVT share.
+# Every logic cell with an SLVT twin is swapped to it, which breaks the SLVT share. The spare
+# cells are dont_touch, and odb refuses to swap them (ODB-0368).
 set db [open_copy $source]
 set block [[$db getChip] getBlock]
 set swapped 0
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        continue
+    }
     set name [[$inst getMaster] getName]
     if {[regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin_name]} {
         set twin [$db findMaster $twin_name]
