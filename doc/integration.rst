@@ -14,7 +14,7 @@ and M9 carrying power.
 These notes give the chip team and the classifier and deparser owners what they need to place,
 clock, reset, test and supply the block. Every port and register and every outcome at them is
 specified in the tcp_splice interface description, and the reasons behind the numbers are in the
-tcp_splice design plan. Figures below come from run route9, the latest full run, unless a table
+tcp_splice design plan. Figures below come from run route17, the latest full run, unless a table
 names another: its final database and parasitics, and its sign-off. They are to be renewed from
 the final run (see `Renewing the figures`_).
 
@@ -60,19 +60,19 @@ The block has three clock inputs and one clock output.
 
 Inside the block the core clock root is the bypass clock mux at the north side of the PLL. It
 selects the PLL output in functional mode and ``test_clk`` when ``test_mode`` or
-``test_pll_bypass`` is set. The tree runs from there to 13,518 core-domain registers, and
+``test_pll_bypass`` is set. The tree runs from there to 13,520 core-domain registers, and
 ``core_clk_out`` branches off at the root.
 
 Clock latency
 ~~~~~~~~~~~~~
 
 The table gives the rising-edge arrival at each point, midway between the early and late arrival
-with the 5% derates, from the final database of run route9 and its SPEF. A register's arrival is
+with the 5% derates, from the final database of run route17 and its SPEF. A register's arrival is
 taken at its clock pin, and the mean is over every register of the clock, as the sign-off
-measures it for the port budgets. The sign-off of run route9 reports the same register means (for
-example 732.5 ps at SS in functional mode).
+measures it for the port budgets. The sign-off of run route17 reports the same register means (for
+example 675.4 ps at SS in functional mode).
 
-.. list-table:: Clock arrival (ps), run route9
+.. list-table:: Clock arrival (ps), run route17
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -82,49 +82,49 @@ example 732.5 ps at SS in functional mode).
      - bypass SS
      - bypass FF
    * - ``pll_ref_clk`` port to the PLL's reference pin
-     - 13.5
-     - 6.7
+     - 12.4
+     - 6.1
      -
      -
    * - PLL output (from ``pll_ref_clk``, through the PLL model)
-     - 73.4
-     - 41.7
+     - 72.4
+     - 41.2
      -
      -
    * - clock mux output (from ``pll_ref_clk`` or ``test_clk``)
-     - 133.3
-     - 69.7
-     - 105.0
-     - 51.5
+     - 138.8
+     - 71.4
+     - 112.0
+     - 54.0
    * - ``core_clk_out`` port
-     - 239.6
-     - 124.0
-     - 211.3
-     - 105.8
+     - 265.8
+     - 134.7
+     - 239.0
+     - 117.3
    * - core registers, mean
-     - 732.5
-     - 447.7
-     - 704.2
-     - 429.4
+     - 675.4
+     - 411.6
+     - 648.6
+     - 394.2
    * - core registers, earliest to latest
-     - 672.6 to 878.3
-     - 407.2 to 569.5
-     - 644.3 to 850.0
-     - 388.9 to 551.2
+     - 616.1 to 774.5
+     - 378.2 to 479.2
+     - 589.3 to 747.7
+     - 360.8 to 461.8
    * - ``fabric_clk`` port to the fabric registers, mean
-     - 248.0
-     - 154.4
-     - 248.0
-     - 154.4
+     - 196.4
+     - 123.1
+     - 196.4
+     - 123.1
    * - fabric registers, earliest to latest
-     - 206.5 to 323.3
-     - 120.4 to 218.6
-     - 206.5 to 323.3
-     - 120.4 to 218.6
+     - 180.9 to 217.4
+     - 108.2 to 142.8
+     - 180.9 to 217.4
+     - 108.2 to 142.8
 
 Two differences matter for the chip, and they are the same in both modes:
 
-.. list-table:: Derived latencies (ps), run route9
+.. list-table:: Derived latencies (ps), run route17
    :header-rows: 1
    :widths: 60 20 20
 
@@ -132,30 +132,32 @@ Two differences matter for the chip, and they are the same in both modes:
      - SS
      - FF
    * - clock mux output to the mean core register arrival
-     - 599.2
-     - 378.0
+     - 536.6
+     - 340.2
    * - ``core_clk_out`` port to the mean core register arrival
-     - 492.9
-     - 323.7
+     - 409.6
+     - 276.9
 
 In scan shift the core clock takes the bypass path, and the sign-off reports the same register
 means as in bypass mode. The PLL leg (reference pin to PLL output, 60.0 ps at SS and 35.0 ps at
 FF) is the delay of the PLL's timing view that we wrote, not a property of the real PLL, so the
 functional-mode arrivals measured from ``pll_ref_clk`` mean little by themselves. No data path
-is timed between ``pll_ref_clk`` and the core clock. The insertion from the mux, 599.2 ps at SS,
-is about twice the 250 to 300 ps that the plan expected (see `Residual risks`_).
+is timed between ``pll_ref_clk`` and the core clock. The insertion from the mux, 536.6 ps at SS,
+is nearly twice the 250 to 300 ps that the plan expected (see `Residual risks`_).
 
 What the classifier and deparser must time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port budget of the block counts from the mean clock arrival at its registers, not from
-``core_clk_out``. The ingress and egress port registers stand within 16.3 ps of that mean at SS
-and 20.2 ps at FF (sign-off port skew, limit 50 ps). So the block assumes that the classifier's
-and deparser's own interface registers are clocked at the block's mean arrival, which is
-492.9 ps after the edge leaves ``core_clk_out`` at SS and 323.7 ps after it at FF. The chip must
-build the classifier and deparser branches from ``core_clk_out`` to that insertion delay. Any
-difference between their register arrival and the block's mean is skew that the block's budgets
-do not contain, and it must be carried in the chip's timing of these interfaces.
+``core_clk_out``. In run route17 the ingress and egress port registers stand within 77.4 ps of
+that mean at SS and 52.7 ps at FF, against the sign-off's port skew limit of 50 ps. The worst is
+``in_core_reset_q``, and at SS 72 of the 1,191 port registers are over the limit (see
+`Residual risks`_). So the block assumes that the classifier's and deparser's own interface
+registers are clocked at the block's mean arrival, which is 409.6 ps after the edge leaves
+``core_clk_out`` at SS and 276.9 ps after it at FF. The chip must build the classifier and
+deparser branches from ``core_clk_out`` to that insertion delay. Any difference between their
+register arrival and the block's mean is skew that the block's budgets do not contain, and it
+must be carried in the chip's timing of these interfaces.
 
 The budgets are the specification's and are set in the block's constraints as follows.
 
@@ -195,9 +197,9 @@ Apart from port buffers, the ingress data inputs go straight to flip-flops and e
 and egress output comes straight from one. ``in_tvalid`` and ``in_tlast`` also feed the ready
 logic and the ingress clock gate. Clock uncertainty is 30 ps for setup
 on the core clock (12 ps of it PLL jitter), 60 ps on the fabric clock and 10 ps for hold.
-The worst slacks at the interfaces in run route9 are these.
+The worst slacks at the interfaces in run route17 are these.
 
-.. list-table:: Worst interface slack (ps), run route9, final database and SPEF
+.. list-table:: Worst interface slack (ps), run route17, final database and SPEF
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -207,36 +209,36 @@ The worst slacks at the interfaces in run route9 are these.
      - Hold SS
      - Hold FF
    * - ingress inputs
-     - -11.5 (bypass -16.9)
-     - +219.3
-     - -44.5 (bypass -49.9)
-     - -50.4 (bypass -53.2)
+     - +16.3 (bypass +11.8)
+     - +221.6 (bypass +219.6)
+     - +18.9 (bypass +14.5)
+     - -8.0 (bypass -10.0)
    * - ``in_tready``, ``in_core_reset``
-     - +230.8
-     - +326.9
-     - +188.7
-     - +106.7
+     - +215.2
+     - +331.2
+     - +195.5
+     - +108.6
    * - egress outputs
-     - -63.8 (``out_core_reset``)
-     - +85.1
-     - +84.9
-     - +42.8
+     - +235.7
+     - +362.0
+     - +78.9
+     - +35.6
    * - AHB inputs
-     - -35.3
-     - +437.2
-     - +30.6
-     - -1.7
+     - +41.1
+     - +484.1
+     - +39.0
+     - +17.8
    * - AHB outputs
-     - +812.9
-     - +958.6
-     - +89.1
-     - +31.3
+     - +944.7
+     - +1,047.7
+     - +102.5
+     - +45.5
 
-The ingress setup miss ends on ``ingress_data_q[48]``, the ingress hold miss on the register of
-the header error flag (``beat_error_q``), the egress miss on the ``out_core_reset`` flop and the
-AHB misses on the read data and staging registers. They are part of the open timing row of
-`Residual risks`_, and the classifier and deparser owners should not take the slack of run route9
-as their margin.
+Every interface meets setup at both corners. The one miss is ingress hold at FF, which ends on
+the register of the header error flag (``beat_error_q``). The sign-off gives the same path from
+``in_tlast`` as its worst hold at FF in bypass (-10.0 ps), and it is part of the open timing row
+of `Residual risks`_. The classifier and deparser owners should not take the slack of run
+route17 as their margin.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -250,8 +252,9 @@ chip must read both, the late model for setup and the early one for hold. In Ope
 
 Other tools take them as the late and early library of one delay corner. The two differ only
 in the clock-to-output arcs, by the block's own spread between its early and late arrival at
-each output. With the late model alone, hold at the block's outputs reads up to 43.5 ps (SS) and
-21.5 ps (FF) easier than in the block (run route14).
+each output. With the late model alone, hold at the block's outputs reads up to 36.2 ps (SS) and
+19.2 ps (FF) easier than in the block (run route17, ``make check-views`` with each early model
+replaced by the late one).
 
 The models are timed with ``sdc/model.sdc``, which has scan off. In functional mode the arcs
 refer to a 1 ns clock on ``pll_ref_clk``, since the model carries the PLL's delay inside, and in
@@ -259,10 +262,11 @@ bypass to ``test_clk`` at 1 ns. ``core_clk_out`` follows either clock through a 
 arc. Shift mode is timed from the block's netlist and ``sdc/shift.sdc``.
 
 ``make check-views`` times a top of two instances, built from the abstract LEF and both models,
-against the flat block. On run route14, after ``make views`` and ``make check-views``, every
-compared port agrees within 1.6 ps at SS and FF. The models read output setup up to 1.5 ps
-easier and output hold up to 1.6 ps harder than the block, and input setup and hold exactly as
-the block.
+against the flat block. On the views of run route17 it passes at SS and FF (10 passed, 0 failed
+at each corner), and every compared port agrees within 1.4 ps. The models read output setup up
+to 1.4 ps easier and output hold up to 1.4 ps harder than the block, and input setup and hold
+exactly as the block. The lag of ``out_tdata[0]`` behind ``core_clk_out`` reads up to 1.9 ps
+longer than in the block (SS, bypass leg).
 
 Resets
 ------
@@ -337,13 +341,13 @@ the cycle in which the first ingress beat was transferred, and the second beat i
 holds for every header, including headers passed unchanged with an error flag, and it is the
 same in functional and bypass modes.
 
-.. list-table:: Results of the testbench in the sign-off of run route9
+.. list-table:: Results of the testbench in the sign-off of run route17
    :header-rows: 1
    :widths: 40 20 40
 
    * - Figure
      - Specification
-     - Run route9 (testbench run ``workload``)
+     - Run route17 (testbench run ``workload``)
    * - Latency, first ingress beat to first egress beat
      - at most 14 cycles
      - 12 cycles
@@ -448,10 +452,10 @@ Every flip-flop is a scan flip-flop except the first stages of the synchronizers
 synchronizers, 13 flops in all, which are bypassed in test mode. The chains link each flop's QN
 output to the next flop's SI, and each chain stays in one clock domain, so no lockup latch is
 needed. The lengths below are traced from scan input to scan output through the final netlist of
-run route9 with the parser of the scan shift check, and the shift simulation of that netlist
-passed (20 passed, 0 failed).
+run route17 with the parser of the scan shift check (``make scan-sim``), and the shift
+simulation of that netlist passed (20 passed, 0 failed).
 
-.. list-table:: Scan chains, run route9
+.. list-table:: Scan chains, run route17
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -459,20 +463,20 @@ passed (20 passed, 0 failed).
      - Clock
      - Flops each
      - ``scan_out`` against the bit shifted in
-   * - 0, 2, 5, 8, 10, 13
+   * - 0, 4, 8, 12
      - ``test_clk``
      - 844
      - true
-   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``test_clk``
      - 845
      - inverted
    * - 16
      - ``fabric_clk``
-     - 682
+     - 684
      - true
 
-That makes 14,196 scan flops, 13,514 in the core domain and 682 in the fabric domain. The test
+That makes 14,200 scan flops, 13,516 in the core domain and 684 in the fabric domain. The test
 pins are ``test_mode``, ``test_pll_bypass``, ``scan_en``, ``test_clk`` and ``scan_in[16:0]``
 and ``scan_out[16:0]``, all on the south edge, with ``fabric_clk`` on the north edge for
 chain 16.
@@ -484,7 +488,7 @@ The shift sequence is:
 2. Set ``scan_en`` to 1 and hold ``core_rst_n`` and ``fabric_rst_n`` high, as in the shift
    simulation.
 3. Shift the 16 core chains on ``test_clk`` and chain 16 on ``fabric_clk``, each at 100 MHz, for
-   845 and 682 clocks to fill the chains. The two clocks are asynchronous to each other in
+   845 and 684 clocks to fill the chains. The two clocks are asynchronous to each other in
    shift, and no chain crosses between them.
 
 Only shift is constrained and signed off (``shift`` mode, 10 ns on both clocks, 2 ns tester
@@ -494,8 +498,9 @@ generated. Clock gates take ``scan_en`` on their test enable, so every gated reg
 In bypass mode (``test_mode`` 0, ``test_pll_bypass`` 1, ``scan_en`` 0) the core runs from
 ``test_clk`` at 1 GHz, and ``core_clk_out`` carries that clock. The core domain is then reset by
 ``core_rst_n`` alone, because PLL lock is ignored, and the PLL and its register stay reachable.
-Bypass is signed off with the functional limits. In run route9 its setup and hold figures equal
-those of functional mode, and the testbench run ``bypass`` passed.
+Bypass is signed off with the functional limits. In the sign-off of run route17 its setup
+figures equal those of functional mode, its worst hold is -10.0 ps at FF against -9.2 ps in
+functional mode, and the testbench run ``bypass`` passed.
 
 Supplies
 --------
@@ -546,7 +551,7 @@ Power was measured only by the sign-off, at TT, in functional mode, with the act
 testbench run ``workload`` (5,727.3 ns of simulated time). The
 bypass and shift modes, idle and reset were not measured.
 
-.. list-table:: Power at TT, functional mode, workload, run route9 sign-off
+.. list-table:: Power at TT, functional mode, workload, run route17 sign-off
    :header-rows: 1
    :widths: 50 50
 
@@ -555,23 +560,23 @@ bypass and shift modes, idle and reset were not measured.
    * - macros (24 SRAMs and the PLL)
      - 105.6
    * - clock tree
-     - 11.0
+     - 10.4
    * - sequential cells
-     - 9.0
+     - 8.8
    * - combinational cells
-     - 7.5
+     - 7.8
    * - total
-     - 133.0
+     - 132.6
 
 The macro figure rests on the SRAMs' typical Liberty and the analysis powers of the
 specification (2.0 mW per 256x128 SRAM, 0.6 mW per 256x32 SRAM and 1.5 mW for the PLL), and the
 activity comes from a simulation without cell delays, so glitch power is left out. Both figures
-are estimates. The plan's estimate was about 110 mW.
+are estimates. The groups are the sign-off's own. The plan's estimate was about 110 mW.
 
 Static drop
 ~~~~~~~~~~~
 
-.. list-table:: Static IR drop, run route9 sign-off, ideal sources at the bumps
+.. list-table:: Static IR drop, run route17 sign-off, ideal sources at the bumps
    :header-rows: 1
    :widths: 16 20 24 40
 
@@ -581,22 +586,25 @@ Static drop
      - Where
    * - VDD
      - 2.5%
-     - 2.65%, 18.6 mV (missed)
-     - (173.6, 54.8) um, south C-macro channel
+     - not measured
+     -
    * - VSS
      - 2.5%
-     - 2.39%, 16.7 mV
-     - (173.6, 55.1) um, same place
+     - not measured
+     -
    * - VDDPLL
      - 2%
-     - 0.022%, 0.155 mV
+     - not measured by the sign-off, 0.049% (0.343 mV) by the project's own check
      - at the PLL
 
-The project's own VDDPLL check, with a single contact point under the bump, gives 0.049%
-(0.343 mV) on the same database. The sign-off takes the bumps as ideal sources, so any drop in
-the package, the bumps and the chip's own distribution adds to these figures. The block was
-signed off against the whole of the specification's limit, so the chip team must set how the
-limit is shared between the levels.
+The sign-off of run route17 gives no drop. Its ``ir`` check stopped with an error, because 18
+delay cells that the flow added late (``scan_delay33412`` and 17 more) have their supply pins on
+no supply net, so their current cannot be counted. The ``grid`` check fails on the same 36 pins.
+The VDDPLL figure is the project's own check (``make check-vddpll-drop``) on run route17's routed
+database, with a single contact point under the bump. The sign-off takes the bumps as ideal
+sources, so any drop in the package, the bumps and the chip's own distribution adds to these
+figures. The block is judged against the whole of the specification's limit, so the chip team
+must set how the limit is shared between the levels.
 
 Keep-outs
 ~~~~~~~~~
@@ -613,14 +621,18 @@ respect them where they reach the block's edge:
   must feed VDDPLL only from its own bump over the PLL, not from any VDD net.
 
 The tcp_splice layout and scan checks describe how the keep-out, the signal blockage, the VDDPLL
-net and the VDD cut-out are checked. On run route9's routed database all five items passed.
+net and the VDD cut-out are checked. On run route17's routed database all five items passed
+(``make check-pll-routed``, 5 passed, 0 failed). The sign-off of run route17 did not judge
+them, because the fault of the placed PLL check could not be built and the routed one is planted
+only at a release.
 
 Residual risks
 --------------
 
-The block is not signed off. The sign-off of run route9 ended "open", with 22 checks passed and
-every failure on the sign-off's pending list. These are the risks that remain, each with its
-figure.
+The block is not signed off. The sign-off of run route17 ended "SIGNOFF FAIL", with 23 checks
+passed. Four checks failed outside the pending list (grid, ir, clocks and faults), and three
+failed with every miss on it (routing, slack and electrical). These are the risks that remain,
+each with its figure.
 
 Timing views and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,15 +646,16 @@ Timing views and constraints
    * - SRAM views
      - The SRAMs have a typical Liberty only (218 ps clock to output, 50 ps setup and hold),
        timed at every corner with a 10% derate. Every timing figure that passes through an SRAM
-       is an estimate until slow and fast views exist. In run route9 the read side already
-       misses hold by 60.0 ps at SS (bank 2 C macro to the read mux register, four more SRAMs
-       below 0) and holds by 13.7 ps at FF.
+       is an estimate until slow and fast views exist. In the sign-off of run route17
+       (functional mode) the read side holds by 15.4 ps at SS (bank 0 C macro to the read mux
+       register) and by 71.4 ps at FF.
    * - Port budgets
      - The interface budgets (500 ps in, 450 ps out, 800 ps on AHB) are the specification's and
        have not been checked against the classifier, the deparser or the chip's clock branches.
-       They assume the outside registers are clocked at the block's mean arrival, 492.9 ps
-       after ``core_clk_out`` at SS. The measured insertion from the clock mux, 599.2 ps at
-       SS, is about twice the plan's 250 to 300 ps, which the chip's branches must match.
+       They assume the outside registers are clocked at the block's mean arrival, 409.6 ps
+       after ``core_clk_out`` at SS (run route17). The measured insertion from the clock mux,
+       536.6 ps at SS, is nearly twice the plan's 250 to 300 ps, which the chip's branches
+       must match.
    * - Block models
      - The early model is the late one with each clock-to-output table moved down by the
        block's spread between early and late arrival at that output, measured at the block's
@@ -663,27 +676,46 @@ Misses on the pending list
    :widths: 16 84
 
    * - Check
-     - Run route9
+     - Run route17 sign-off
    * - slack
-     - Setup -103.1 ps at SS, 393 endpoints, the worst from the state update's header register
-       to the pair table's write data, with 121.6 ps of clock skew against it. Output setup
-       -63.8 ps on ``out_core_reset``. Hold -129.1 ps at FF, 892 endpoints, mostly scan
-       inputs, and -149.8 ps at SS in shift from ``scan_in[13]``.
-   * - clocks
-     - Clock slew 107.6 ps at TT on 88 of 14,209 clock pins, against 60 ps, worst on the delay
-       line group ``g_stage[6].g_group[2]``.
+     - Setup -20.4 ps at SS in functional and bypass mode, 13 of 31,011 endpoints, -96.9 ps in
+       all, the worst from ``u_header_aligner.seq[0]`` to ``u_rewrite_adders.seq_new[31]``.
+       Hold -10.0 ps at SS in every mode (17 endpoints, the worst a scan input of the delay
+       line), -9.2 ps at FF in functional mode (18 endpoints) and -10.0 ps at FF in bypass and
+       shift, from ``in_tlast`` to ``beat_error_q``.
    * - electrical
-     - 475 slew misses at SS. The worst, 1.135 ns, is a tie-low net that one tie cell drives to
-       32 register inputs across the die. The rest, up to 0.486 ns, are not diagnosed.
-   * - ir
-     - VDD drop 2.65% at (173.6, 54.8) um in the south C-macro channel, against 2.5%.
-   * - lvs
-     - One VDD to VSS short on M9 at (144.2, 22.4) um, where the PLL's VSS strap extension
-       overlaps a core VDD strap by 0.5 um. The grid script cuts that strap back since commit
-       51b7998, checked on a trial grid only and not yet rebuilt through routing.
+     - 112 slew misses at SS in every mode, the worst 0.393 ns at ``_81032_/B`` against
+       0.32 ns, and 12 at TT and 9 at FF.
    * - routing
-     - 3 of 7 items fail: 7 metal spacing markers (4 on M4 where two C macros meet end to end,
-       3 on M2 beside A and B macros) and the short above.
+     - 2 of 7 items fail: 10 markers on M4 where a signal wire meets an SRAM's pin edge
+       (8 metal spacing, 2 end-of-line, at bank 1's A and B, bank 2's B and C, bank 5's B and
+       bank 6's B macros). No short.
+   * - check-clock-tree
+     - The project's own check on run route17's clock tree database: insertion 587.5 ps at SS
+       against 300, port registers up to 85.5 ps from the mean against 30
+       (``in_core_reset_q``), least SRAM lead 0.6 ps at FF against 45 (bank 1's C macro).
+
+Failures outside the pending list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Run route17 sign-off
+   * - clocks
+     - Port skew of ``core_clk`` 77.4 ps at SS in functional and bypass mode against 50 ps, at
+       ``in_core_reset_q``, with 72 of 1,191 port registers over. 62.9 ps at TT and 52.7 ps at
+       FF, one register over. Clock slew passes (53.1 ps at TT against 60).
+   * - grid
+     - 36 supply pins on no supply net, those of 18 delay cells added late
+       (``scan_delay33412`` and more).
+   * - ir
+     - Error, no drop measured: the current of the same delay cells cannot be counted.
+   * - faults
+     - Error on 2 of 6 faults (``slvt_everywhere`` and ``pll_faults_placed``), whose build
+       (``make bad-layouts``) failed. The other 4 were caught.
 
 Two more limits of the sign-off itself apply. DRC found no marker in the 143 of 714 windows it
 checked, so the rest of the die was not checked. LVS traces metal and vias to the cells' pins,
@@ -699,15 +731,17 @@ Open rows of the design review
    * - Row
      - Open point and figure
    * - DR-1
-     - Routing congestion in the middle band. Run route9 overflowed by 49 at global route and
-       left 7 spacing markers and the one short after detailed routing. It is open until a build
-       is clean.
+     - Routing congestion in the middle band. Run route17's global route left an overflow of
+       51, and 0 after the incremental route of the repairs (flow log). Detailed routing left the
+       10 M4 markers above and no short. It is open until a build is clean.
    * - DR-9
-     - SRAM clock lead and hold. Every SRAM data input holds by 25.6 ps or more at both
-       corners, but the read side misses by 60.0 ps at SS, as above.
+     - SRAM clock lead and hold. In the sign-off of run route17 (functional mode) every SRAM
+       input holds by 22.8 ps or more at both corners (the least at FF, bank 2's C macro), and
+       the read side holds by 15.4 ps at SS, as above. The project's own clock tree check still
+       finds a least SRAM lead of 0.6 ps at FF against 45.
    * - DR-10
-     - Size. Synthesis gives 61,077 cells (the sign-off counts 61,052) against about 48,000 in
-       the requirements.
+     - Size. Synthesis of run route17 gives 61,018 cells (the sign-off counts 60,993) against
+       about 48,000 in the requirements.
 
 The tcp_splice design review gives each row in full.
 
@@ -717,10 +751,12 @@ Renewing the figures
 The clock arrivals and interface slacks of these notes come from one script on a routed run
 folder, one mode and corner per session::
 
-    make port-clock-report FLOW_DIR=build/r9
+    make port-clock-report FLOW_DIR=build/r17 CHECKS_DIR=build/checks/renew17
 
 The comparison of the timing models with the block comes from ``make views`` and then
 ``make check-views`` on the same run folder. The scan chain lengths come from the scan shift
-check on the run's final netlist, and the latency, throughput, power, drop and pending figures
-from the run's sign-off and its record. When the final run is made, every table that names run
-route9 or run route14 is to be renewed from it.
+check on the run's final netlist (``make scan-sim SCAN_NETLIST=build/r17/6_final.v``), and the
+latency, throughput, power, drop and pending figures from the run's sign-off and its record.
+The PLL keep-out items and the VDDPLL drop of run route17 come from ``make check-pll-routed``
+and ``make check-vddpll-drop`` on its routed database. When the final run is made, every table
+that names run route17 is to be renewed from it.

@@ -7,9 +7,10 @@ passes it on exactly 12 cycles after it came in. It is a flat ASAP7 block of
 330.912 x 206.820 um at 1.0 GHz, with 24 SRAM macros, the PLL as a black box and about 61,000
 standard cells.
 
-This is a draft. Its figures are those of run route9 and are to be renewed from the final run
-before release. The block is not signed off: the sign-off of run route9 ended "open", with every
-failure on the pending list below.
+This is a draft. Its figures are those of run route17, the latest full run, built by make from
+commit 08f525a, and are to be renewed from the final run before release. The block is not
+signed off. The sign-off of run route17 ended "SIGNOFF FAIL", with four checks failed outside
+the pending list and three open on it, as listed below.
 
 Contents
 --------
@@ -52,13 +53,13 @@ Contents
 Results
 -------
 
-.. list-table:: Results as of run route9 (to be renewed from the final run)
+.. list-table:: Results as of run route17 (to be renewed from the final run)
    :header-rows: 1
    :widths: 40 25 35
 
    * - Figure
      - Specification
-     - Run route9
+     - Run route17
    * - Throughput
      - 500 Mpps
      - 500 Mpps
@@ -67,70 +68,79 @@ Results
      - 12 cycles, spread 0
    * - Cells
      - about 48,000
-     - 61,077 from synthesis
+     - 61,018 from synthesis
    * - Coverage
      - 90% of lines and branches
-     - 99.56% of lines, 98.69% of branches
+     - 99.56% of lines, 99.04% of branches
    * - Mutants
      - 26 of 30, 14 of 20 in control
-     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
    * - Setup at SS, sign-off
      - 0
-     - -103.1 ps (missed)
+     - -20.4 ps (missed)
    * - Hold at FF, sign-off
      - 0
-     - -129.1 ps (missed)
+     - -10.0 ps (missed)
+   * - Port skew of the core clock at SS
+     - 50 ps
+     - 77.4 ps (missed)
    * - Static drop, VDD
      - 2.5%
-     - 2.65% (missed)
+     - not measured (sign-off ``ir`` error)
    * - Static drop, VDDPLL
      - 2%
-     - 0.022% (sign-off), 0.049% (own check)
+     - not measured by the sign-off, 0.049% (own check)
    * - Clock slew at TT
      - 60 ps
-     - 107.6 ps on 88 pins (missed)
+     - 53.1 ps
    * - SLVT share
      - at most 25% of cells
-     - 4.94%
+     - 6.09% (own check on the routed database)
    * - Power at TT, functional mode, workload
      - not limited
-     - 133.0 mW
+     - 132.6 mW
 
-Function, coverage, mutants, gate-level simulation, equivalence, the RTL check, crossings,
-structure, placement, macros, the power grid, corners, parasitics, power, DRC in the windows
-checked, constraints and exceptions passed in the sign-off of run route9.
+Function, coverage, mutants, gate-level simulation, equivalence, the RTL check, size, crossings,
+structure, placement, macros, power, DRC in the windows checked, LVS, corners, parasitics,
+constraints, exceptions and the goals passed in the sign-off of run route17.
 
 Open at this release
 --------------------
 
-Each row is on the sign-off's pending list with the figure of run route9.
+The first four rows are on the sign-off's pending list, and the last four failed outside it.
+Each has the figure of run route17.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - Check
-     - Run route9
+     - Run route17
    * - slack
-     - Setup -103.1 ps at SS (393 endpoints), output setup -63.8 ps on ``out_core_reset``,
-       hold -129.1 ps at FF (892 endpoints, mostly scan inputs) and -149.8 ps at SS in shift.
-   * - clocks
-     - Clock slew 107.6 ps at TT on 88 of 14,209 clock pins.
+     - Setup -20.4 ps at SS (13 endpoints), hold -10.0 ps at SS (17 endpoints) and at FF
+       (18 endpoints, ``in_tlast`` to ``beat_error_q`` in bypass and shift).
    * - electrical
-     - 475 slew misses at SS, the worst 1.135 ns on a tie-low net shared by 32 register inputs.
-   * - ir
-     - VDD drop 2.65% in the south C-macro channel.
-   * - lvs
-     - One VDD to VSS short on M9 beside the PLL, removed by the grid script since commit
-       51b7998 but not yet rebuilt through routing.
+     - 112 slew misses at SS, the worst 0.393 ns against 0.32 ns.
    * - routing
-     - 7 metal spacing markers and the short above.
+     - 10 M4 markers where signal wires meet SRAM pin edges, no short.
+   * - check-clock-tree
+     - Insertion 587.5 ps at SS against 300, port registers up to 85.5 ps from the mean
+       against 30, least SRAM lead 0.6 ps at FF against 45 (own check).
+   * - clocks
+     - Port skew of the core clock 77.4 ps at SS against 50 ps (``in_core_reset_q``).
+   * - grid
+     - 36 supply pins of 18 late delay cells on no supply net.
+   * - ir
+     - Error, no drop measured, because of the same delay cells.
+   * - faults
+     - Error on 2 of 6 faults, whose build (``make bad-layouts``) failed.
 
-The design review keeps DR-1 (routing congestion), DR-9 (SRAM hold on the read side, -60.0 ps
-at SS) and DR-10 (size) open. Every timing figure rests on the SRAMs' typical-only Liberty with a
-10% derate and on the PLL's black-box views, and the interface budgets have not been checked
-against the classifier, the deparser or the chip's clock branches. The integration notes list
+The design review keeps DR-1 (routing congestion), DR-9 (SRAM clock lead, 0.6 ps at FF in the
+own clock tree check) and DR-10 (size) open. Every timing figure rests on the SRAMs'
+typical-only Liberty with a 10% derate and on the PLL's black-box views, and the interface
+budgets have not been checked against the classifier, the deparser or the chip's clock
+branches. The integration notes list
 these risks with their figures.
 
-Flow changes made after run route9 are not covered by these figures, and the final run's record
-will describe them.
+Run route17 was built with the RTL and flow of commit 08f525a, and its record describes the
+run. Changes made after that commit are not covered by these figures.
