@@ -15,8 +15,10 @@ These notes give the chip team and the classifier and deparser owners what they 
 clock, reset, test and supply the block. Every port and register and every outcome at them is
 specified in the tcp_splice interface description, and the reasons behind the numbers are in the
 tcp_splice design plan. Figures below come from run route17, the latest full run, unless a table
-names another: its final database and parasitics, and its sign-off. They are to be renewed from
-the final run (see `Renewing the figures`_).
+names another: its final database and parasitics, and its sign-off. The final database is that
+of the finish stage run again on route17's detailed route (folder ``build/r17f``), which connected
+the supplies of 18 dont_touch delay cells and left wires and timing as they were. The figures
+are to be renewed from the final run (see `Renewing the figures`_).
 
 Pins
 ----
@@ -586,22 +588,19 @@ Static drop
      - Where
    * - VDD
      - 2.5%
-     - not measured
-     -
+     - 2.40%, 16.8 mV
+     - (66.4, 2.4) um, south edge west of the PLL
    * - VSS
      - 2.5%
-     - not measured
-     -
+     - 2.00%, 14.0 mV
+     - (142.2, 7.6) um, the PLL's VSS pin
    * - VDDPLL
      - 2%
-     - not measured by the sign-off, 0.049% (0.343 mV) by the project's own check
+     - 0.02%, 0.155 mV
      - at the PLL
 
-The sign-off of run route17 gives no drop. Its ``ir`` check stopped with an error, because 18
-delay cells that the flow added late (``scan_delay33412`` and 17 more) have their supply pins on
-no supply net, so their current cannot be counted. The ``grid`` check fails on the same 36 pins.
-The VDDPLL figure is the project's own check (``make check-vddpll-drop``) on run route17's routed
-database, with a single contact point under the bump. The sign-off takes the bumps as ideal
+The project's own VDDPLL check (``make check-vddpll-drop``), with a single contact point under
+the bump, gives 0.049% (0.343 mV) on the same database. The sign-off takes the bumps as ideal
 sources, so any drop in the package, the bumps and the chip's own distribution adds to these
 figures. The block is judged against the whole of the specification's limit, so the chip team
 must set how the limit is shared between the levels.
@@ -622,17 +621,16 @@ respect them where they reach the block's edge:
 
 The tcp_splice layout and scan checks describe how the keep-out, the signal blockage, the VDDPLL
 net and the VDD cut-out are checked. On run route17's routed database all five items passed
-(``make check-pll-routed``, 5 passed, 0 failed). The sign-off of run route17 did not judge
-them, because the fault of the placed PLL check could not be built and the routed one is planted
-only at a release.
+(``make check-pll-routed``, 5 passed, 0 failed). The sign-off does not judge these items
+itself. Its faults check plants a fault in the placed database, on which the project's check
+fails as it must, and the routed fault is planted only at a release.
 
 Residual risks
 --------------
 
-The block is not signed off. The sign-off of run route17 ended "SIGNOFF FAIL", with 23 checks
-passed. Four checks failed outside the pending list (grid, ir, clocks and faults), and three
-failed with every miss on it (routing, slack and electrical). These are the risks that remain,
-each with its figure.
+The block is not signed off. The sign-off of run route17 ended "SIGNOFF OPEN", with 26 checks
+passed and four failed with every miss on the pending list (routing, slack, clocks and
+electrical). These are the risks that remain, each with its figure.
 
 Timing views and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,32 +688,14 @@ Misses on the pending list
      - 2 of 7 items fail: 10 markers on M4 where a signal wire meets an SRAM's pin edge
        (8 metal spacing, 2 end-of-line, at bank 1's A and B, bank 2's B and C, bank 5's B and
        bank 6's B macros). No short.
-   * - check-clock-tree
-     - The project's own check on run route17's clock tree database: insertion 587.5 ps at SS
-       against 300, port registers up to 85.5 ps from the mean against 30
-       (``in_core_reset_q``), least SRAM lead 0.6 ps at FF against 45 (bank 1's C macro).
-
-Failures outside the pending list
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Check
-     - Run route17 sign-off
    * - clocks
      - Port skew of ``core_clk`` 77.4 ps at SS in functional and bypass mode against 50 ps, at
        ``in_core_reset_q``, with 72 of 1,191 port registers over. 62.9 ps at TT and 52.7 ps at
        FF, one register over. Clock slew passes (53.1 ps at TT against 60).
-   * - grid
-     - 36 supply pins on no supply net, those of 18 delay cells added late
-       (``scan_delay33412`` and more).
-   * - ir
-     - Error, no drop measured: the current of the same delay cells cannot be counted.
-   * - faults
-     - Error on 2 of 6 faults (``slvt_everywhere`` and ``pll_faults_placed``), whose build
-       (``make bad-layouts``) failed. The other 4 were caught.
+   * - check-clock-tree
+     - The project's own check on run route17's clock tree database: insertion 587.5 ps at SS
+       against 300, port registers up to 85.5 ps from the mean against 30
+       (``in_core_reset_q``), least SRAM lead 0.6 ps at FF against 45 (bank 1's C macro).
 
 Two more limits of the sign-off itself apply. DRC found no marker in the 143 of 714 windows it
 checked, so the rest of the die was not checked. LVS traces metal and vias to the cells' pins,

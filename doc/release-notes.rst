@@ -8,9 +8,9 @@ passes it on exactly 12 cycles after it came in. It is a flat ASAP7 block of
 standard cells.
 
 This is a draft. Its figures are those of run route17, the latest full run, built by make from
-commit 08f525a, and are to be renewed from the final run before release. The block is not
-signed off. The sign-off of run route17 ended "SIGNOFF FAIL", with four checks failed outside
-the pending list and three open on it, as listed below.
+commit 08f525a with the finish stage of commit 9398d53, and are to be renewed from the final
+run before release. The block is not signed off. The sign-off of run route17 ended "SIGNOFF
+OPEN", with 26 checks passed and the four below open on the pending list.
 
 Contents
 --------
@@ -86,10 +86,10 @@ Results
      - 77.4 ps (missed)
    * - Static drop, VDD
      - 2.5%
-     - not measured (sign-off ``ir`` error)
+     - 2.40%
    * - Static drop, VDDPLL
      - 2%
-     - not measured by the sign-off, 0.049% (own check)
+     - 0.02% (sign-off), 0.049% (own check)
    * - Clock slew at TT
      - 60 ps
      - 53.1 ps
@@ -101,14 +101,15 @@ Results
      - 132.6 mW
 
 Function, coverage, mutants, gate-level simulation, equivalence, the RTL check, size, crossings,
-structure, placement, macros, power, DRC in the windows checked, LVS, corners, parasitics,
-constraints, exceptions and the goals passed in the sign-off of run route17.
+structure, placement, macros, the power grid, static drop, power, DRC in the windows checked,
+LVS, corners, parasitics, constraints, exceptions, the goals, the faults of the own checks and
+the rebuilt views passed in the sign-off of run route17.
 
 Open at this release
 --------------------
 
-The first four rows are on the sign-off's pending list, and the last four failed outside it.
-Each has the figure of run route17.
+Each row is on the sign-off's pending list with the figure of run route17. The
+check-clock-tree row is the project's own check.
 
 .. list-table::
    :header-rows: 1
@@ -128,12 +129,6 @@ Each has the figure of run route17.
        against 30, least SRAM lead 0.6 ps at FF against 45 (own check).
    * - clocks
      - Port skew of the core clock 77.4 ps at SS against 50 ps (``in_core_reset_q``).
-   * - grid
-     - 36 supply pins of 18 late delay cells on no supply net.
-   * - ir
-     - Error, no drop measured, because of the same delay cells.
-   * - faults
-     - Error on 2 of 6 faults, whose build (``make bad-layouts``) failed.
 
 The design review keeps DR-1 (routing congestion), DR-9 (SRAM clock lead, 0.6 ps at FF in the
 own clock tree check) and DR-10 (size) open. Every timing figure rests on the SRAMs'
@@ -142,5 +137,7 @@ budgets have not been checked against the classifier, the deparser or the chip's
 branches. The integration notes list
 these risks with their figures.
 
-Run route17 was built with the RTL and flow of commit 08f525a, and its record describes the
-run. Changes made after that commit are not covered by these figures.
+Run route17 was built with the RTL and flow of commit 08f525a, and its finish stage ran again
+with commit 9398d53, which connects the supplies of the shift hold stage's dont_touch delay
+cells. Its record describes the run. Changes made after that commit are not covered by these
+figures.

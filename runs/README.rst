@@ -403,5 +403,6 @@ The sign-off computes power in mode ``func`` only, so the power of ``bypass`` an
 not measured.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tcp_splice.toml --record`` (``make signoff
-SIGNOFF_ARGS=--record``) wrote it in run route9 (before, in runs route8 and route6), and the sign-off's ``record`` check compares
-every later run's main figures with it.
+SIGNOFF_ARGS=--record``) wrote it in run route17 (``-D flow_dir=build/r17f``; before, in runs
+route9, route8 and route6), and the sign-off's ``record`` check compares every later run's main
+figures with it.

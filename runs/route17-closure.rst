@@ -92,9 +92,10 @@ The finish stage times its own extraction (``6_final.spef``) in ``func`` at SS a
    * - slew misses at SS
      - 329
      - 112 (worst ``_81032_/B``, 0.393 ns against 0.32)
-   * - least SRAM input hold, both corners
+   * - least SRAM hold, both corners
      -
-     - +15.4 (bank 0's C macro, clock pin)
+     - +22.8 at a data input (bank 2's C macro), +15.4 on the read side (paths through bank
+       0's C macro clock pin)
 
 The next setup paths end on the read mux registers (-18.9 and -16.7 ps). No recovery or removal
 path misses.
@@ -141,3 +142,58 @@ finish stage (``FLW-0199 clkbuf_leaf_59_u_rewrite_adders.clock_6/VDD is on no su
 The finish stage ran again from route17's detailed route in ``build/r17f`` (a copy of the
 folder up to ``5_2_route.odb``, with ``make -o build/r17f/5_2_route.odb``), which gives the same
 timing (WNS -20.4 ps, TNS -96.9 ps, hold -12.7 ps), and the sign-off ran again on it.
+
+The sign-off of ``build/r17f`` (``signoff run signoff/tcp_splice.toml -D flow_dir=build/r17f
+--out build/signoff/r17f --record -j 12``, started on commit 6c90e59; the fault build script was
+mended by commit 4149f85 while the run's first batch ran, and the faults check, which runs last,
+built on it) ended open and renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  grid         9 of 9 items passed
+   PASS  ir           3 of 3 items passed, 2588 s
+   PASS  faults       6 of 6 items passed, 351 s
+   SIGNOFF OPEN tcp_splice (not signed off): 26 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, levels, record
+
+.. list-table:: Sign-off of run route17 (``build/signoff/r17f``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -20.4 ps at SS in func and bypass, 13 of 31,011 endpoints, -96.9 ps in all
+       (``u_header_aligner.seq[0]`` to ``u_rewrite_adders.seq_new[31]``); hold -10.0 ps at SS
+       in every mode on delay line scan inputs (17 endpoints) and at FF in bypass and shift
+       (18 endpoints, ``in_tlast`` to ``beat_error_q``), -9.2 ps at FF in func
+   * - electrical
+     - 112 slew misses at SS, 12 at TT, 9 at FF in every mode, the worst ``_81032_/B`` 0.393 ns
+       against 0.32
+   * - clocks
+     - port skew of ``core_clk`` 77.4 ps at SS (72 of 1,191 port registers over 50 ps, the
+       latest ``in_core_reset_q``), 62.9 ps at TT and 52.7 ps at FF, one register over; clock
+       slew passes (53.1 ps at TT)
+   * - routing
+     - the 10 M4 markers of the detailed route, at SRAM pin edges
+   * - ir
+     - VDD 2.40% (16.8 mV) at (66.4, 2.4) um, VSS 2.00% (14.0 mV) at the PLL's VSS pin, VDDPLL
+       0.02%
+   * - lvs, drc
+     - pass (DRC in 143 of 714 windows)
+   * - bench, coverage, mutants
+     - 12 cycles, spread 0, 500 Mpps; 99.56% of lines, 99.04% of branches; 29 of 30 and 20 of 20
+   * - power
+     - 132.6 mW at TT, func, workload
+
+The first sign-off (``build/r17``) read the same slack, electrical, clocks and routing figures.
+Its clocks item failed outside the pending list, since the row for it was written only after its
+port skew was read, and the second run was started with that row.
+
+Not checked
+-----------
+
+* No ECO ran on route17. The remaining misses are small (13 setup and 18 hold endpoints, 112
+  slew pins at SS), but an ECO route costs a detailed route of its own and was not started.
+* The SRAMs' timing rests on their typical-only Liberty, and the PLL on the project's own views.
+* The detailed route does not repeat itself across machines to the last marker (first pass
+  57,847 here against route16's 56,978 from the same global route).
