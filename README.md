@@ -61,9 +61,9 @@ Still open, each in `signoff/pending` with its figure:
 Function (bench, coverage, mutants, gate-level simulation of the final netlist), equivalence,
 the RTL check, crossings, structure, size, placement, macros, grid, static drop (VDD 2.40%, VSS
 2.00%, VDDPLL 0.02%), corners, parasitics, power, DRC in the windows checked, LVS, constraints,
-exceptions, goals, faults and the rebuilt views pass. The layout is the same
-as that of run route16, whose folder was lost with its machine during the detailed route: every
-stage report up to the global route equals route16's.
+exceptions, goals, faults and the rebuilt views pass. Run route16 built the same RTL with the
+same flow, and its folder was lost with its machine during the detailed route. Every stage
+report of route17 up to the global route equals route16's.
 
 The hand-off views of route17 are committed under `views/tcp_splice/` (`make views-commit
 FLOW_DIR=build/r17f`), with the early Liberty models beside the late ones. The integration
