@@ -73,7 +73,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=pll_relock",
-      "+test=registers"
+      "+test=registers",
+      "+test=power_up +core_release_cycles=24 +cases=framing +verilator+rand+reset+1",
+      "+test=power_up +core_release_cycles=423 +cases=framing +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/plan.rst",

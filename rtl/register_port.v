@@ -77,6 +77,7 @@ module register_port #(
     reg         pll_write_ignored;
     reg         command_request;
     reg         command_rerun;
+    reg         command_owned;
     reg         command_shown;
     reg [1:0]   command_op;
     reg [10:0]  command_pair_fabric;
@@ -192,7 +193,15 @@ module register_port #(
         end
     end
 
-    wire command_in_progress = command_request || command_ack_sync || command_busy_sync;
+    // Command ownership
+    // The core's busy and acknowledge flops take their reset only at a core clock edge, and in
+    // functional mode the core clock does not run while core_rst_n is low, so after a power-up
+    // their synchronized levels may show a command that was never written. They count only while
+    // command_owned is set: from the edge that starts a request until the request has ended and
+    // both levels read 0 past the startup wait. command_owned is reset with the PLL controls, by
+    // core_rst_n alone, and keeps its value over a fabric reset, like the operation, pair and
+    // staging record that it vouches for.
+    wire command_in_progress = command_request || (command_owned && (command_ack_sync || command_busy_sync));
     wire command_busy_fabric = command_in_progress || !startup_done;
 
     // Address phase decode
@@ -392,6 +401,16 @@ module register_port #(
             if (command_start) begin
                 command_shown <= 1'b1;
             end
+        end
+    end
+
+    always @(posedge fabric_clk) begin
+        if (!ctl_rst_n) begin
+            command_owned <= 1'b0;
+        end else if (command_start || command_request) begin
+            command_owned <= 1'b1;
+        end else if (startup_done && !command_ack_sync && !command_busy_sync) begin
+            command_owned <= 1'b0;
         end
     end
 

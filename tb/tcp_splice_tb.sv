@@ -96,6 +96,8 @@ module tcp_splice_tb;
 
   // run settings
   string test_name;
+  string cases_name;
+  int core_release_cycles;
   real period_ns;
   int errors;
   int checks;
@@ -199,7 +201,7 @@ module tcp_splice_tb;
     string path;
     for (int index = 0; index < WORDS; index++)
       cases[index] = '0;
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {"tests/cases/", cases_name, ".hex"};
     $readmemh(path, cases);
     cursor = 0;
     if (cases[0] === '0 || $isunknown(cases[0]))
@@ -1056,6 +1058,56 @@ module tcp_splice_tb;
     core_rst_n = 1;
     wait_core_ready();
     check(stat_counters >= 8 && stat_counters <= 32, $sformatf("STAT_COUNTERS reads %0d", stat_counters));
+  endtask
+
+  // Power-up in functional mode with core_rst_n released release_cycles fabric cycles after
+  // fabric_rst_n, so the register port is past its wait while the PLL is held in reset and the
+  // core clock has not run. Run with +verilator+rand+reset+1, which starts every flop at 1, as a
+  // power-up can leave the core's command handshake flops. No CMD is written, so the first STATUS
+  // read with core_ready 1 shows cmd_busy 0, STAGE takes a write, and the pairs that an unwritten
+  // command could reach read back with C = 0 (all-ones operation and pair: an install into 7FF).
+  task automatic power_up(input int release_cycles);
+    logic [31:0] status;
+    logic [287:0] record;
+    int resp;
+    int pairs [6];
+    realtime start;
+    string what;
+    what = $sformatf("power-up, core_rst_n released %0d fabric cycles after fabric_rst_n", release_cycles);
+    test_mode = 0;
+    test_pll_bypass = 0;
+    scan_en = 0;
+    scan_in = '0;
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    stall_pair = 0;
+    #21.3;
+    fabric_rst_n = 1;
+    fabric_release_cycle = fabric_cycle;
+    fabric_released = 1;
+    #(2.0 * release_cycles);
+    core_rst_n = 1;
+    start = $realtime;
+    status = 0;
+    while (!status[0] && $realtime - start < 6000.0) begin
+      ahb_read(A_STATUS, status, resp);
+      if (resp != RESP_OKAY)
+        status = 0;
+    end
+    check(status[0], {what, ": core_ready never rose"});
+    check(!status[3], $sformatf("%s: first STATUS read with core_ready 1 reads %08x, cmd_busy 1 with no CMD written",
+                                what, status));
+    stat_counters = int'(status[13:8]);
+    ahb_write(A_STAGE, 32'h0, resp);
+    check(resp == RESP_OKAY, $sformatf("%s: STAGE0 write response %0d", what, resp));
+    wait_not_busy();
+    check_register(A_CMD, 0, what);
+    pairs = '{12'h7FF, 12'h000, 12'h3FF, 12'h400, 12'h155, 12'h2AA};
+    foreach (pairs[index]) begin
+      get_pair(pairs[index], record);
+      check(record[287:256] == 0, $sformatf("%s: pair %03x reads back C %08x A %08x, expected C 0", what,
+                                            pairs[index], record[287:256], record[31:0]));
+    end
   endtask
 
   task automatic legal_pll_program(input int div, input int bw);
@@ -2321,6 +2373,10 @@ module tcp_splice_tb;
       test_name = "options";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    if (!$value$plusargs("cases=%s", cases_name))
+      cases_name = test_name;
+    if (!$value$plusargs("core_release_cycles=%d", core_release_cycles))
+      core_release_cycles = 200;
     in_tvalid = 0;
     core_rst_n = 0;
     fabric_rst_n = 0;
@@ -2330,9 +2386,12 @@ module tcp_splice_tb;
     scan_in = '0;
     load_cases();
     $display("run %s, test_clk period %0.3f ns", test_name, period_ns);
-    start_up(test_name == "bypass");
+    if (test_name == "power_up")
+      power_up(core_release_cycles);
+    else
+      start_up(test_name == "bypass");
     case (test_name)
-      "options", "framing": run_plain();
+      "options", "framing", "power_up": run_plain();
       "install": run_install();
       "workload": run_workload();
       "bypass": run_bypass();
