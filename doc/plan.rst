@@ -400,6 +400,16 @@ after a fabric reset only once 16 fabric cycles have passed and they then read l
 clears the core side, and a request still held by the fabric is then taken again after the
 clear. The counter snapshot uses the same scheme.
 
+The synchronized busy and acknowledge count as a command in progress, for ``cmd_busy`` and for
+the decision to run a command again, only while the fabric owns a command: from the edge that
+starts a request until the request has ended and both levels read low past the 16-cycle wait.
+The ownership flag is reset by ``core_rst_n`` alone, like the PLL controls, and keeps its value
+over a fabric reset, like the op, pair and staging record. In functional mode the core's
+handshake flops take their reset only at a core clock edge, and the core clock does not run
+while ``core_rst_n`` is low, so after a power-up with ``fabric_rst_n`` released first their
+levels can show a command that was never written. Without the flag the port took such levels
+for a command in progress and raised a request with an op, pair and record that nobody wrote.
+
 The hold-down of the core-ready flag is set while the PLL control reset is active, or in
 functional mode while ``pll_reset`` is set or the synchronized lock is low. It clears only when
 none of these holds and the synchronized ready flag reads 0. So a ready flag left at 1 by a
@@ -856,6 +866,12 @@ Changes after the freeze:
      - ``header_aligner``, ``rewrite_adders``: the window of a segment with SYN set is not
        rescaled and counts no saturation
      - RFC 7323, section 2.2; failing ``options`` run (pair 0x0E5, run route16)
+   * - f75f83b
+     - ``register_port``: the core's synchronized busy and acknowledge count only while the
+       fabric owns a command (flag reset by ``core_rst_n``, kept over a fabric reset)
+     - failing testbench run ``power_up``: after a functional power-up with ``fabric_rst_n``
+       released first, ``cmd_busy`` read 1 with no CMD written and a command that nobody wrote
+       ran after the table clear (route17's RTL)
 
 Test
 ----
