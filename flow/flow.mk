@@ -182,7 +182,10 @@ clean-flow:
 # with SRAM_CTS_DELAY_NS on the clock pin. In trial cts6 a delay of 0.120 ns moved the SRAM leads
 # at the fast corner from -48.1..+24.7 ps to +19.3..+91.6 ps.
 export SRAM_CTS_DELAY_NS ?= 0.120
+# Clock tree corrections: a gate moves up the tree only to a driver within ADVANCE_REACH_UM, and
+# a late port register or SRAM clock pin is retapped only to a buffer within RETAP_REACH_UM.
 export ADVANCE_REACH_UM ?= 60
+export RETAP_REACH_UM ?= 80
 SRAM_CTS_LIBS := $(FLOW_DIR)/lib/fakeram_256x128_cts.lib $(FLOW_DIR)/lib/fakeram7_256x32_cts.lib
 CTS_SS_LIBS := $(call kit_libs,SS) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ss.lib
 CTS_FF_LIBS := $(call kit_libs,FF) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ff.lib
@@ -193,7 +196,7 @@ $(FLOW_DIR)/lib/%_cts.lib: $(KIT_LIB_DIR)/%.lib $(SCRIPTS)/sram_clock_lib.py $(F
 
 $(FLOW_DIR)/stamps/cts: $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SCRIPTS)/sram_clock_lib.py \
     $(SDC_FILES) FORCE
-	$(call stamp,$(SRAM_CTS_DELAY_NS) $(ADVANCE_REACH_UM))
+	$(call stamp,$(SRAM_CTS_DELAY_NS) $(ADVANCE_REACH_UM) $(RETAP_REACH_UM))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb $(SRAM_CTS_LIBS)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && echo "openroad cts"

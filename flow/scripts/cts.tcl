@@ -266,6 +266,88 @@ proc advance {iterm} {
     return 1
 }
 
+# Retap of ungated port registers and SRAM clock pins
+# Route17's tree left in_core_reset_q 145 um from its leaf buffer, behind a split buffer that
+# arrived 106 ps after the mean at SS, and bank 1's C macro 54 um from a driver that arrived
+# late; no move up the tree was within ADVANCE_REACH_UM of either, so port registers ended up to
+# 80.4 ps from the mean and the least SRAM lead at 17.3 ps. Such a pin is moved instead to the
+# output of the latest ungated tree buffer within RETAP_REACH_UM that arrives early enough: for a
+# late port register 10 ps before the mean at SS, with delay buffers at the register for the
+# rest, and for an SRAM 60 ps before its launching register at FF. An early port register gets
+# delay buffers only.
+proc ungated_buffers {root_net skip} {
+    set buffers {}
+    set seen {}
+    set queue [list $root_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $skip || [[$iterm getMTerm] getName] ne "A"
+                || ![string match BUF* [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend buffers $inst
+                lappend queue $out
+            }
+        }
+    }
+    return $buffers
+}
+
+proc buffer_arrivals {buffers} {
+    set arrivals {}
+    foreach inst $buffers {
+        set pin [get_pins "[$inst getName]/Y"]
+        dict set arrivals $inst [list [latency $pin ss] [latency $pin ff]]
+    }
+    return $arrivals
+}
+
+proc distance_um {inst iterm} {
+    set from [$inst getBBox]
+    set to [$iterm getBBox]
+    set dx [expr {([$from xMin] + [$from xMax] - [$to xMin] - [$to xMax]) / 2.0}]
+    set dy [expr {([$from yMin] + [$from yMax] - [$to yMin] - [$to yMax]) / 2.0}]
+    return [ord::dbu_to_microns [expr {round(abs($dx) + abs($dy))}]]
+}
+
+# The latest ungated buffer within RETAP_REACH_UM of the pin whose output arrives at most want ps
+# at the corner, with that arrival; none when no buffer qualifies.
+proc nearest_buffer {iterm corner want buffer_times} {
+    set current [[$iterm getNet] getFirstOutput]
+    set best ""
+    set best_time ""
+    set column [expr {$corner eq "ss" ? 0 : 1}]
+    dict for {inst times} $buffer_times {
+        if {$current ne "NULL" && $inst eq [$current getInst]} {
+            continue
+        }
+        set time [lindex $times $column]
+        if {$time > $want || [distance_um $inst $iterm] > $::env(RETAP_REACH_UM)} {
+            continue
+        }
+        if {$best eq "" || $time > $best_time} {
+            set best $inst
+            set best_time $time
+        }
+    }
+    if {$best eq ""} {
+        utl::info FLW 200 [format "%s/%s: no ungated buffer within %s um arrives by %.1f ps at %s" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $::env(RETAP_REACH_UM) $want $corner]
+    }
+    return [list $best $best_time]
+}
+
+proc retap_to {iterm inst} {
+    $iterm disconnect
+    $iterm connect [[$inst findITerm Y] getNet]
+}
+
 set port_cells [concat \
     [get_fanout -from [get_ports {in_*}] -endpoints_only -only_cells -flat] \
     [get_fanin -to [get_ports {in_tready in_core_reset out_*}] -startpoints_only -only_cells -flat]]
@@ -279,8 +361,12 @@ foreach cell $port_cells {
 for {set round 0} {$round < 6} {incr round} {
     set arrivals [register_arrivals]
     set overall [mean [lmap {inst arrival} $arrivals {lindex $arrival 1}]]
+    set buffer_times [buffer_arrivals [ungated_buffers $root_net $forward_inst]]
     set port_gates {}
     set ports 0
+    # delay buffers go in once the round's timing queries are done, since insert_buffer leaves
+    # the parasitics to be estimated again (EST-0104)
+    set padding {}
     foreach inst $port_insts {
         if {![dict exists $arrivals $inst]} {
             continue
@@ -289,7 +375,20 @@ for {set round 0} {$round < 6} {incr round} {
         if {$group ne "tree"} {
             dict set port_gates $group 1
         } elseif {$ss - $overall > 20.0} {
-            incr ports [advance [$inst findITerm CLK]]
+            # late: a buffer that arrives before the mean, then delay buffers of about 20 ps each
+            set want [expr {$overall - 10.0}]
+            lassign [nearest_buffer [$inst findITerm CLK] ss $want $buffer_times] buffer time
+            if {$buffer ne ""} {
+                retap_to [$inst findITerm CLK] $buffer
+                set pads [expr {int(round(($want - $time) / 20.0))}]
+                if {$pads > 0} {
+                    lappend padding [$inst getName] $pads
+                }
+                incr ports
+            }
+        } elseif {$overall - $ss > 20.0} {
+            lappend padding [$inst getName] [expr {max(1, int(round(($overall - $ss) / 20.0)))}]
+            incr ports
         }
     }
     set gates 0
@@ -302,11 +401,19 @@ for {set round 0} {$round < 6} {incr round} {
     set srams 0
     dict for {sram register} $sram_plan {
         set launch_ff [lindex [dict get $arrivals $register] 2]
-        if {$launch_ff - [latency [get_pins "[$sram getName]/clk"] ff] < 50.0} {
-            incr srams [advance [$sram findITerm clk]]
+        set clock_ff [latency [get_pins "[$sram getName]/clk"] ff]
+        if {$launch_ff - $clock_ff < 50.0} {
+            lassign [nearest_buffer [$sram findITerm clk] ff [expr {$launch_ff - 60.0}] $buffer_times] buffer time
+            if {$buffer ne ""} {
+                retap_to [$sram findITerm clk] $buffer
+                incr srams
+            }
         }
     }
-    utl::info FLW 92 "late branches, round $round: $gates gates, $ports port registers and $srams SRAM clock pins moved up one level"
+    foreach {name pads} $padding {
+        delay_gate $name $pads
+    }
+    utl::info FLW 92 "late branches, round $round: $gates gates moved up one level, $ports port registers and $srams SRAM clock pins retapped"
     estimate_parasitics -placement
     if {$gates + $ports + $srams == 0} {
         break
