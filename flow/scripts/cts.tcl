@@ -364,9 +364,11 @@ for {set round 0} {$round < 6} {incr round} {
     set buffer_times [buffer_arrivals [ungated_buffers $root_net $forward_inst]]
     set port_gates {}
     set ports 0
-    # delay buffers go in once the round's timing queries are done, since insert_buffer leaves
-    # the parasitics to be estimated again (EST-0104)
+    # Every change of the round is made once its timing queries are done, since a changed net
+    # leaves the parasitics to be estimated again (EST-0104).
     set padding {}
+    set retaps {}
+    set advances {}
     foreach inst $port_insts {
         if {![dict exists $arrivals $inst]} {
             continue
@@ -379,7 +381,7 @@ for {set round 0} {$round < 6} {incr round} {
             set want [expr {$overall - 10.0}]
             lassign [nearest_buffer [$inst findITerm CLK] ss $want $buffer_times] buffer time
             if {$buffer ne ""} {
-                retap_to [$inst findITerm CLK] $buffer
+                lappend retaps [$inst findITerm CLK] $buffer
                 set pads [expr {int(round(($want - $time) / 20.0))}]
                 if {$pads > 0} {
                     lappend padding [$inst getName] $pads
@@ -395,7 +397,7 @@ for {set round 0} {$round < 6} {incr round} {
     dict for {group figures} [group_means $arrivals] {
         set late [expr {[lindex $figures 0] - $overall}]
         if {$group ne "tree" && $late > ([dict exists $port_gates $group] ? 12.0 : 25.0)} {
-            incr gates [advance [[$block findInst $group] findITerm CLK]]
+            lappend advances [[$block findInst $group] findITerm CLK]
         }
     }
     set srams 0
@@ -405,10 +407,16 @@ for {set round 0} {$round < 6} {incr round} {
         if {$launch_ff - $clock_ff < 50.0} {
             lassign [nearest_buffer [$sram findITerm clk] ff [expr {$launch_ff - 60.0}] $buffer_times] buffer time
             if {$buffer ne ""} {
-                retap_to [$sram findITerm clk] $buffer
+                lappend retaps [$sram findITerm clk] $buffer
                 incr srams
             }
         }
+    }
+    foreach iterm $advances {
+        incr gates [advance $iterm]
+    }
+    foreach {iterm buffer} $retaps {
+        retap_to $iterm $buffer
     }
     foreach {name pads} $padding {
         delay_gate $name $pads
