@@ -273,8 +273,8 @@ proc advance {iterm} {
 # 80.4 ps from the mean and the least SRAM lead at 17.3 ps. Such a pin is moved instead to the
 # output of the latest ungated tree buffer within RETAP_REACH_UM that arrives early enough: for a
 # late port register 10 ps before the mean at SS, with delay buffers at the register for the
-# rest, and for an SRAM 60 ps before its launching register at FF. An early port register gets
-# delay buffers only.
+# rest, and for an SRAM 60 ps before its launching register at FF; an SRAM with no such buffer
+# moves up one level as a gate does. An early port register gets delay buffers only.
 proc ungated_buffers {root_net skip} {
     set buffers {}
     set seen {}
@@ -369,6 +369,7 @@ for {set round 0} {$round < 6} {incr round} {
     set padding {}
     set retaps {}
     set advances {}
+    set sram_advances {}
     foreach inst $port_insts {
         if {![dict exists $arrivals $inst]} {
             continue
@@ -409,6 +410,8 @@ for {set round 0} {$round < 6} {incr round} {
             if {$buffer ne ""} {
                 lappend retaps [$sram findITerm clk] $buffer
                 incr srams
+            } else {
+                lappend sram_advances [$sram findITerm clk]
             }
         }
     }
@@ -417,6 +420,9 @@ for {set round 0} {$round < 6} {incr round} {
     }
     foreach {iterm buffer} $retaps {
         retap_to $iterm $buffer
+    }
+    foreach iterm $sram_advances {
+        incr srams [advance $iterm]
     }
     foreach {name pads} $padding {
         delay_gate $name $pads
