@@ -364,8 +364,9 @@ for {set round 0} {$round < 6} {incr round} {
     set buffer_times [buffer_arrivals [ungated_buffers $root_net $forward_inst]]
     set port_gates {}
     set ports 0
-    # Every change of the round is made once its timing queries are done, since a changed net
-    # leaves the parasitics to be estimated again (EST-0104).
+    # Every change of the round is made once its timing queries are done, and the delay buffers
+    # after a new estimate, since a changed net leaves the parasitics to be estimated again
+    # before insert_buffer or a timing query (EST-0104).
     set padding {}
     set retaps {}
     set advances {}
@@ -423,6 +424,9 @@ for {set round 0} {$round < 6} {incr round} {
     }
     foreach iterm $sram_advances {
         incr srams [advance $iterm]
+    }
+    if {[llength $padding]} {
+        estimate_parasitics -placement
     }
     foreach {name pads} $padding {
         delay_gate $name $pads
