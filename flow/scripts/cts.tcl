@@ -271,7 +271,8 @@ proc advance {iterm} {
 # arrived 106 ps after the mean at SS, and bank 1's C macro 54 um from a driver that arrived
 # late; no move up the tree was within ADVANCE_REACH_UM of either, so port registers ended up to
 # 80.4 ps from the mean and the least SRAM lead at 17.3 ps. Such a pin is moved instead to the
-# output of the latest ungated tree buffer within RETAP_REACH_UM that arrives early enough: for a
+# output net of the latest ungated tree buffer within RETAP_REACH_UM whose sinks are clocked early
+# enough: for a
 # late port register 10 ps before the mean at SS, with delay buffers at the register for the
 # rest, and for an SRAM 60 ps before its launching register at FF; an SRAM with no such buffer
 # moves up one level as a gate does. An early port register gets delay buffers only.
@@ -299,11 +300,24 @@ proc ungated_buffers {root_net skip} {
     return $buffers
 }
 
+# A buffer's arrival is the latest at the input pins that its output net already drives, so
+# that the net's wire and load count as they would for one more sink.
 proc buffer_arrivals {buffers} {
     set arrivals {}
     foreach inst $buffers {
-        set pin [get_pins "[$inst getName]/Y"]
-        dict set arrivals $inst [list [latency $pin ss] [latency $pin ff]]
+        set ss ""
+        set ff ""
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            set ss [expr {$ss eq "" ? [latency $pin ss] : max($ss, [latency $pin ss])}]
+            set ff [expr {$ff eq "" ? [latency $pin ff] : max($ff, [latency $pin ff])}]
+        }
+        if {$ss ne ""} {
+            dict set arrivals $inst [list $ss $ff]
+        }
     }
     return $arrivals
 }
@@ -319,6 +333,7 @@ proc distance_um {inst iterm} {
 # The latest ungated buffer within RETAP_REACH_UM of the pin whose output arrives at most want ps
 # at the corner, with that arrival; none when no buffer qualifies.
 proc nearest_buffer {iterm corner want buffer_times} {
+    global retap_tried
     set current [[$iterm getNet] getFirstOutput]
     set best ""
     set best_time ""
@@ -328,7 +343,8 @@ proc nearest_buffer {iterm corner want buffer_times} {
             continue
         }
         set time [lindex $times $column]
-        if {$time > $want || [distance_um $inst $iterm] > $::env(RETAP_REACH_UM)} {
+        if {$time > $want || [distance_um $inst $iterm] > $::env(RETAP_REACH_UM)
+            || [dict exists $retap_tried "[$iterm getInst] [$inst getName]"]} {
             continue
         }
         if {$best eq "" || $time > $best_time} {
@@ -343,7 +359,12 @@ proc nearest_buffer {iterm corner want buffer_times} {
     return [list $best $best_time]
 }
 
+# A pin is not retapped twice to the same buffer, so the rounds cannot cycle.
+set retap_tried {}
+
 proc retap_to {iterm inst} {
+    global retap_tried
+    dict set retap_tried "[$iterm getInst] [$inst getName]" 1
     $iterm disconnect
     $iterm connect [[$inst findITerm Y] getNet]
 }
@@ -358,7 +379,7 @@ foreach cell $port_cells {
         lappend port_insts $inst
     }
 }
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     set arrivals [register_arrivals]
     set overall [mean [lmap {inst arrival} $arrivals {lindex $arrival 1}]]
     set buffer_times [buffer_arrivals [ungated_buffers $root_net $forward_inst]]
