@@ -180,8 +180,10 @@ clean-flow:
 # The tree builder clocks a macro early by the insertion delay that its Liberty view gives the
 # clock pin, and the kit's SRAM views give none. The clock tree stage alone reads run-time copies
 # with SRAM_CTS_DELAY_NS on the clock pin. In trial cts6 a delay of 0.120 ns moved the SRAM leads
-# at the fast corner from -48.1..+24.7 ps to +19.3..+91.6 ps.
-export SRAM_CTS_DELAY_NS ?= 0.120
+# at the fast corner from -48.1..+24.7 ps to +19.3..+91.6 ps. On run route18's placement, 0.120 ns
+# left bank 5's and bank 4's macros with leads of 0.9 to 13.3 ps after the corrections below, and
+# 0.160 ns gave +74.3 to +131.4 ps with no SRAM pin moved.
+export SRAM_CTS_DELAY_NS ?= 0.160
 # Clock tree corrections: a gate moves up the tree only to a driver within ADVANCE_REACH_UM, and
 # a late port register or SRAM clock pin is retapped only to a buffer within RETAP_REACH_UM.
 export ADVANCE_REACH_UM ?= 60
