@@ -128,6 +128,7 @@ proc run_checks {} {
     set worst 0.0
     set worst_text "none"
     set counted {}
+    set clock_worst {}
     foreach cell $port_cells {
         set name [get_full_name $cell]
         if {![dict exists $registers $name] || [dict exists $counted $name]} {
@@ -137,11 +138,17 @@ proc run_checks {} {
         lassign [dict get $registers $name] clock corners
         dict for {corner time} $corners {
             set offset [ps [expr {abs($time - [dict get $means $clock $corner])}]]
+            if {![dict exists $clock_worst $clock] || $offset > [lindex [dict get $clock_worst $clock] 0]} {
+                dict set clock_worst $clock [list $offset [format "%s (%s)" $name $corner]]
+            }
             if {$offset > $worst} {
                 set worst $offset
                 set worst_text [format "%s (%s, %s)" $name $clock $corner]
             }
         }
+    }
+    dict for {clock figures} $clock_worst {
+        puts [format "INFO  port_registers     %s: worst %.1f ps from the mean, %s" $clock {*}$figures]
     }
     if {[dict size $counted] == 0} {
         error "no port registers found"
