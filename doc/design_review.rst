@@ -172,7 +172,9 @@ First review
        or more (bank 3 C, ``addr_in[7]``). The lead costs hold on the read side: from the SRAM
        read data to the read mux register route9 misses by -60.0 ps at SS (bank 2 C; four
        more SRAMs below 0) and holds by +13.7 ps or more at FF; route8's sign-off had -130.4 ps
-       at SS there (open).
+       at SS there (open). Run route17, whose tree stage moved no SRAM pin, had a least lead of
+       +17.3 ps. In run route18 the tree builder reads 0.160 ns, and every SRAM leads by
+       +74.3 ps or more at the tree stage (+52.6 ps by ``make check-clock-tree``).
    * - DR-10
      - The registers that the units need come to about 7,600 flip-flops outside the delay
        line, not 4,600, and the merge needs about 7,500 two-input mux equivalents. The block
@@ -311,7 +313,16 @@ open until a sign-off run passes the check that it names.
        (run record route14-closure). Run route17's tree, with clock pins moved up the tree
        only to a driver within 60 um, fails the sign-off's port skew: core port registers up
        to 77.4 ps from their clock's mean at SS (72 of 1,191 over 50 ps, the latest
-       ``in_core_reset_q``), 62.9 ps at TT and 52.7 ps at FF; its clock slew passes. Open.
+       ``in_core_reset_q``), 62.9 ps at TT and 52.7 ps at FF; its clock slew passes. The
+       bound had refused every move: the late pins hung 54 to 179 um from any pin of their
+       parent nets. Since run route18 the stage retaps a late ungated port register or SRAM
+       clock pin to a buffer within 80 um whose sinks are clocked early enough, with delay
+       buffers for the rest, and the tree builder reads an SRAM insertion delay of 0.160 ns.
+       Route18's tree stage: port registers within 18.8 ps of the mean, least SRAM lead
+       +74.3 ps, insertion 522.1 ps at SS; ``make check-clock-tree`` reads 31.1 ps for the
+       core clock's port registers, 58.9 ps for the fabric clock's (the stage does not correct
+       that tree) and 563.7 ps of insertion. No sign-off has run on route18 yet, so its port skew at sign-off is not measured. The
+       insertion stays open.
      - sign-off items slack and clocks, ``make check-clock-tree``
    * - C-2
      - Setup at SS: -103.1 ps on 393 endpoints in run route9, the worst from the state

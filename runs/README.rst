@@ -387,6 +387,18 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 10 after 24 iterations, on M4 at SRAM pin edges, no short
      - 12,319.2
      - ``route17-closure.rst``
+   * - route18
+     - the RTL with the register port's command ownership (commit f75f83b) by ``make`` from
+       synthesis, with the clock tree stage that retaps late port registers and SRAM clock pins
+       and an SRAM insertion delay of 0.160 ns (merge commit d52f306), to the finish stage; no
+       sign-off yet
+     - -50.2 (finish stage)
+     - -660.9
+     - -10.0
+     - 37 (first route), 0 after the repairs
+     - 28 after 24 iterations, 27 of them beside bank 0's C macro, 17 M6 shorts
+     - 12,328.7
+     - ``route18-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,

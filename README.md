@@ -31,9 +31,18 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 ## Status
 
-The design is not signed off. Run route17 (`runs/route17-closure.rst`) is the latest build and
-the recorded sign-off: the present RTL, with the register port's command handshake over resets
-(commits 1db1800 and 0bc7f06) and the unscaled window of a segment with SYN set (commit
+The design is not signed off. Run route18 (`runs/route18-closure.rst`) lays out the present
+RTL, which adds the register port's command ownership over a functional-mode power-up (commit
+f75f83b), with the clock tree stage that retaps late port registers and SRAM clock pins (merge
+commit d52f306). Its clock tree stage meets the figures that route17 missed (port registers
+within 18.8 ps of the mean, least SRAM lead +74.3 ps at FF). Its detailed route ended with 28
+violations, 17 of them M6 shorts beside bank 0's C macro, and its finish stage reads setup
+-50.2 ps and hold -10.0 ps on its own extraction. No sign-off has run on
+route18 yet, so the sign-off figures below and in `signoff/pending` are still route17's.
+
+Run route17 (`runs/route17-closure.rst`) is the recorded sign-off: the RTL before the
+power-up mend, with the register port's command handshake over resets (commits 1db1800 and
+0bc7f06) and the unscaled window of a segment with SYN set (commit
 e02c918), built by `make` from synthesis with the flow of commit 08f525a, and the finish stage
 of commit 9398d53 run again on its detailed route (folder `build/r17f`), since the first finish
 stage had left the shift hold stage's 18 dont_touch delay cells on no supply net. Its sign-off
@@ -54,9 +63,11 @@ Still open, each in `signoff/pending` with its figure:
 * port skew of the core clock: port registers up to 77.4 ps from their clock's mean at SS
   (72 of 1,191 over 50 ps, the latest `in_core_reset_q`), 62.9 ps at TT and 52.7 ps at FF,
   while the clock slew passes (53.1 ps at TT);
-* the project's own clock tree check (`make check-clock-tree`): mean insertion 587.5 ps at SS
-  against the plan's 300, port registers up to 85.5 ps from the mean against 30, and the least
-  SRAM lead 0.6 ps at FF against 45 (closure finding C-1).
+* the project's own clock tree check (`make check-clock-tree`), on route18's tree: mean
+  insertion 563.7 ps at SS against the plan's 300, and port registers up to 58.9 ps from the
+  mean against 30 (a fabric clock register, whose tree the clock tree stage does not correct;
+  the core clock's 31.1 ps), while the least SRAM lead, +52.6 ps at FF, passes (closure finding
+  C-1; route17: 587.5 ps, 85.5 ps and +0.6 ps).
 
 Function (bench, coverage, mutants, gate-level simulation of the final netlist), equivalence,
 the RTL check, crossings, structure, size, placement, macros, grid, static drop (VDD 2.40%, VSS
@@ -74,10 +85,11 @@ listed in `runs/README.rst` and in the review table. CI passed on clean clones o
 08f525a (9 passed, 0 failed, 18 min 56 s) and commit 3cb1a4b (9 passed, 0 failed, 17 min 13 s); it runs the flow to placement only, so the clock tree,
 shift hold, global route, detailed route and finish stages have not run in it.
 
-The RTL is frozen at commit c116102. Three changes since are listed in the design plan (RTL
+The RTL is frozen at commit c116102. Four changes since are listed in the design plan (RTL
 freeze): the read mux split for DR-1, the register port's command handshake over resets with
-its ready flag (commit 1db1800), and the unscaled window of a segment with SYN set (commit
-e02c918).
+its ready flag (commit 1db1800), the unscaled window of a segment with SYN set (commit
+e02c918), and the register port's command ownership over a functional-mode power-up (commit
+f75f83b).
 
 ![Routed design](runs/route17-layout.png)
 
@@ -90,14 +102,14 @@ channels. The PLL sits at the south edge.
 |---|---|---|---|
 | Throughput | 500 Mpps | 500 Mpps | route17 sign-off (testbench run `workload`) |
 | Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | route17 sign-off |
-| Cells | about 61,000 (corrected from the estimate of 48,000, DR-10), at most 96,000 | 61,018 (synthesis) | route17 |
+| Cells | about 61,000 (corrected from the estimate of 48,000, DR-10), at most 96,000 | 60,828 (synthesis) | route18 |
 | Starting utilization | 53% at 1.6:1 | 53.0%, die 330.9 x 206.8 um | flow4, floorplan |
-| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS +1.9 ps, TNS 0 | route17, placement |
+| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS -5.0 ps, TNS -7.9 ps | route18, placement |
 | Middle band density at placement | about a third (plan) | 39.4% | CI on bb34b84, `make check-floorplan` |
-| Setup at SS after the clock tree | WNS 0 | WNS -7.2 ps, TNS -54.8 ps (missed) | route17, clock tree |
-| Hold at FF after the clock tree | 0 | WNS -18.9 ps (missed) | route17, clock tree |
-| Global route overflow | 0 | 51, 0 after the repairs' incremental routes | route17, global route |
-| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -27.3 ps, TNS -49.4 ps on the estimate calibrated to the extraction, hold -22.0 ps (missed) | route17, global route |
+| Setup at SS after the clock tree | WNS 0 | WNS +1.4 ps, TNS 0 | route18, clock tree |
+| Hold at FF after the clock tree | 0 | WNS -24.3 ps (missed) | route18, clock tree |
+| Global route overflow | 0 | 37, 0 after the repairs' incremental routes | route18, global route |
+| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -6.4 ps, TNS -6.4 ps on the estimate calibrated to the extraction, hold -4.8 ps (missed) | route18, global route |
 | Detailed route | no violation | 10 after 24 iterations, on M4 at SRAM pin edges, no short (missed) | route17 |
 | Setup at SS, sign-off | WNS 0 | WNS -20.4 ps, 13 endpoints (missed) | route17 sign-off |
 | Hold, sign-off | 0 | WNS -10.0 ps at FF, 18 endpoints; -10.0 ps at SS in shift (missed) | route17 sign-off |
@@ -106,13 +118,13 @@ channels. The PLL sits at the south edge.
 | Static drop | 2.5% | VDD 2.40%, VSS 2.00%, VDDPLL 0.02% | route17 sign-off |
 | DRC and LVS | clean | DRC clean in the 143 windows checked, LVS clean | route17 sign-off |
 | Clock slew | at most 60 ps at TT | 53.1 ps, no clock pin over | route17 sign-off |
-| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 542.8 ps (stage report; missed) | route17, clock tree |
-| Port registers from the mean clock arrival | at most 30 ps | 80.4 ps at either corner (stage report; missed) | route17, clock tree |
-| SRAM clock lead at FF (DR-9) | at least 45 ps | +17.3 ps least (missed) | route17, clock tree |
+| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 522.1 ps (stage report), 563.7 ps by `make check-clock-tree` (missed) | route18, clock tree |
+| Port registers from the mean clock arrival | at most 30 ps | 18.8 ps at either corner (stage report); by `make check-clock-tree` 31.1 ps for the core clock and 58.9 ps for the fabric clock (missed) | route18, clock tree |
+| SRAM clock lead at FF (DR-9) | at least 45 ps | +74.3 ps least (stage report), +52.6 ps by `make check-clock-tree` | route18, clock tree |
 | SLVT share | at most 25% of cells | 6.09% | route17, `make check-slvt-routed` |
 | VDDPLL drop | at most 2% | 0.049% on the routed grid | route17, `make check-vddpll-drop` |
 | Coverage | 90% of lines and branches | 99.56% of lines, 99.04% of branches | route17 sign-off |
-| Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | route17, `make reset-sim` on its synthesis |
+| Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | route18, `make reset-sim` on its synthesis |
 | Scan shift | every chain shifts | 17 chains, 20 passed, 0 failed | route17, `make scan-sim` on the final netlist |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | route17 sign-off |
 
@@ -164,8 +176,9 @@ takes the detailed route as it stands by default (`ECO=0`), since the ECO route 
 converge (run route13); `ECO=1` runs the ECO stage and takes its route. Its route lays every
 net again by default (`ECO_ROUTE=all`); `ECO_ROUTE=changed` keeps the wires of every net that
 the repair left alone and routes the rest over them, which so far has run on a 400-cell test
-block only. `ADVANCE_REACH_UM` (60) is the furthest the clock tree stage moves a clock pin up
-the tree. `GRT_MAX_FANOUT`,
+block only. `ADVANCE_REACH_UM` (60) is the furthest the clock tree stage moves a clock gate up
+the tree, `RETAP_REACH_UM` (80) the furthest it retaps a late port register or SRAM clock pin,
+and `SRAM_CTS_DELAY_NS` (0.160) the SRAMs' clock insertion delay that the tree builder reads. `GRT_MAX_FANOUT`,
 `GRT_SETUP_MARGIN` and `SCAN_PORT_HOLD_MARGIN` set the global route stage's fanout bound and
 setup margin and the hold margin at the scan ports' first flops, and `MOUTH_DENSITY` the share
 of sites (percent) that global placement may fill at the north channel mouths. The global route
