@@ -1041,8 +1041,8 @@ module tcp_splice_tb;
     cursor += count;
   endtask
 
-  // start-up in functional or bypass mode
-  task automatic start_up(input bit bypass);
+  // power-up resets, fabric_rst_n released first
+  task automatic release_resets(input bit bypass, input realtime core_after);
     test_mode = 0;
     test_pll_bypass = bypass;
     scan_en = 0;
@@ -1054,8 +1054,13 @@ module tcp_splice_tb;
     fabric_rst_n = 1;
     fabric_release_cycle = fabric_cycle;
     fabric_released = 1;
-    #12.4;
+    #(core_after);
     core_rst_n = 1;
+  endtask
+
+  // start-up in functional or bypass mode
+  task automatic start_up(input bit bypass);
+    release_resets(bypass, 12.4);
     wait_core_ready();
     check(stat_counters >= 8 && stat_counters <= 32, $sformatf("STAT_COUNTERS reads %0d", stat_counters));
   endtask
@@ -1074,19 +1079,7 @@ module tcp_splice_tb;
     realtime start;
     string what;
     what = $sformatf("power-up, core_rst_n released %0d fabric cycles after fabric_rst_n", release_cycles);
-    test_mode = 0;
-    test_pll_bypass = 0;
-    scan_en = 0;
-    scan_in = '0;
-    core_rst_n = 0;
-    fabric_rst_n = 0;
-    stall_pair = 0;
-    #21.3;
-    fabric_rst_n = 1;
-    fabric_release_cycle = fabric_cycle;
-    fabric_released = 1;
-    #(2.0 * release_cycles);
-    core_rst_n = 1;
+    release_resets(0, 2.0 * release_cycles);
     start = $realtime;
     status = 0;
     while (!status[0] && $realtime - start < 6000.0) begin
