@@ -81,9 +81,10 @@ FLOW_DIR=build/r17f`), with the early Liberty models beside the late ones. The i
 notes and the release notes give route17's figures. One mutant survives, in the option
 locator's walk (`runs/src4-sources.rst`), and the counter event 10 (window saturation) is not
 read by any testbench run, since `STAT_COUNTERS` is 8. What is closed and what is open is
-listed in `runs/README.rst` and in the review table. CI passed on clean clones of commit
-08f525a (9 passed, 0 failed, 18 min 56 s) and commit 3cb1a4b (9 passed, 0 failed, 17 min 13 s); it runs the flow to placement only, so the clock tree,
-shift hold, global route, detailed route and finish stages have not run in it.
+listed in `runs/README.rst` and in the review table. CI passed on a clean clone of commit d21b702 (9 passed, 0 failed, 16 min 36 s), which holds
+every RTL, testbench and flow change of run route18; the later commits share the testbench's
+reset preamble (bench 16 of 16) and change documents. CI runs the flow to placement only, so
+the clock tree, shift hold, global route, detailed route and finish stages have not run in it.
 
 The RTL is frozen at commit c116102. Four changes since are listed in the design plan (RTL
 freeze): the read mux split for DR-1, the register port's command handshake over resets with
