@@ -266,7 +266,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/drt $(FLOW_DIR)/5_1_grt.odb
 # Timing repair on the routed database
 $(FLOW_DIR)/stamps/eco: $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/port_clocks.tcl \
     $(SCRIPTS)/route_settings.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
-	$(call stamp)
+	$(call stamp,$(RETAP_REACH_UM))
 
 $(FLOW_DIR)/5_3_eco_placed.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/5_2_route.odb
 	$(call openroad_stage,eco)

@@ -27,7 +27,16 @@ proc run_checks {} {
     set ::clock_tree_built 1
     read_mode func
     set_parasitics
-    estimate_parasitics -placement
+    if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+        if {![file readable $::env(SPEF)]} {
+            error "no readable parasitics $::env(SPEF)"
+        }
+        read_spef $::env(SPEF)
+        puts "INFO  parasitics         $::env(SPEF) at both corners"
+    } else {
+        estimate_parasitics -placement
+        puts "INFO  parasitics         placement estimate"
+    }
     sta::worst_slack_cmd max
     set block [ord::get_db_block]
 

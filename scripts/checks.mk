@@ -91,11 +91,14 @@ check-lock:
 # Clock tree targets on a database with the tree
 # (make check-clock-tree CLOCK_TREE_ODB=build/flow/3_place.odb must fail: it has no tree)
 CLOCK_TREE_ODB ?= $(FLOW_DIR)/4_cts.odb
+# On a routed database, CLOCK_TREE_SPEF gives its extraction in place of the placement estimate
+# (make check-clock-tree CLOCK_TREE_ODB=build/r18e/6_final.odb CLOCK_TREE_SPEF=build/r18e/6_final.spef)
+CLOCK_TREE_SPEF ?=
 .PHONY: check-clock-tree
 
 check-clock-tree:
 	@test -f $(CLOCK_TREE_ODB) || { echo "check-clock-tree: no database $(CLOCK_TREE_ODB), run the flow to the clock tree first"; exit 1; }
-	ODB=$(CLOCK_TREE_ODB) openroad -exit -no_init -threads 1 scripts/check_clock_tree.tcl
+	ODB=$(CLOCK_TREE_ODB) SPEF=$(CLOCK_TREE_SPEF) openroad -exit -no_init -threads 1 scripts/check_clock_tree.tcl
 
 # Layout picture of the routed database
 ROUTED_PICTURE ?= build/routed.png

@@ -89,28 +89,22 @@ lassign [split_clock_leaves 60.0] slow split added
 utl::info FLW 146 "long clock leaves on the extraction: $slow nets over 60 ps, $split split with $added buffers"
 
 # Port register clocks
-# Run route12's ECO moved 11 late port registers from behind the tree's split buffers to the
-# buffers' input nets, and the latest port register came out later than before (88.8 to
-# 102.2 ps from the mean at sign-off): the lateness was in the leaf above the split buffer,
-# which the moved registers then loaded (runs/route12-closure.rst, Clocks after the ECO). The
-# stage only measures the latest port register against the mean of its clock's port registers.
+# On route18's extraction the core clock's port registers read up to 40.2 ps from the mean of
+# all its registers at SS, where the clock tree stage's estimate had them within 18.8 ps: the
+# ingress gate's registers 26 to 37 ps early, in_core_reset_q 40.2 ps early and out_tlast and
+# out_tvalid 38.9 ps late, the last three behind the stage's delay buffers, whose count was set
+# on the estimate. Run route12's ECO moved late port registers up to their split buffers' input
+# nets and they came out later, since the lateness lay in the leaf above (runs/route12-closure.rst,
+# Clocks after the ECO). Here each is corrected by delay buffers counted on the extraction,
+# from 25 ps off, which leaves 5 ps of the plan's 30 ps to the sign-off's own extraction. On
+# route18's extraction, tried before the run, that took the worst port register from 40.2 to
+# 30.0 ps with a limit of 30 ps (second_due_q, 28.6 ps early before).
 set core_port_registers [concat \
     [get_fanout -from [get_ports {in_*}] -endpoints_only -only_cells -flat] \
     [get_fanin -to [get_ports {in_tready in_core_reset out_*}] -startpoints_only -only_cells -flat]]
-set fabric_port_registers [concat \
-    [get_fanout -from [get_ports {ahb_*}] -endpoints_only -only_cells -flat] \
-    [get_fanin -to [get_ports {ahb_*}] -startpoints_only -only_cells -flat]]
-set latest_lines {}
-foreach cells [list $core_port_registers $fabric_port_registers] {
-    set pins [register_clock_pins $cells]
-    set mean [clock_pin_mean $pins]
-    set latest -1e9
-    foreach pin $pins {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $mean)}]
-    }
-    lappend latest_lines [format "%.1f" $latest]
-}
-puts $handle "port_register_latest_after_mean_ps core [lindex $latest_lines 0] fabric [lindex $latest_lines 1]"
+lassign [correct_port_registers core_clk $core_port_registers 25.0] gates registers
+utl::info FLW 224 "port register clocks: $gates clock gates and $registers registers corrected"
+puts $handle "port_register_clocks gates $gates registers $registers"
 flush $handle
 
 # Useful skew
@@ -203,6 +197,23 @@ flush $handle
 # BUFx2 and BUFx3 on nets of 100 um or more (runs/route9-anatomy.rst, Slew misses). The repair
 # runs on the extraction with 10% of margin, with scan_en free so that its buffer tree, which
 # func still checks, is repaired too.
+# Nets into the shift hold stage's delay cells
+# The repairs cannot put a buffer ahead of a dont_touch load (RSZ-3006 on net20356 ahead of
+# scan_delay32455 in route18's first ECO), so those nets are held through the repairs, as in the
+# global route stage.
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] || ![string match HB4xp67* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+utl::info FLW 219 "[llength $held_nets] nets into delay cells held through the repairs"
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 puts $handle [electrical_line repaired]
@@ -221,6 +232,9 @@ foreach pattern $::env(DONT_USE) {
 set_case_analysis 0 [get_ports scan_en]
 if {[catch {repair_timing -setup -repair_tns 100 -max_passes 2} message]} {
     utl::warn FLW 141 "setup repair stopped: $message"
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 
 # A cell swapped to another threshold voltage keeps its footprint and pin shapes, so its
@@ -285,6 +299,41 @@ foreach net [$block getNets] {
         dict set nets $name $net
     }
 }
+
+# Nets at the detailed route's violations
+# Every net that the detailed route's report names at a violation loses its wires too, and is
+# routed again with the changed nets. Run route18 ended with 28 violations, 27 of them in one
+# window at bank 0's C macro pin edge (17 M6 shorts).
+set drc_report $report_dir/5_2_route_drc.rpt
+if {![file readable $drc_report]} {
+    utl::error FLW 216 "no detailed route report $drc_report"
+}
+set drc_handle [open $drc_report]
+set drc_text [read $drc_handle]
+close $drc_handle
+set drc_markers [regexp -all -line {^\s*violation type:} $drc_text]
+set drc_nets 0
+foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $drc_text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+        if {![string match net:* $source]} {
+            continue
+        }
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 217 "net $name of $drc_report is not in the database"
+        }
+        if {[$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr drc_nets
+        }
+    }
+}
+utl::info FLW 218 "$drc_markers detailed route violations, $drc_nets more nets at them lose their wires"
+
 foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -318,4 +367,5 @@ write_db $flow_dir/5_3_eco_placed.odb
 puts $handle "clock_leaf_buffers $added"
 puts $handle "cells_changed [llength $changed]"
 puts $handle "nets_rerouted [dict size $nets]"
+puts $handle "route_violation_nets $drc_nets markers $drc_markers"
 close $handle
