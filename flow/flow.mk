@@ -281,9 +281,18 @@ $(FLOW_DIR)/stamps/eco_route: $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_figures.tc
     $(SDC_FILES) FORCE
 	$(call stamp,$(DRT_END_ITER) $(GRT_ITERATIONS) $(ECO_ROUTE))
 
+# A route that stops on pins without access point writes 5_3_eco_access.odb with those nets'
+# wires gone, and the next session starts from it (flow/scripts/eco_route.tcl).
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco_route $(FLOW_DIR)/5_3_eco_placed.odb
 	$(call clock_route,eco_clock,$(FLOW_DIR)/5_3_eco_placed.odb,$(FLOW_DIR)/5_3_eco_clock.guide)
-	$(call openroad_stage,eco_route)
+	@rm -f $(FLOW_DIR)/5_3_eco_access.odb
+	@for session in 1 2 3; do \
+	    db=$(FLOW_DIR)/5_3_eco_placed.odb; test -f $(FLOW_DIR)/5_3_eco_access.odb && db=$(FLOW_DIR)/5_3_eco_access.odb; \
+	    echo "openroad eco_route, session $$session"; \
+	    ECO_ROUTE_DB=$$db ECO_ROUTE_SESSION=$$session openroad -exit -no_init -threads $(THREADS) \
+	        -log $(FLOW_DIR)/logs/eco_route_$$session.log $(SCRIPTS)/eco_route.tcl > /dev/null && exit 0; \
+	    grep -q 'FLW-0215' $(FLOW_DIR)/logs/eco_route_$$session.log || { tail -n 20 $(FLOW_DIR)/logs/eco_route_$$session.log; exit 1; }; \
+	done; echo "eco_route: pins without access point after three sessions"; exit 1
 
 # Fill and final views
 # With ECO at 0 the finish stage takes the detailed route as it stands, with ECO at 1 the ECO

@@ -7,7 +7,9 @@ source flow/scripts/eco_figures.tcl
 source flow/scripts/route_settings.tcl
 source flow/scripts/clock_guides.tcl
 
-read_db $flow_dir/5_3_eco_placed.odb
+# A session after a stop on pins without access point starts from the database that the
+# stopped session wrote (ECO_ROUTE_DB).
+read_db $::env(ECO_ROUTE_DB)
 if {![grt::have_routes]} {
     utl::error FLW 149 "5_3_eco_placed.odb holds no global route"
 }
@@ -77,15 +79,14 @@ if {$eco_route eq "all"} {
 
 # Detailed route
 # Over kept wires the router can stop with DRT-1231 on a pin that it finds no access point for,
-# on a net that the repair did not touch. That net loses its wires too, and the route starts
-# again, at most twice.
+# on a net that the repair did not touch. That net loses its wires too, the database is written
+# as 5_3_eco_access.odb, and the route starts again in a new session (flow.mk, at most three
+# sessions). A second detailed_route in the same session kept the first one's partial routes:
+# in route18's ECO it began with 2,670 violations and ended its 11th iteration with 2,694, shorts
+# on every layer from M2 to M7.
 set route [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
-set access_nets {}
-for {set attempt 0} {1} {incr attempt} {
-    set failed [catch {tee -variable ::detailed_route_messages $route} message]
-    if {!$failed} {
-        break
-    }
+set failed [catch {tee -variable ::detailed_route_messages $route} message]
+if {$failed} {
     set destroyed 0
     set pattern {DRT-1231\] Pin (\S+) does not have access point}
     foreach {line pin} [regexp -all -inline $pattern $::detailed_route_messages] {
@@ -105,14 +106,15 @@ for {set attempt 0} {1} {incr attempt} {
         set net [$term getNet]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            dict set access_nets [$net getName] 1
             incr destroyed
         }
+        utl::info FLW 227 "pin $pin without access point, net [$net getName]"
     }
-    if {$attempt >= 2 || $destroyed == 0} {
+    if {$destroyed == 0} {
         utl::error FLW 214 "detailed route failed: $message"
     }
-    utl::warn FLW 215 "detailed route stopped on pins without access point, $destroyed more nets lose their wires"
+    write_db $flow_dir/5_3_eco_access.odb
+    utl::error FLW 215 "detailed route stopped on pins without access point, $destroyed more nets lose their wires; 5_3_eco_access.odb written for the next session"
 }
 set violations 0
 if {[file readable $report_dir/5_3_eco_drc.rpt]} {
@@ -131,7 +133,7 @@ extract $flow_dir/5_3_eco.spef
 set handle [open $report_dir/5_3_eco.txt a]
 puts $handle [timing_line after]
 puts $handle [electrical_line after]
-puts $handle "$route_line access_nets_rerouted [dict size $access_nets]"
+puts $handle "$route_line sessions $::env(ECO_ROUTE_SESSION)"
 puts $handle "drc_violations $violations"
 close $handle
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
