@@ -81,9 +81,8 @@ if {$eco_route eq "all"} {
 # Over kept wires the router can stop with DRT-1231 on a pin that it finds no access point for,
 # on a net that the repair did not touch. That net loses its wires too, the database is written
 # as 5_3_eco_access.odb, and the route starts again in a new session (flow.mk, at most three
-# sessions). A second detailed_route in the same session kept the first one's partial routes:
-# in route18's ECO it began with 2,670 violations and ended its 11th iteration with 2,694, shorts
-# on every layer from M2 to M7.
+# sessions). In route18's ECO a second detailed_route in the same session began with 19.5 GB of
+# the first one's memory, against 2.7 GB for the first.
 set route [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
 set failed [catch {tee -variable ::detailed_route_messages $route} message]
 if {$failed} {
