@@ -263,10 +263,14 @@ $(FLOW_DIR)/stamps/drt: $(SCRIPTS)/drt.tcl $(SCRIPTS)/open.tcl FORCE
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/drt $(FLOW_DIR)/5_1_grt.odb
 	$(call openroad_stage,drt)
 
-# Timing repair on the routed database
-$(FLOW_DIR)/stamps/eco: $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/port_clocks.tcl \
-    $(SCRIPTS)/route_settings.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(RETAP_REACH_UM))
+# ECO on the routed database
+# With ECO_REPAIR at 0 the stage only strips the nets at the detailed route's violations, for the
+# ECO route to lay them again.
+export ECO_REPAIR ?= 1
+
+$(FLOW_DIR)/stamps/eco: $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl \
+    $(SCRIPTS)/port_clocks.tcl $(SCRIPTS)/route_settings.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(ECO_REPAIR))
 
 $(FLOW_DIR)/5_3_eco_placed.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/5_2_route.odb
 	$(call openroad_stage,eco)
