@@ -200,6 +200,10 @@ databases from the placed one.
    * - missing ``build/flow/6_final.odb``
      - no database
      - every check that reads it fails with "cannot run"
+   * - route18's final database with ``CLOCK_TREE_SPEF`` naming a file that does not exist
+       (``make check-clock-tree``)
+     - no extraction
+     - ``clock_tree`` fails with "the check could not run: no readable parasitics"
 
 A wire that lands on the PLL's ``lock`` pin from the north on M5 passes
 ``pll_signal_wires`` as pin access, as it must.
@@ -216,6 +220,12 @@ build ``signoff run --only faults`` caught 6 of 6 in 4 min, and a copy of the co
 without the release flags caught all 8 in 5 min 11 s. ``check-clock-tree`` has no entry, because
 a fault must turn a passing check into a failing one and the check still fails on run route9's
 tree.
+
+``make check-clock-tree`` estimates the wires of the database with the tree from its placement,
+with the platform's clock wire values. On a routed database ``CLOCK_TREE_SPEF`` gives it the
+extraction instead (the finish stage's ``6_final.spef``), read for both corners. On route18's
+final database the two disagree: port registers 58.9 ps from the mean on the estimate and
+39.4 ps on the extraction, insertion 532.7 ps and 503.6 ps at SS.
 
 Limits of these checks
 ----------------------

@@ -174,7 +174,10 @@ First review
        more SRAMs below 0) and holds by +13.7 ps or more at FF; route8's sign-off had -130.4 ps
        at SS there (open). Run route17, whose tree stage moved no SRAM pin, had a least lead of
        +17.3 ps. In run route18 the tree builder reads 0.160 ns, and every SRAM leads by
-       +74.3 ps or more at the tree stage (+52.6 ps by ``make check-clock-tree``).
+       +74.3 ps or more at the tree stage (+52.6 ps by ``make check-clock-tree``, +79.6 ps on
+       the final extraction). Its finish stage finds every SRAM data input holding by +49.3 ps
+       or more and the read side by +11.9 ps or more (bank 2 C), and none of its sign-off's hold
+       misses in func (3, 7 and 26 endpoints at SS, TT and FF) starts or ends at an SRAM.
    * - DR-10
      - The registers that the units need come to about 7,600 flip-flops outside the delay
        line, not 4,600, and the merge needs about 7,500 two-input mux equivalents. The block
@@ -321,8 +324,11 @@ open until a sign-off run passes the check that it names.
        Route18's tree stage: port registers within 18.8 ps of the mean, least SRAM lead
        +74.3 ps, insertion 522.1 ps at SS; ``make check-clock-tree`` reads 31.1 ps for the
        core clock's port registers, 58.9 ps for the fabric clock's (the stage does not correct
-       that tree) and 563.7 ps of insertion. No sign-off has run on route18 yet, so its port skew at sign-off is not measured. The
-       insertion stays open.
+       that tree) and 563.7 ps of insertion; on route18's final extraction the same check reads
+       39.4 ps and 28.9 ps and 503.6 ps. Route18's sign-off passes the port skew: core port
+       registers within 39.4 ps of their clock's mean at SS, 31.3 ps at TT and 24.9 ps at FF,
+       fabric ones within 28.9 ps, clock slew 55.9 ps (``build/signoff/r18b``). The insertion
+       and the plan's 30 ps for port registers stay open.
      - sign-off items slack and clocks, ``make check-clock-tree``
    * - C-2
      - Setup at SS: -103.1 ps on 393 endpoints in run route9, the worst from the state

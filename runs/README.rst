@@ -390,14 +390,25 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
    * - route18
      - the RTL with the register port's command ownership (commit f75f83b) by ``make`` from
        synthesis, with the clock tree stage that retaps late port registers and SRAM clock pins
-       and an SRAM insertion delay of 0.160 ns (merge commit d52f306), to the finish stage; no
-       sign-off yet
-     - -50.2 (finish stage)
-     - -660.9
-     - -10.0
+       and an SRAM insertion delay of 0.160 ns (merge commit d52f306), to sign-off (``SIGNOFF
+       OPEN``: routing, LVS, slack and electrical open, port skew passes)
+     - -50.2
+     - -575.0
+     - -11.0
      - 37 (first route), 0 after the repairs
      - 28 after 24 iterations, 27 of them beside bank 0's C macro, 17 M6 shorts
      - 12,328.7
+     - ``route18-closure.rst``
+   * - route18 ECO
+     - the ECO stage of commit fef684c on route18's detailed route (``build/r18e``): nets at the
+       route's violations, port register clocks, slew, hold and setup repair, and the ECO route
+       over the kept wires; the route was stopped after 11 iterations
+     - -50.9 (before repair)
+     - -411.7
+     - +10.0 (repair's margin)
+     - not counted
+     - 2,694 after 11 iterations, shorts on M2 to M7
+     - not measured
      - ``route18-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
@@ -415,6 +426,6 @@ The sign-off computes power in mode ``func`` only, so the power of ``bypass`` an
 not measured.
 
 ``signoff.csv`` is generated: ``signoff run signoff/tcp_splice.toml --record`` (``make signoff
-SIGNOFF_ARGS=--record``) wrote it in run route17 (``-D flow_dir=build/r17f``; before, in runs
-route9, route8 and route6), and the sign-off's ``record`` check compares every later run's main
+SIGNOFF_ARGS=--record``) wrote it in run route18 (``-D flow_dir=build/r18b``; before, in runs
+route17, route9, route8 and route6), and the sign-off's ``record`` check compares every later run's main
 figures with it.

@@ -8,7 +8,7 @@ on that placement. The adopted tree was built in ``build/r18b``, a copy of ``bui
 ``3_place.odb``, by ``make FLOW_DIR=build/r18b THREADS=6 SRAM_CTS_DELAY_NS=0.160 cts`` (the
 value that commit 197a679 then made the default, so the stage's inputs are those of d52f306),
 and every later stage by ``make FLOW_DIR=build/r18b THREADS=14 finish``, with ``-o`` on the
-databases already built.
+databases already built. Its sign-off is the recorded one (``build/signoff/r18b``).
 
 Register port after a power-up
 ------------------------------
@@ -201,22 +201,162 @@ start at the read mux register of record bit 182, whose net ``table_record[182]`
 nets shorted on M6 beside bank 0's C macro, so the extraction of that window is suspect; the
 next paths (-31.6 ps) end on the read mux registers themselves. This was not analysed further.
 
+ECO on the routed database
+--------------------------
+
+An ECO on route18's detailed route was tried and stopped, so the final database stays the
+finish stage of ``build/r18b``. It ran in ``build/r18e``, a copy of ``build/r18b``, by ``make
+build/r18e/5_3_eco_placed.odb ECO=1 ECO_ROUTE=changed FLOW_DIR=build/r18e THREADS=8 -o
+build/r18e/5_2_route.odb`` on commit 001d2c2, and its route by ``make build/r18e/5_3_eco.odb``
+with 12 threads. The stage gained three steps for it:
+
+* every net that the detailed route's report names at a violation loses its wires with the
+  changed nets (29 nets at the 28 markers);
+* the nets into the shift hold stage's dont_touch delay cells are held through the repairs, as
+  in the global route stage, since the first try stopped with RSZ-3006 ahead of
+  ``scan_delay32455``;
+* port registers more than 25 ps from the core clock's mean at SS on the extraction get delay
+  buffers counted on one buffer's measured delay (25.7 ps at SS, 14.8 ps at FF), ahead of their
+  clock gate or at the register, or skip the tree stage's delay buffers when late.
+
+The port register step follows from the extraction, where the tree stage's estimate had gone
+wrong. On route18's final extraction the ingress gate's 588 port registers arrived 26 to 38 ps
+before the core clock's mean at SS, ``in_core_reset_q`` 40.2 ps before it and ``out_tlast`` and
+``out_tvalid`` 38.9 ps after it, the last three behind the tree stage's delay buffers, whose
+count the stage had set on its M5 estimate. Applied to that extraction in a trial session before
+the run, with a limit of 30 ps, the step took the worst port register from 40.2 to 30.0 ps
+(``second_due_q``, 28.6 ps early before). The stage's report (``5_3_eco.txt``):
+
+.. code-block:: text
+
+   before setup_wns_ss_ps -50.2 setup_tns_ss_ps -660.9 hold_wns_ff_ps -10.0 hold_wns_ss_ps -11.0
+   before slew_violations 116 cap_violations 0
+   port_register_clocks gates 1 registers 10
+   useful_skew_registers 13 buffers 10
+   skewed setup_wns_ss_ps -50.9 setup_tns_ss_ps -411.7 hold_wns_ff_ps -22.7 hold_wns_ss_ps -11.0
+   repaired slew_violations 28 cap_violations 0
+   cells_changed 315
+   nets_rerouted 669
+   route_violation_nets 29 markers 28
+
+The hold repair added 130 buffers and ended at its 10 ps margin, and the setup repair resized
+55 cells, 50 of them to another threshold voltage.
+
+The ECO route did not converge. Its first session stopped with DRT-1231 (``data_q[31]/SE`` in
+the delay line, net ``net33994``) 20% into the first iteration, and the route started again in
+the same session after that net lost its wires. That second route began with 2,670 violations
+and still had 2,694 after its 11th iteration, 52 minutes in, when it was stopped:
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0     33      0     40      0     14      0      4      0
+   EOL                 11      0     22      0     23      0     21      0      8      0      4
+   Metal Spacing       18      0     35      0     29      0     18      0     28      0      3
+   Short              220      8    384      2    251      0    528      1    200      2    115
+   eolKeepOut         117      0    136      0    158      0    177      0     54      0     30
+
+The retry now runs in a new session from a database with the net unrouted (commit e59bca1).
+The new second session stopped in turn with DRT-1231 on another scan enable pin
+(``u_option_locator.ahead_b_exit_reg[9][4]/SE``, net ``net33655``), 40% into its first
+iteration, and it too had 2,670 violations at 30% of that iteration, so the count comes from
+the database that the repair session wrote and not from the retry. The 81,551 kept wires equal
+those of the detailed route in segment count and length. The total wire length grew by
+31,121 um (2.5%) by the 11th iteration for 668 routed nets, whose old wires held about 1.5% of the total. The cause of
+the violations was not found, and the third session was stopped to free the machine for the
+sign-off. The ECO stage's scripts stay in the tree at commit fef684c; the flow's default is
+still ``ECO=0``.
+
+Sign-off
+--------
+
+``signoff run signoff/tcp_splice.toml -D flow_dir=build/r18b --record --out build/signoff/r18b
+-j 12``, on the views of ``build/r18b`` (``make views-commit FLOW_DIR=build/r18b``) and the
+pending rows below, took 61 minutes:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 516 s
+         fail shorts: 11 shorts: _08518_ to net15150 to net19142, net15992 to table_record[182] to
+         u_pair_table.u_read_mux.merged_west[162], net18877 to table_record[164], ...
+   OPEN  electrical   10 of 19 items passed, 1156 s
+   OPEN  slack        61 of 72 items passed, 1159 s
+         fail setup/func/SS: -0.050206 ns (at least 0), u_pair_table.u_read_mux.record[182]$_DFF_P_/QN
+         to u_state_update.record_b_q[57]$_DFF_P_/D; 50 of 31013 endpoints miss, by 0.575 ns in all
+   PASS  clocks       24 of 24 items passed, 2568 s
+   OPEN  routing      4 of 12 items passed, 3290 s
+   SIGNOFF OPEN tcp_splice (not signed off): 26 passed; open: routing, lvs, slack, electrical;
+   not applicable: frozen, antenna, levels, record
+
+The port skew that route17 failed now passes in every mode and corner:
+
+.. list-table:: Port registers from their clock's mean at sign-off, func (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock
+     - limit
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, 1,191 port registers
+     - 50
+     - 39.4 (``in_core_reset_q``)
+     - 31.3 (``out_tvalid``)
+     - 24.9 (``out_tvalid``)
+   * - ``core_clk``, route17
+     - 50
+     - 77.4
+     - 62.9
+     - 52.7
+   * - ``fabric_clk``, 675 port registers
+     - 100
+     - 28.9 (``readback[182]``)
+     - 25.4
+     - 23.6
+
+The clock slew is 55.9 ps at TT at worst (at most 60). Static drop: VDD 2.10%, VSS 2.01%,
+VDDPLL 0.02%. Power on the workload at TT: 132.7 mW. The routing and LVS failures are the
+shorts beside bank 0's C macro, and the worst setup paths start on one of the shorted nets.
+
 Own checks
 ----------
 
-``make reset-sim`` on route18's synthesis: 22 passed, 0 failed. ``make check-clock-tree`` on
-its tree: see above.
+``make reset-sim`` on route18's synthesis: 22 passed, 0 failed. On the final database of
+``build/r18b`` (outputs in ``build/checks/renew18``): ``make check-pll-routed`` 5 passed,
+``make check-vddpll-drop`` 0.049%, ``make check-slvt-routed`` 6.54% SLVT, ``make scan-sim`` 20
+passed (17 chains, 14,201 scan flops), ``make check-views`` 10 passed at SS and FF. ``make
+port-clock-report`` finds the ingress inputs 3.0 ps short of setup at SS in func
+(``in_tdata[33]`` to ``ingress_data_q[33]``, behind two hold buffers of about 235 ps) and 7.6 ps
+in bypass, and their hold 30.0 ps clear at FF.
+
+``make check-clock-tree`` on the tree stage's database: see above. On the final database, on
+its placement estimate and with the finish stage's extraction (``CLOCK_TREE_SPEF``, new in
+commit 001d2c2):
+
+.. code-block:: text
+
+   estimate    FAIL  insertion_ss   mean 532.7 ps from the mux, at most 300
+               INFO  port_registers core_clk: worst 55.1 ps from the mean, u_header_merge.out_tvalid$_SDFF_PN0_ (ss)
+               INFO  port_registers fabric_clk: worst 58.9 ps from the mean, u_register_port.readback[182]$_SDFFE_PN0P_ (ss)
+               PASS  sram_lead_ff   24 SRAMs, least lead 59.6 ps
+   extraction  FAIL  insertion_ss   mean 503.6 ps from the mux, at most 300
+               INFO  port_registers core_clk: worst 39.4 ps from the mean, in_core_reset_q$_DFF_P_ (ss)
+               INFO  port_registers fabric_clk: worst 28.9 ps from the mean, u_register_port.readback[182]$_SDFFE_PN0P_ (ss)
+               PASS  sram_lead_ff   24 SRAMs, least lead 79.6 ps
+
+The extraction's port register figures equal the sign-off's at SS. With ``CLOCK_TREE_SPEF``
+naming a missing file the check fails with "the check could not run: no readable parasitics".
 
 Not done
 --------
 
-* No sign-off has run on route18. The detailed route ended at 04:52 UTC after 3 h 31 min, and a
-  full sign-off takes about 72 minutes (route17's), which did not fit in the session that built
-  it. Route17's sign-off stays the recorded one.
-* The 17 M6 shorts at bank 0's C macro would fail LVS as they stand. An ECO route of that window
-  (the nets of the 28 markers) was not tried.
-* The scan shift simulation, the routed PLL, VDDPLL and SLVT checks, the port clock report, the
-  views and the layout picture were not made from route18's final database.
-* The clock tree stage corrects only the core clock's tree. The fabric clock's port registers
-  read up to 58.9 ps from their mean on the platform's wire values (``make check-clock-tree``),
-  and the sign-off's fabric port skew (limit 100 ps) was not measured on route18.
+* The 17 M6 shorts beside bank 0's C macro stay in the final database. The ECO that would
+  route their nets again did not converge (see above), and its cause was not found.
+* The clock tree stage corrects only the core clock's tree, on its M5 estimate. The port
+  register figure of ``make check-clock-tree`` stays missed after three attempts: the reach
+  bound of route17 (85.5 ps), the retap of route18's tree stage (31.1 ps for the core clock and
+  58.9 ps for the fabric clock on the estimate, 39.4 ps and 28.9 ps on the final extraction),
+  and the ECO's correction on the extraction (30.0 ps in a trial with a 30 ps limit, never
+  routed). The ingress gate's registers, which arrive about 32 ps early on the extraction, are
+  the largest group of late or early port registers.
