@@ -69,12 +69,12 @@ Clock latency
 ~~~~~~~~~~~~~
 
 The table gives the rising-edge arrival at each point, midway between the early and late arrival
-with the 5% derates, from the final database of run route17 and its SPEF. A register's arrival is
+with the 5% derates, from the final database of run route18 and its SPEF. A register's arrival is
 taken at its clock pin, and the mean is over every register of the clock, as the sign-off
 measures it for the port budgets. The sign-off of run route17 reports the same register means (for
 example 675.4 ps at SS in functional mode).
 
-.. list-table:: Clock arrival (ps), run route17
+.. list-table:: Clock arrival (ps), run route18
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -84,49 +84,49 @@ example 675.4 ps at SS in functional mode).
      - bypass SS
      - bypass FF
    * - ``pll_ref_clk`` port to the PLL's reference pin
-     - 12.4
-     - 6.1
+     - 14.6
+     - 7.2
      -
      -
    * - PLL output (from ``pll_ref_clk``, through the PLL model)
-     - 72.4
-     - 41.2
+     - 74.8
+     - 42.4
      -
      -
    * - clock mux output (from ``pll_ref_clk`` or ``test_clk``)
-     - 138.8
-     - 71.4
-     - 112.0
-     - 54.0
+     - 138.4
+     - 72.6
+     - 110.6
+     - 54.6
    * - ``core_clk_out`` port
-     - 265.8
+     - 261.0
      - 134.7
-     - 239.0
-     - 117.3
+     - 233.2
+     - 116.7
    * - core registers, mean
-     - 675.4
-     - 411.6
-     - 648.6
-     - 394.2
+     - 642.0
+     - 391.4
+     - 614.2
+     - 373.4
    * - core registers, earliest to latest
-     - 616.1 to 774.5
-     - 378.2 to 479.2
-     - 589.3 to 747.7
-     - 360.8 to 461.8
+     - 577.1 to 725.0
+     - 357.2 to 449.9
+     - 549.3 to 697.2
+     - 339.2 to 431.9
    * - ``fabric_clk`` port to the fabric registers, mean
-     - 196.4
-     - 123.1
-     - 196.4
-     - 123.1
+     - 197.8
+     - 123.9
+     - 197.8
+     - 123.9
    * - fabric registers, earliest to latest
-     - 180.9 to 217.4
-     - 108.2 to 142.8
-     - 180.9 to 217.4
-     - 108.2 to 142.8
+     - 174.0 to 226.6
+     - 105.4 to 147.5
+     - 174.0 to 226.6
+     - 105.4 to 147.5
 
 Two differences matter for the chip, and they are the same in both modes:
 
-.. list-table:: Derived latencies (ps), run route17
+.. list-table:: Derived latencies (ps), run route18
    :header-rows: 1
    :widths: 60 20 20
 
@@ -134,18 +134,18 @@ Two differences matter for the chip, and they are the same in both modes:
      - SS
      - FF
    * - clock mux output to the mean core register arrival
-     - 536.6
-     - 340.2
+     - 503.6
+     - 318.8
    * - ``core_clk_out`` port to the mean core register arrival
-     - 409.6
-     - 276.9
+     - 381.0
+     - 256.7
 
 In scan shift the core clock takes the bypass path, and the sign-off reports the same register
-means as in bypass mode. The PLL leg (reference pin to PLL output, 60.0 ps at SS and 35.0 ps at
+means as in bypass mode. The PLL leg (reference pin to PLL output, 60.2 ps at SS and 35.2 ps at
 FF) is the delay of the PLL's timing view that we wrote, not a property of the real PLL, so the
 functional-mode arrivals measured from ``pll_ref_clk`` mean little by themselves. No data path
-is timed between ``pll_ref_clk`` and the core clock. The insertion from the mux, 536.6 ps at SS,
-is nearly twice the 250 to 300 ps that the plan expected (see `Residual risks`_).
+is timed between ``pll_ref_clk`` and the core clock. The insertion from the mux, 503.6 ps at SS,
+is about 200 ps more than the 250 to 300 ps that the plan expected (see `Residual risks`_).
 
 What the classifier and deparser must time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,8 +155,8 @@ Every port budget of the block counts from the mean clock arrival at its registe
 that mean at SS and 52.7 ps at FF, against the sign-off's port skew limit of 50 ps. The worst is
 ``in_core_reset_q``, and at SS 72 of the 1,191 port registers are over the limit (see
 `Residual risks`_). So the block assumes that the classifier's and deparser's own interface
-registers are clocked at the block's mean arrival, which is 409.6 ps after the edge leaves
-``core_clk_out`` at SS and 276.9 ps after it at FF. The chip must build the classifier and
+registers are clocked at the block's mean arrival, which is 381.0 ps after the edge leaves
+``core_clk_out`` at SS and 256.7 ps after it at FF. The chip must build the classifier and
 deparser branches from ``core_clk_out`` to that insertion delay. Any difference between their
 register arrival and the block's mean is skew that the block's budgets do not contain, and it
 must be carried in the chip's timing of these interfaces.
@@ -199,9 +199,9 @@ Apart from port buffers, the ingress data inputs go straight to flip-flops and e
 and egress output comes straight from one. ``in_tvalid`` and ``in_tlast`` also feed the ready
 logic and the ingress clock gate. Clock uncertainty is 30 ps for setup
 on the core clock (12 ps of it PLL jitter), 60 ps on the fabric clock and 10 ps for hold.
-The worst slacks at the interfaces in run route17 are these.
+The worst slacks at the interfaces in run route18 are these.
 
-.. list-table:: Worst interface slack (ps), run route17, final database and SPEF
+.. list-table:: Worst interface slack (ps), run route18, final database and SPEF
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -211,36 +211,35 @@ The worst slacks at the interfaces in run route17 are these.
      - Hold SS
      - Hold FF
    * - ingress inputs
-     - +16.3 (bypass +11.8)
-     - +221.6 (bypass +219.6)
-     - +18.9 (bypass +14.5)
-     - -8.0 (bypass -10.0)
+     - -3.0 (bypass -7.6)
+     - +226.2 (bypass +224.1)
+     - +83.3 (bypass +78.7)
+     - +30.0 (bypass +27.9)
    * - ``in_tready``, ``in_core_reset``
-     - +215.2
-     - +331.2
-     - +195.5
-     - +108.6
+     - +298.6
+     - +371.1
+     - +86.1
+     - +43.2
    * - egress outputs
-     - +235.7
-     - +362.0
-     - +78.9
-     - +35.6
+     - +282.0
+     - +394.2
+     - +78.7
+     - +31.7
    * - AHB inputs
-     - +41.1
-     - +484.1
-     - +39.0
-     - +17.8
+     - +44.8
+     - +500.9
+     - +60.3
+     - +23.4
    * - AHB outputs
-     - +944.7
-     - +1,047.7
-     - +102.5
-     - +45.5
+     - +933.4
+     - +1,042.2
+     - +104.7
+     - +48.0
 
-Every interface meets setup at both corners. The one miss is ingress hold at FF, which ends on
-the register of the header error flag (``beat_error_q``). The sign-off gives the same path from
-``in_tlast`` as its worst hold at FF in bypass (-10.0 ps), and it is part of the open timing row
-of `Residual risks`_. The classifier and deparser owners should not take the slack of run
-route17 as their margin.
+Every interface meets hold at both corners and setup at FF. The one miss is ingress setup at
+SS, -3.0 ps in functional mode and -7.6 ps in bypass, at the data register of ``in_tdata[33]``
+(``ingress_data_q[33]``), and it is part of the open timing row of `Residual risks`_. The
+classifier and deparser owners should not take the slack of run route18 as their margin.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -254,8 +253,8 @@ chip must read both, the late model for setup and the early one for hold. In Ope
 
 Other tools take them as the late and early library of one delay corner. The two differ only
 in the clock-to-output arcs, by the block's own spread between its early and late arrival at
-each output. With the late model alone, hold at the block's outputs reads up to 36.2 ps (SS) and
-19.2 ps (FF) easier than in the block (run route17, ``make check-views`` with each early model
+each output. With the late model alone, hold at the block's outputs reads up to 40.9 ps (SS) and
+20.1 ps (FF) easier than in the block (run route18, ``make check-views`` with each early model
 replaced by the late one).
 
 The models are timed with ``sdc/model.sdc``, which has scan off. In functional mode the arcs
@@ -264,11 +263,11 @@ bypass to ``test_clk`` at 1 ns. ``core_clk_out`` follows either clock through a 
 arc. Shift mode is timed from the block's netlist and ``sdc/shift.sdc``.
 
 ``make check-views`` times a top of two instances, built from the abstract LEF and both models,
-against the flat block. On the views of run route17 it passes at SS and FF (10 passed, 0 failed
+against the flat block. On the views of run route18 it passes at SS and FF (10 passed, 0 failed
 at each corner), and every compared port agrees within 1.4 ps. The models read output setup up
 to 1.4 ps easier and output hold up to 1.4 ps harder than the block, and input setup and hold
-exactly as the block. The lag of ``out_tdata[0]`` behind ``core_clk_out`` reads up to 1.9 ps
-longer than in the block (SS, bypass leg).
+exactly as the block. The lag of ``out_tdata[0]`` behind ``core_clk_out`` reads up to 1.95 ps
+longer than in the block (SS, bypass leg), within the check's 2.0 ps tolerance.
 
 Resets
 ------
@@ -454,10 +453,10 @@ Every flip-flop is a scan flip-flop except the first stages of the synchronizers
 synchronizers, 13 flops in all, which are bypassed in test mode. The chains link each flop's QN
 output to the next flop's SI, and each chain stays in one clock domain, so no lockup latch is
 needed. The lengths below are traced from scan input to scan output through the final netlist of
-run route17 with the parser of the scan shift check (``make scan-sim``), and the shift
+run route18 with the parser of the scan shift check (``make scan-sim``), and the shift
 simulation of that netlist passed (20 passed, 0 failed).
 
-.. list-table:: Scan chains, run route17
+.. list-table:: Scan chains, run route18
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -475,10 +474,10 @@ simulation of that netlist passed (20 passed, 0 failed).
      - inverted
    * - 16
      - ``fabric_clk``
-     - 684
-     - true
+     - 685
+     - inverted
 
-That makes 14,200 scan flops, 13,516 in the core domain and 684 in the fabric domain. The test
+That makes 14,201 scan flops, 13,516 in the core domain and 685 in the fabric domain. The test
 pins are ``test_mode``, ``test_pll_bypass``, ``scan_en``, ``test_clk`` and ``scan_in[16:0]``
 and ``scan_out[16:0]``, all on the south edge, with ``fabric_clk`` on the north edge for
 chain 16.
@@ -490,7 +489,7 @@ The shift sequence is:
 2. Set ``scan_en`` to 1 and hold ``core_rst_n`` and ``fabric_rst_n`` high, as in the shift
    simulation.
 3. Shift the 16 core chains on ``test_clk`` and chain 16 on ``fabric_clk``, each at 100 MHz, for
-   845 and 684 clocks to fill the chains. The two clocks are asynchronous to each other in
+   845 and 685 clocks to fill the chains. The two clocks are asynchronous to each other in
    shift, and no chain crosses between them.
 
 Only shift is constrained and signed off (``shift`` mode, 10 ns on both clocks, 2 ns tester
@@ -620,7 +619,7 @@ respect them where they reach the block's edge:
   must feed VDDPLL only from its own bump over the PLL, not from any VDD net.
 
 The tcp_splice layout and scan checks describe how the keep-out, the signal blockage, the VDDPLL
-net and the VDD cut-out are checked. On run route17's routed database all five items passed
+net and the VDD cut-out are checked. On run route18's routed database all five items passed
 (``make check-pll-routed``, 5 passed, 0 failed). The sign-off does not judge these items
 itself. Its faults check plants a fault in the placed database, on which the project's check
 fails as it must, and the routed fault is planted only at a release.
@@ -650,10 +649,10 @@ Timing views and constraints
    * - Port budgets
      - The interface budgets (500 ps in, 450 ps out, 800 ps on AHB) are the specification's and
        have not been checked against the classifier, the deparser or the chip's clock branches.
-       They assume the outside registers are clocked at the block's mean arrival, 409.6 ps
-       after ``core_clk_out`` at SS (run route17). The measured insertion from the clock mux,
-       536.6 ps at SS, is nearly twice the plan's 250 to 300 ps, which the chip's branches
-       must match.
+       They assume the outside registers are clocked at the block's mean arrival, 381.0 ps
+       after ``core_clk_out`` at SS (run route18). The measured insertion from the clock mux,
+       503.6 ps at SS, is about 200 ps more than the plan's 250 to 300 ps, and the chip's
+       branches must match it.
    * - Block models
      - The early model is the late one with each clock-to-output table moved down by the
        block's spread between early and late arrival at that output, measured at the block's
@@ -731,12 +730,12 @@ Renewing the figures
 The clock arrivals and interface slacks of these notes come from one script on a routed run
 folder, one mode and corner per session::
 
-    make port-clock-report FLOW_DIR=build/r17 CHECKS_DIR=build/checks/renew17
+    make port-clock-report FLOW_DIR=build/r18b CHECKS_DIR=build/checks/renew18
 
 The comparison of the timing models with the block comes from ``make views`` and then
 ``make check-views`` on the same run folder. The scan chain lengths come from the scan shift
-check on the run's final netlist (``make scan-sim SCAN_NETLIST=build/r17/6_final.v``), and the
+check on the run's final netlist (``make scan-sim SCAN_NETLIST=build/r18b/6_final.v``), and the
 latency, throughput, power, drop and pending figures from the run's sign-off and its record.
-The PLL keep-out items and the VDDPLL drop of run route17 come from ``make check-pll-routed``
+The PLL keep-out items and the VDDPLL drop of run route18 come from ``make check-pll-routed``
 and ``make check-vddpll-drop`` on its routed database. When the final run is made, every table
-that names run route17 is to be renewed from it.
+that names run route18 is to be renewed from it.
