@@ -24,15 +24,17 @@ Contents
    * - RTL
      - The Verilog of the engine, one module per file, with the SRAMs, clock gates, clock mux,
        clock buffer, synchronizers and reset synchronizers behind wrappers. ``STAT_COUNTERS``
-       is 8. The RTL is frozen, with three changes since the freeze: the read mux split by
+       is 8. The RTL is frozen, with four changes since the freeze: the read mux split by
        side for routing (commit 77080a0), the register port's command handshake over resets
-       and its ready flag (commit 1db1800), and the unscaled window of a segment with SYN set
-       (commit e02c918).
+       and its ready flag (commit 1db1800), the unscaled window of a segment with SYN set
+       (commit e02c918), and the register port's command ownership over a functional-mode
+       power-up (commit f75f83b).
    * - Testbench
-     - The self-checking top-level testbench with its reference model and nine runs
+     - The self-checking top-level testbench with its reference model and ten runs
        (``options``, ``framing``, ``install``, ``workload``, ``bypass``, ``core_reset``,
-       ``fabric_reset``, ``pll_relock``, ``registers``), their input cases, and the Murphi
-       model of the pair-record protocol (``make model``).
+       ``fabric_reset``, ``pll_relock``, ``registers`` and ``power_up``), their input cases,
+       and the Murphi model of the pair-record protocol (``make model``). ``power_up`` runs
+       twice, with ``core_rst_n`` released 24 and 423 fabric cycles after ``fabric_rst_n``.
    * - Flow
      - Constraints for the ``func``, ``bypass`` and ``shift`` modes, and the Yosys and OpenROAD
        scripts for synthesis, scan insertion, floorplan, macro placement, power grid,
