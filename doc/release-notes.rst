@@ -97,7 +97,7 @@ Results
      - 53.1 ps
    * - SLVT share
      - at most 25% of cells
-     - 6.09% (own check on the routed database)
+     - 6.54% (own check on the routed database)
    * - Power at TT, functional mode, workload
      - not limited
      - 132.6 mW
