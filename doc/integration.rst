@@ -14,11 +14,10 @@ and M9 carrying power.
 These notes give the chip team and the classifier and deparser owners what they need to place,
 clock, reset, test and supply the block. Every port and register and every outcome at them is
 specified in the tcp_splice interface description, and the reasons behind the numbers are in the
-tcp_splice design plan. Figures below come from run route17, the latest full run, unless a table
-names another: its final database and parasitics, and its sign-off. The final database is that
-of the finish stage run again on route17's detailed route (folder ``build/r17f``), which connected
-the supplies of 18 dont_touch delay cells and left wires and timing as they were. The figures
-are to be renewed from the final run (see `Renewing the figures`_).
+tcp_splice design plan. Figures below come from run route18, the latest full run, unless a table
+names another: its final database and parasitics, and its sign-off. The final database (folder
+``build/r18b``) is route18's detailed route with its finish stage, taken without an ECO
+(``ECO=0``). The figures are to be renewed from the final run (see `Renewing the figures`_).
 
 Pins
 ----
@@ -71,8 +70,8 @@ Clock latency
 The table gives the rising-edge arrival at each point, midway between the early and late arrival
 with the 5% derates, from the final database of run route18 and its SPEF. A register's arrival is
 taken at its clock pin, and the mean is over every register of the clock, as the sign-off
-measures it for the port budgets. The sign-off of run route17 reports the same register means (for
-example 675.4 ps at SS in functional mode).
+measures it for the port budgets. The sign-off of run route18 reports the same register means (for
+example 642.0 ps at SS in functional mode).
 
 .. list-table:: Clock arrival (ps), run route18
    :header-rows: 1
@@ -151,15 +150,15 @@ What the classifier and deparser must time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port budget of the block counts from the mean clock arrival at its registers, not from
-``core_clk_out``. In run route17 the ingress and egress port registers stand within 77.4 ps of
-that mean at SS and 52.7 ps at FF, against the sign-off's port skew limit of 50 ps. The worst is
-``in_core_reset_q``, and at SS 72 of the 1,191 port registers are over the limit (see
-`Residual risks`_). So the block assumes that the classifier's and deparser's own interface
-registers are clocked at the block's mean arrival, which is 381.0 ps after the edge leaves
-``core_clk_out`` at SS and 256.7 ps after it at FF. The chip must build the classifier and
-deparser branches from ``core_clk_out`` to that insertion delay. Any difference between their
-register arrival and the block's mean is skew that the block's budgets do not contain, and it
-must be carried in the chip's timing of these interfaces.
+``core_clk_out``. In the sign-off of run route18 the 1,191 ingress and egress port registers
+stand within 39.4 ps of that mean at SS (``in_core_reset_q``) and 24.9 ps at FF, inside the
+port skew limit of 50 ps. The AHB port registers stand within 28.9 ps of the mean fabric clock
+arrival, against a limit of 100 ps. So the block assumes that the classifier's and deparser's
+own interface registers are clocked at the block's mean arrival, which is 381.0 ps after the
+edge leaves ``core_clk_out`` at SS and 256.7 ps after it at FF. The chip must build the
+classifier and deparser branches from ``core_clk_out`` to that insertion delay. Any difference
+between their register arrival and the block's mean is skew that the block's budgets do not
+contain, and it must be carried in the chip's timing of these interfaces.
 
 The budgets are the specification's and are set in the block's constraints as follows.
 
@@ -342,13 +341,13 @@ the cycle in which the first ingress beat was transferred, and the second beat i
 holds for every header, including headers passed unchanged with an error flag, and it is the
 same in functional and bypass modes.
 
-.. list-table:: Results of the testbench in the sign-off of run route17
+.. list-table:: Results of the testbench in the sign-off of run route18
    :header-rows: 1
    :widths: 40 20 40
 
    * - Figure
      - Specification
-     - Run route17 (testbench run ``workload``)
+     - Run route18 (testbench run ``workload``)
    * - Latency, first ingress beat to first egress beat
      - at most 14 cycles
      - 12 cycles
@@ -499,9 +498,9 @@ generated. Clock gates take ``scan_en`` on their test enable, so every gated reg
 In bypass mode (``test_mode`` 0, ``test_pll_bypass`` 1, ``scan_en`` 0) the core runs from
 ``test_clk`` at 1 GHz, and ``core_clk_out`` carries that clock. The core domain is then reset by
 ``core_rst_n`` alone, because PLL lock is ignored, and the PLL and its register stay reachable.
-Bypass is signed off with the functional limits. In the sign-off of run route17 its setup
-figures equal those of functional mode, its worst hold is -10.0 ps at FF against -9.2 ps in
-functional mode, and the testbench run ``bypass`` passed.
+Bypass is signed off with the functional limits. In the sign-off of run route18 its worst setup
+at SS equals that of functional mode (-50.2 ps), its worst hold is that of functional mode at
+every corner (-10.0 ps at FF), and the testbench run ``bypass`` passed.
 
 Supplies
 --------
@@ -552,7 +551,7 @@ Power was measured only by the sign-off, at TT, in functional mode, with the act
 testbench run ``workload`` (5,727.3 ns of simulated time). The
 bypass and shift modes, idle and reset were not measured.
 
-.. list-table:: Power at TT, functional mode, workload, run route17 sign-off
+.. list-table:: Power at TT, functional mode, workload, run route18 sign-off
    :header-rows: 1
    :widths: 50 50
 
@@ -561,13 +560,13 @@ bypass and shift modes, idle and reset were not measured.
    * - macros (24 SRAMs and the PLL)
      - 105.6
    * - clock tree
-     - 10.4
+     - 10.6
    * - sequential cells
      - 8.8
    * - combinational cells
-     - 7.8
+     - 7.7
    * - total
-     - 132.6
+     - 132.7
 
 The macro figure rests on the SRAMs' typical Liberty and the analysis powers of the
 specification (2.0 mW per 256x128 SRAM, 0.6 mW per 256x32 SRAM and 1.5 mW for the PLL), and the
@@ -577,7 +576,7 @@ are estimates. The groups are the sign-off's own. The plan's estimate was about 
 Static drop
 ~~~~~~~~~~~
 
-.. list-table:: Static IR drop, run route17 sign-off, ideal sources at the bumps
+.. list-table:: Static IR drop, run route18 sign-off, ideal sources at the bumps
    :header-rows: 1
    :widths: 16 20 24 40
 
@@ -587,11 +586,11 @@ Static drop
      - Where
    * - VDD
      - 2.5%
-     - 2.40%, 16.8 mV
+     - 2.10%, 14.7 mV
      - (66.4, 2.4) um, south edge west of the PLL
    * - VSS
      - 2.5%
-     - 2.00%, 14.0 mV
+     - 2.01%, 14.1 mV
      - (142.2, 7.6) um, the PLL's VSS pin
    * - VDDPLL
      - 2%
@@ -627,8 +626,8 @@ fails as it must, and the routed fault is planted only at a release.
 Residual risks
 --------------
 
-The block is not signed off. The sign-off of run route17 ended "SIGNOFF OPEN", with 26 checks
-passed and four failed with every miss on the pending list (routing, slack, clocks and
+The block is not signed off. The sign-off of run route18 ended "SIGNOFF OPEN", with 26 checks
+passed and four failed with every miss on the pending list (routing, LVS, slack and
 electrical). These are the risks that remain, each with its figure.
 
 Timing views and constraints
@@ -643,9 +642,9 @@ Timing views and constraints
    * - SRAM views
      - The SRAMs have a typical Liberty only (218 ps clock to output, 50 ps setup and hold),
        timed at every corner with a 10% derate. Every timing figure that passes through an SRAM
-       is an estimate until slow and fast views exist. In the sign-off of run route17
-       (functional mode) the read side holds by 15.4 ps at SS (bank 0 C macro to the read mux
-       register) and by 71.4 ps at FF.
+       is an estimate until slow and fast views exist. In the sign-off of run route18
+       (functional mode) the read side holds by 11.9 ps at SS (bank 2 C macro to the read mux
+       register) and by 87.9 ps at FF.
    * - Port budgets
      - The interface budgets (500 ps in, 450 ps out, 800 ps on AHB) are the specification's and
        have not been checked against the classifier, the deparser or the chip's clock branches.
@@ -673,28 +672,31 @@ Misses on the pending list
    :widths: 16 84
 
    * - Check
-     - Run route17 sign-off
+     - Run route18 sign-off
    * - slack
-     - Setup -20.4 ps at SS in functional and bypass mode, 13 of 31,011 endpoints, -96.9 ps in
-       all, the worst from ``u_header_aligner.seq[0]`` to ``u_rewrite_adders.seq_new[31]``.
-       Hold -10.0 ps at SS in every mode (17 endpoints, the worst a scan input of the delay
-       line), -9.2 ps at FF in functional mode (18 endpoints) and -10.0 ps at FF in bypass and
-       shift, from ``in_tlast`` to ``beat_error_q``.
+     - Setup -50.2 ps at SS in functional and bypass mode, 50 of 31,013 endpoints, -575.0 ps in
+       all, the worst from ``u_pair_table.u_read_mux.record[182]`` to
+       ``u_state_update.record_b_q[57]``. The net of that record bit is one of those shorted
+       on M6 beside bank 0's C macro (see routing), so its extraction is in doubt. Hold in
+       every mode is -11.0 ps at SS (3 endpoints, the worst a scan input of the delay line),
+       -7.7 ps at TT (7 endpoints) and -10.0 ps at FF (26 endpoints, the worst between two
+       delay line stages).
    * - electrical
-     - 112 slew misses at SS in every mode, the worst 0.393 ns at ``_81032_/B`` against
-       0.32 ns, and 12 at TT and 9 at FF.
+     - 116 slew misses at SS in every mode, the worst 0.379 ns at ``scan_delay32457/A`` against
+       0.32 ns, and 6 at TT and 4 at FF.
    * - routing
-     - 2 of 7 items fail: 10 markers on M4 where a signal wire meets an SRAM's pin edge
-       (8 metal spacing, 2 end-of-line, at bank 1's A and B, bank 2's B and C, bank 5's B and
-       bank 6's B macros). No short.
-   * - clocks
-     - Port skew of ``core_clk`` 77.4 ps at SS in functional and bypass mode against 50 ps, at
-       ``in_core_reset_q``, with 72 of 1,191 port registers over. 62.9 ps at TT and 52.7 ps at
-       FF, one register over. Clock slew passes (53.1 ps at TT against 60).
+     - 8 of 12 items fail on 28 markers. 27 lie in one window of about 2 x 11 um at the pin
+       edge of bank 0's C macro: 17 M6 shorts between pair table record, read mux, scan hop and
+       other signal nets, one of them a clock leaf net of the delay line, and 10 spacing,
+       end-of-line and cut spacing markers on M4, M5 and V5. The 28th is an M4 spacing marker
+       at bank 3's B macro.
+   * - lvs
+     - 1 of 7 items fails: the 17 M6 shorts join 11 groups of nets. No net is open.
    * - check-clock-tree
-     - The project's own check on run route17's clock tree database: insertion 587.5 ps at SS
-       against 300, port registers up to 85.5 ps from the mean against 30
-       (``in_core_reset_q``), least SRAM lead 0.6 ps at FF against 45 (bank 1's C macro).
+     - The project's own check on run route18's clock tree database: insertion 563.7 ps at SS
+       against 300, and port registers up to 58.9 ps from the mean against 30
+       (``u_register_port.readback[182]`` on the fabric clock, 31.1 ps on the core clock).
+       The least SRAM lead passes with 52.6 ps at FF against 45 (bank 5's A macro).
 
 Two more limits of the sign-off itself apply. DRC found no marker in the 143 of 714 windows it
 checked, so the rest of the die was not checked. LVS traces metal and vias to the cells' pins,
@@ -710,16 +712,17 @@ Open rows of the design review
    * - Row
      - Open point and figure
    * - DR-1
-     - Routing congestion in the middle band. Run route17's global route left an overflow of
-       51, and 0 after the incremental route of the repairs (flow log). Detailed routing left the
-       10 M4 markers above and no short. It is open until a build is clean.
+     - Routing congestion in the middle band. Run route18's global route left an overflow of
+       37, and 0 after the incremental routes of the repairs (flow log). Detailed routing left
+       the 28 markers above, with 17 M6 shorts beside bank 0's C macro. It is open until a
+       build is clean.
    * - DR-9
-     - SRAM clock lead and hold. In the sign-off of run route17 (functional mode) every SRAM
-       input holds by 22.8 ps or more at both corners (the least at FF, bank 2's C macro), and
-       the read side holds by 15.4 ps at SS, as above. The project's own clock tree check still
-       finds a least SRAM lead of 0.6 ps at FF against 45.
+     - SRAM clock lead and hold. In the sign-off of run route18 (functional mode) every SRAM
+       input holds by 49.3 ps or more at both corners (the least at FF, bank 1's A macro), and
+       the read side holds by 11.9 ps at SS, as above. The project's own clock tree check finds
+       a least SRAM lead of 52.6 ps at FF against 45.
    * - DR-10
-     - Size. Synthesis of run route17 gives 61,018 cells (the sign-off counts 60,993) against
+     - Size. Synthesis of run route18 gives 60,828 cells (the sign-off counts 60,803) against
        about 48,000 in the requirements.
 
 The tcp_splice design review gives each row in full.
