@@ -7,10 +7,10 @@ passes it on exactly 12 cycles after it came in. It is a flat ASAP7 block of
 330.912 x 206.820 um at 1.0 GHz, with 24 SRAM macros, the PLL as a black box and about 61,000
 standard cells.
 
-This is a draft. Its figures are those of run route17, the latest full run, built by make from
-commit 08f525a with the finish stage of commit 9398d53, and are to be renewed from the final
-run before release. The block is not signed off. The sign-off of run route17 ended "SIGNOFF
-OPEN", with 26 checks passed and the four below open on the pending list.
+This is a draft. Its figures are those of run route18, the latest full run, built by make from
+the RTL of commit f75f83b and the flow of merge commit d52f306, and are to be renewed from the
+final run before release. The block is not signed off. The sign-off of run route18 ended
+"SIGNOFF OPEN", with 26 checks passed and the four below open on the pending list.
 
 Contents
 --------
@@ -55,13 +55,13 @@ Contents
 Results
 -------
 
-.. list-table:: Results as of run route17 (to be renewed from the final run)
+.. list-table:: Results as of run route18 (to be renewed from the final run)
    :header-rows: 1
    :widths: 40 25 35
 
    * - Figure
      - Specification
-     - Run route17
+     - Run route18
    * - Throughput
      - 500 Mpps
      - 500 Mpps
@@ -70,47 +70,47 @@ Results
      - 12 cycles, spread 0
    * - Cells
      - about 48,000
-     - 61,018 from synthesis
+     - 60,828 from synthesis
    * - Coverage
      - 90% of lines and branches
-     - 99.56% of lines, 99.04% of branches
+     - 99.56% of lines, 99.05% of branches
    * - Mutants
      - 26 of 30, 14 of 20 in control
      - 29 of 30, 20 of 20
    * - Setup at SS, sign-off
      - 0
-     - -20.4 ps (missed)
+     - -50.2 ps (missed)
    * - Hold at FF, sign-off
      - 0
      - -10.0 ps (missed)
    * - Port skew of the core clock at SS
      - 50 ps
-     - 77.4 ps (missed)
+     - 39.4 ps
    * - Static drop, VDD
      - 2.5%
-     - 2.40%
+     - 2.10%
    * - Static drop, VDDPLL
      - 2%
      - 0.02% (sign-off), 0.049% (own check)
    * - Clock slew at TT
      - 60 ps
-     - 53.1 ps
+     - 55.9 ps
    * - SLVT share
      - at most 25% of cells
      - 6.54% (own check on the routed database)
    * - Power at TT, functional mode, workload
      - not limited
-     - 132.6 mW
+     - 132.7 mW
 
 Function, coverage, mutants, gate-level simulation, equivalence, the RTL check, size, crossings,
 structure, placement, macros, the power grid, static drop, power, DRC in the windows checked,
-LVS, corners, parasitics, constraints, exceptions, the goals, the faults of the own checks and
-the rebuilt views passed in the sign-off of run route17.
+clocks and port skew, corners, parasitics, constraints, exceptions, the goals, the faults of the
+own checks and the rebuilt views passed in the sign-off of run route18.
 
 Open at this release
 --------------------
 
-Each row is on the sign-off's pending list with the figure of run route17. The
+Each row is on the sign-off's pending list with the figure of run route18. The
 check-clock-tree row is the project's own check.
 
 .. list-table::
@@ -118,28 +118,29 @@ check-clock-tree row is the project's own check.
    :widths: 16 84
 
    * - Check
-     - Run route17
+     - Run route18
    * - slack
-     - Setup -20.4 ps at SS (13 endpoints), hold -10.0 ps at SS (17 endpoints) and at FF
-       (18 endpoints, ``in_tlast`` to ``beat_error_q`` in bypass and shift).
+     - Setup -50.2 ps at SS (50 endpoints, from ``u_pair_table.u_read_mux.record[182]``, whose
+       net is shorted beside bank 0's C macro), hold -11.0 ps at SS (3 endpoints), -7.7 ps at
+       TT (7 endpoints) and -10.0 ps at FF (26 endpoints), in every mode.
    * - electrical
-     - 112 slew misses at SS, the worst 0.393 ns against 0.32 ns.
+     - 116 slew misses at SS, the worst 0.379 ns against 0.32 ns.
    * - routing
-     - 10 M4 markers where signal wires meet SRAM pin edges, no short.
+     - 28 markers, 27 of them at the pin edge of bank 0's C macro with 17 M6 shorts, and one M4
+       spacing marker at bank 3's B macro.
+   * - lvs
+     - The 17 M6 shorts join 11 groups of nets.
    * - check-clock-tree
-     - Insertion 587.5 ps at SS against 300, port registers up to 85.5 ps from the mean
-       against 30, least SRAM lead 0.6 ps at FF against 45 (own check).
-   * - clocks
-     - Port skew of the core clock 77.4 ps at SS against 50 ps (``in_core_reset_q``).
+     - Insertion 563.7 ps at SS against 300, port registers up to 58.9 ps from the mean
+       against 30 (fabric clock). The least SRAM lead passes with 52.6 ps at FF (own check).
 
-The design review keeps DR-1 (routing congestion), DR-9 (SRAM clock lead, 0.6 ps at FF in the
-own clock tree check) and DR-10 (size) open. Every timing figure rests on the SRAMs'
-typical-only Liberty with a 10% derate and on the PLL's black-box views, and the interface
-budgets have not been checked against the classifier, the deparser or the chip's clock
-branches. The integration notes list
-these risks with their figures.
+The design review keeps DR-1 (routing congestion), DR-9 (SRAM clock lead and hold, 52.6 ps of
+lead at FF in the own clock tree check) and DR-10 (size) open. Every timing figure rests on the
+SRAMs' typical-only Liberty with a 10% derate and on the PLL's black-box views, and the
+interface budgets have not been checked against the classifier, the deparser or the chip's
+clock branches. The integration notes list these risks with their figures.
 
-Run route17 was built with the RTL and flow of commit 08f525a, and its finish stage ran again
-with commit 9398d53, which connects the supplies of the shift hold stage's dont_touch delay
-cells. Its record describes the run. Changes made after that commit are not covered by these
+Run route18 was built with the RTL of commit f75f83b and the flow of merge commit d52f306. Its
+final database is the detailed route with the finish stage, without an ECO (``ECO=0``). Its
+record describes the run. Changes made to the flow after commit d52f306 are not covered by these
 figures.
