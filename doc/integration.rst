@@ -194,8 +194,10 @@ The budgets are the specification's and are set in the block's constraints as fo
      - 0
      - Tester budget, timed in scan shift only.
 
-Apart from port buffers, the ingress data inputs go straight to flip-flops and every ingress
-and egress output comes straight from one. ``in_tvalid`` and ``in_tlast`` also feed the ready
+In the RTL every ingress data input goes straight to a flip-flop and every ingress and egress
+output comes straight from one. In the layout the flow adds port buffers and, where the fast
+corner needs them, hold buffers on the inputs (``in_tdata[33]`` passes three of them in run
+route18, which is why its setup is short). ``in_tvalid`` and ``in_tlast`` also feed the ready
 logic and the ingress clock gate. Clock uncertainty is 30 ps for setup
 on the core clock (12 ps of it PLL jitter), 60 ps on the fabric clock and 10 ps for hold.
 The worst slacks at the interfaces in run route18 are these.

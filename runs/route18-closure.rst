@@ -162,7 +162,7 @@ minutes long. The count after each iteration:
 
 27 of the 28 markers lie in one window of 2 x 11 um (x 163.3 to 165.2 um, y 125.0 to 136.2 um)
 at the pin edge of bank 0's C macro (x 164.96 um): 17 M6 shorts between pair table record,
-read mux and scan hop nets and the five M4 and M5 spacing and end-of-line markers against the
+read mux, scan hop and clock split nets (``clock_split21340``, a delay line leaf) and the five M4 and M5 spacing and end-of-line markers against the
 macro's pins. The 28th is an M4 spacing marker at bank 3's B macro. Route17 ended with 10
 markers and no short, spread over five macros' pin edges. The antenna count after the route
 is 0.

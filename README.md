@@ -31,60 +31,52 @@ the channels and the inner parts of the end regions, and the far corners stay ne
 
 ## Status
 
-The design is not signed off. Run route18 (`runs/route18-closure.rst`) lays out the present
-RTL, which adds the register port's command ownership over a functional-mode power-up (commit
-f75f83b), with the clock tree stage that retaps late port registers and SRAM clock pins (merge
-commit d52f306). Its clock tree stage meets the figures that route17 missed (port registers
-within 18.8 ps of the mean, least SRAM lead +74.3 ps at FF). Its detailed route ended with 28
-violations, 17 of them M6 shorts beside bank 0's C macro, and its finish stage reads setup
--50.2 ps and hold -10.0 ps on its own extraction. No sign-off has run on
-route18 yet, so the sign-off figures below and in `signoff/pending` are still route17's.
-
-Run route17 (`runs/route17-closure.rst`) is the recorded sign-off: the RTL before the
-power-up mend, with the register port's command handshake over resets (commits 1db1800 and
-0bc7f06) and the unscaled window of a segment with SYN set (commit
-e02c918), built by `make` from synthesis with the flow of commit 08f525a, and the finish stage
-of commit 9398d53 run again on its detailed route (folder `build/r17f`), since the first finish
-stage had left the shift hold stage's 18 dont_touch delay cells on no supply net. Its sign-off
-(`signoff run signoff/tcp_splice.toml -D flow_dir=build/r17f --record`) ended
-`SIGNOFF OPEN` with 26 checks passed and every failure on the pending list (routing, slack,
-clocks, electrical), and wrote `runs/signoff.csv`.
+The design is not signed off. Run route18 (`runs/route18-closure.rst`) is the recorded
+sign-off: the present RTL, with the register port's command ownership over a functional-mode
+power-up (commit f75f83b), built by `make` from synthesis with the clock tree stage that
+retaps late port registers and SRAM clock pins (merge commit d52f306), to the finish stage with
+`ECO=0` (folder `build/r18b`). Its sign-off (`signoff run signoff/tcp_splice.toml -D
+flow_dir=build/r18b --record`) ended `SIGNOFF OPEN` with 26 checks passed and every failure on
+the pending list (routing, LVS, slack, electrical), and wrote `runs/signoff.csv`. Against
+route17 its port skew passes (core port registers within 39.4 ps of their clock's mean at SS,
+route17 77.4 ps), and its routing is worse: 17 M6 shorts beside bank 0's C macro, which fail
+LVS, where route17 had none.
 
 Still open, each in `signoff/pending` with its figure:
 
-* setup -20.4 ps at SS in func and bypass on 13 endpoints, from the header aligner's sequence
-  register to the sequence adder and at the read mux registers (route14: -87.0 ps on 197);
-* hold about -10 ps in every mode on 18 endpoints at FF (the `in_tlast` port to
-  `beat_error_q`) and on delay line scan inputs at SS and TT;
-* 112 slew misses at SS, 12 at TT and 9 at FF (route14: 329, 38 and 20), the worst 0.393 ns
-  against 0.32;
-* 10 detailed route violations, all on M4 where a signal wire meets an SRAM's pin edge, with no
-  short (route14: 76 with 28 shorts);
-* port skew of the core clock: port registers up to 77.4 ps from their clock's mean at SS
-  (72 of 1,191 over 50 ps, the latest `in_core_reset_q`), 62.9 ps at TT and 52.7 ps at FF,
-  while the clock slew passes (53.1 ps at TT);
-* the project's own clock tree check (`make check-clock-tree`), on route18's tree: mean
+* 28 detailed route violations, 27 of them in one window at bank 0's C macro pin edge with
+  17 M6 shorts, and LVS on the 11 groups of nets that the shorts join (route17: 10 violations,
+  no short, LVS clean);
+* setup -50.2 ps at SS in func and bypass on 50 endpoints, the worst from the read mux register
+  of record bit 182, whose net is one of the shorted ones (route17: -20.4 ps on 13);
+* hold -11.0 ps at SS on 3 scan inputs, -7.7 ps at TT and -10.0 ps at FF on 26 endpoints
+  between delay line stages, in every mode;
+* 116 slew misses at SS, 6 at TT and 4 at FF (route17: 112, 12 and 9), the worst 0.379 ns
+  against 0.32 at the input of a shift hold delay cell;
+* the project's own clock tree check (`make check-clock-tree`) on route18's tree: mean
   insertion 563.7 ps at SS against the plan's 300, and port registers up to 58.9 ps from the
-  mean against 30 (a fabric clock register, whose tree the clock tree stage does not correct;
-  the core clock's 31.1 ps), while the least SRAM lead, +52.6 ps at FF, passes (closure finding
-  C-1; route17: 587.5 ps, 85.5 ps and +0.6 ps).
+  mean against 30 (a fabric clock register; the core clock's 31.1 ps), on the platform's clock
+  wire values; on the final extraction (`CLOCK_TREE_SPEF`) 503.6 ps and 39.4 ps
+  (`in_core_reset_q`), while the least SRAM lead passes (+52.6 ps at FF, +79.6 ps on the
+  extraction; closure finding C-1).
+
+An ECO on route18's detailed route was tried in `build/r18e` and stopped, because its route
+did not converge (2,694 violations after 11 iterations; `runs/route18-closure.rst`, ECO on the
+routed database). Its scripts stay in the tree from commit fef684c, outside the default flow
+(`ECO=0`).
 
 Function (bench, coverage, mutants, gate-level simulation of the final netlist), equivalence,
-the RTL check, crossings, structure, size, placement, macros, grid, static drop (VDD 2.40%, VSS
-2.00%, VDDPLL 0.02%), corners, parasitics, power, DRC in the windows checked, LVS, constraints,
-exceptions, goals, faults and the rebuilt views pass. Run route16 built the same RTL with the
-same flow, and its folder was lost with its machine during the detailed route. Every stage
-report of route17 up to the global route equals route16's.
+the RTL check, crossings, structure, size, placement, macros, grid, static drop (VDD 2.10%, VSS
+2.01%, VDDPLL 0.02%), corners, parasitics, power, DRC in the windows checked, clocks,
+constraints, exceptions, goals, faults and the rebuilt views pass in route18's sign-off.
 
-The hand-off views of route17 are committed under `views/tcp_splice/` (`make views-commit
-FLOW_DIR=build/r17f`), with the early Liberty models beside the late ones. The integration
-notes and the release notes give route17's figures. One mutant survives, in the option
+The hand-off views of route18 are committed under `views/tcp_splice/` (`make views-commit
+FLOW_DIR=build/r18b`), with the early Liberty models beside the late ones. The integration
+notes and the release notes give route18's figures. One mutant survives, in the option
 locator's walk (`runs/src4-sources.rst`), and the counter event 10 (window saturation) is not
 read by any testbench run, since `STAT_COUNTERS` is 8. What is closed and what is open is
-listed in `runs/README.rst` and in the review table. CI passed on a clean clone of commit d21b702 (9 passed, 0 failed, 16 min 36 s), which holds
-every RTL, testbench and flow change of run route18; the later commits share the testbench's
-reset preamble (bench 16 of 16) and change documents. CI runs the flow to placement only, so
-the clock tree, shift hold, global route, detailed route and finish stages have not run in it.
+listed in `runs/README.rst` and in the review table. CI runs the flow to placement only, so the
+clock tree, shift hold, global route, detailed route, ECO and finish stages have not run in it.
 
 The RTL is frozen at commit c116102. Four changes since are listed in the design plan (RTL
 freeze): the read mux split for DR-1, the register port's command handshake over resets with
@@ -92,17 +84,17 @@ its ready flag (commit 1db1800), the unscaled window of a segment with SYN set (
 e02c918), and the register port's command ownership over a functional-mode power-up (commit
 f75f83b).
 
-![Routed design](runs/route17-layout.png)
+![Routed design](runs/route18-layout.png)
 
-The picture is the signal routing of run route17's final database (M1 to M7; power, M8 and M9
-hidden; `make routed-picture ROUTED_ODB=build/r17f/6_final.odb`): M6 (light blue) carries the
+The picture is the signal routing of run route18's final database (M1 to M7; power, M8 and M9
+hidden; `make routed-picture ROUTED_ODB=build/r18b/6_final.odb`): M6 (light blue) carries the
 horizontal wiring over the SRAM tiers, and the vertical bundles (pink, M5 and M7) run in the
 channels. The PLL sits at the south edge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 500 Mpps | 500 Mpps | route17 sign-off (testbench run `workload`) |
-| Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | route17 sign-off |
+| Throughput | 500 Mpps | 500 Mpps | route18 sign-off (testbench run `workload`) |
+| Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | route18 sign-off |
 | Cells | about 61,000 (corrected from the estimate of 48,000, DR-10), at most 96,000 | 60,828 (synthesis) | route18 |
 | Starting utilization | 53% at 1.6:1 | 53.0%, die 330.9 x 206.8 um | flow4, floorplan |
 | Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS -5.0 ps, TNS -7.9 ps | route18, placement |
@@ -111,27 +103,28 @@ channels. The PLL sits at the south edge.
 | Hold at FF after the clock tree | 0 | WNS -24.3 ps (missed) | route18, clock tree |
 | Global route overflow | 0 | 37, 0 after the repairs' incremental routes | route18, global route |
 | Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -6.4 ps, TNS -6.4 ps on the estimate calibrated to the extraction, hold -4.8 ps (missed) | route18, global route |
-| Detailed route | no violation | 10 after 24 iterations, on M4 at SRAM pin edges, no short (missed) | route17 |
-| Setup at SS, sign-off | WNS 0 | WNS -20.4 ps, 13 endpoints (missed) | route17 sign-off |
-| Hold, sign-off | 0 | WNS -10.0 ps at FF, 18 endpoints; -10.0 ps at SS in shift (missed) | route17 sign-off |
-| Hold at the SRAM data inputs (DR-9) | 0 | +22.8 ps least, all 24 SRAMs, both corners | route17, finish stage |
-| Hold from the SRAM read data (DR-9) | 0 | +15.4 ps at SS, +71.4 ps at FF | route17 sign-off, func |
-| Static drop | 2.5% | VDD 2.40%, VSS 2.00%, VDDPLL 0.02% | route17 sign-off |
-| DRC and LVS | clean | DRC clean in the 143 windows checked, LVS clean | route17 sign-off |
-| Clock slew | at most 60 ps at TT | 53.1 ps, no clock pin over | route17 sign-off |
+| Detailed route | no violation | 28 after 24 iterations, 27 of them at bank 0's C macro pin edge with 17 M6 shorts (missed) | route18 |
+| Setup at SS, sign-off | WNS 0 | WNS -50.2 ps, 50 endpoints (missed) | route18 sign-off |
+| Hold, sign-off | 0 | WNS -10.0 ps at FF, 26 endpoints; -11.0 ps at SS on 3 scan inputs (missed) | route18 sign-off |
+| Hold at the SRAM data inputs (DR-9) | 0 | +49.3 ps least, all 24 SRAMs, both corners | route18, finish stage |
+| Hold from the SRAM read data (DR-9) | 0 | +11.9 ps least (bank 2's C macro) | route18, finish stage |
+| Static drop | 2.5% | VDD 2.10%, VSS 2.01%, VDDPLL 0.02% | route18 sign-off |
+| DRC and LVS | clean | DRC clean in the 143 windows checked; LVS finds the 11 groups of nets that the M6 shorts join (missed) | route18 sign-off |
+| Clock slew | at most 60 ps at TT | 55.9 ps, no clock pin over | route18 sign-off |
+| Port registers from their clock's mean, sign-off | at most 50 ps (core clock), 100 ps (fabric clock) | core 39.4 ps at SS (`in_core_reset_q`), 31.3 ps at TT, 24.9 ps at FF, none of 1,191 over; fabric 28.9 ps | route18 sign-off |
 | Clock insertion from the mux, SS | 250 to 300 ps (plan) | 522.1 ps (stage report), 563.7 ps by `make check-clock-tree` (missed) | route18, clock tree |
-| Port registers from the mean clock arrival | at most 30 ps | 18.8 ps at either corner (stage report); by `make check-clock-tree` 31.1 ps for the core clock and 58.9 ps for the fabric clock (missed) | route18, clock tree |
+| Port registers from the mean clock arrival | at most 30 ps | 18.8 ps at either corner (stage report); by `make check-clock-tree` 31.1 ps for the core clock and 58.9 ps for the fabric clock, and 39.4 ps and 28.9 ps on the final extraction (missed) | route18, clock tree and final database |
 | SRAM clock lead at FF (DR-9) | at least 45 ps | +74.3 ps least (stage report), +52.6 ps by `make check-clock-tree` | route18, clock tree |
-| SLVT share | at most 25% of cells | 6.09% | route17, `make check-slvt-routed` |
-| VDDPLL drop | at most 2% | 0.049% on the routed grid | route17, `make check-vddpll-drop` |
-| Coverage | 90% of lines and branches | 99.56% of lines, 99.04% of branches | route17 sign-off |
+| SLVT share | at most 25% of cells | 6.54% | route18, `make check-slvt-routed` |
+| VDDPLL drop | at most 2% | 0.049% on the routed grid | route18, `make check-vddpll-drop` |
+| Coverage | 90% of lines and branches | 99.56% of lines, 99.04% of branches | route18 sign-off |
 | Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | route18, `make reset-sim` on its synthesis |
-| Scan shift | every chain shifts | 17 chains, 20 passed, 0 failed | route17, `make scan-sim` on the final netlist |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | route17 sign-off |
+| Scan shift | every chain shifts | 17 chains, 20 passed, 0 failed | route18, `make scan-sim` on the final netlist |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | route18 sign-off |
 
-The clock figures are those of the clock tree stage's own report, on its M5 estimate of the
-clock wires. `make check-clock-tree` estimates them with the platform's resistance (figures
-above). The SRAMs' figures rest on their typical-only Liberty with a 10% derate.
+The clock tree figures are those of the clock tree stage's own report, on its M5 estimate of
+the clock wires. `make check-clock-tree` estimates them with the platform's resistance, or
+reads the final extraction with `CLOCK_TREE_SPEF` (figures above). The SRAMs' figures rest on their typical-only Liberty with a 10% derate.
 
 ## Tools
 
@@ -174,10 +167,12 @@ inputs or settings changes, not their dates. `THREADS` (default 8) pins the thre
 every OpenROAD stage, so runs repeat exactly. `SCAN_REORDER=0` keeps the scan chains in the
 order cut at global placement (run route11 is rebuilt with it and `ECO=0`). The finish stage
 takes the detailed route as it stands by default (`ECO=0`), since the ECO route does not yet
-converge (run route13); `ECO=1` runs the ECO stage and takes its route. Its route lays every
-net again by default (`ECO_ROUTE=all`); `ECO_ROUTE=changed` keeps the wires of every net that
-the repair left alone and routes the rest over them, which so far has run on a 400-cell test
-block only. `ADVANCE_REACH_UM` (60) is the furthest the clock tree stage moves a clock gate up
+converge (runs route13 and route18); `ECO=1` runs the ECO stage and takes its route. The stage
+strips the nets at the detailed route's violations, and with `ECO_REPAIR=1` (the default) it
+also corrects port register clocks on the extraction and repairs slew, hold and setup. Its
+route lays every net again by default (`ECO_ROUTE=all`); `ECO_ROUTE=changed` keeps the wires of
+every net that the repair left alone and routes the rest over them, and starts a new session
+when the router stops on a pin without access point (in route18's ECO it did not converge). `ADVANCE_REACH_UM` (60) is the furthest the clock tree stage moves a clock gate up
 the tree, `RETAP_REACH_UM` (80) the furthest it retaps a late port register or SRAM clock pin,
 and `SRAM_CTS_DELAY_NS` (0.160) the SRAMs' clock insertion delay that the tree builder reads. `GRT_MAX_FANOUT`,
 `GRT_SETUP_MARGIN` and `SCAN_PORT_HOLD_MARGIN` set the global route stage's fanout bound and
@@ -186,7 +181,7 @@ of sites (percent) that global placement may fill at the north channel mouths. T
 stage takes the wire capacitance of `flow/scripts/rc_calibration.tcl`, fitted to the sign-off
 extraction of run route14. The detailed route stops after `DRT_END_ITER` iterations (24).
 The ECO stage's route needs a machine of its own: a full detailed route of this design peaks at
-about 37 GB.
+about 41 GB, and the ECO route over kept wires at about 38 GB.
 
 ## Tests
 
