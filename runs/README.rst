@@ -410,6 +410,17 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 2,694 after 11 iterations, shorts on M2 to M7
      - not measured
      - ``route18-closure.rst``
+   * - route18 ECO, nets at violations only
+     - the ECO stage of commit 037a195 with ``ECO_REPAIR=0`` on route18's detailed route
+       (``build/r18f``): the 30 nets at the route's violations routed again over the kept wires;
+       stopped after 4 iterations
+     - not timed
+     -
+     -
+     - not counted
+     - 64 after 4 iterations (386 after the first)
+     - 12,328.7
+     - ``route18-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,

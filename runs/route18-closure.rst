@@ -262,10 +262,23 @@ The new second session stopped in turn with DRT-1231 on another scan enable pin
 iteration, and it too had 2,670 violations at 30% of that iteration, so the count comes from
 the database that the repair session wrote and not from the retry. The 81,551 kept wires equal
 those of the detailed route in segment count and length. The total wire length grew by
-31,121 um (2.5%) by the 11th iteration for 668 routed nets, whose old wires held about 1.5% of the total. The cause of
-the violations was not found, and the third session was stopped to free the machine for the
-sign-off. The ECO stage's scripts stay in the tree at commit fef684c; the flow's default is
-still ``ECO=0``.
+31,121 um (2.5%) by the 11th iteration for 668 routed nets, whose old wires held about 1.5% of
+the total. The third session was stopped to free the machine for the sign-off.
+
+A second ECO tested the route alone. With ``ECO_REPAIR=0`` (commit 037a195, folder
+``build/r18f``, a copy of ``build/r18b``) the stage changed no cell and stripped only the 30
+nets at the detailed route's violations. The route stopped on the same two scan enable pins
+without access point, so its third session routed 32 nets over 81,895 kept wires:
+
+.. code-block:: text
+
+   violations after iterations 0 to 3: 386 118 85 64   (the detailed route left 28)
+
+So the ECO route's first pass over kept wires breaks more than it mends, with 32 nets as with
+669, though by a few hundred violations instead of 2,670, and the later passes then work at
+about 6.5 minutes each. The fifth iteration had run 14 minutes, slowed by a CI run beside it,
+when the route was stopped at 11:45 UTC to free the machine. The ECO stage's scripts stay in
+the tree from commit 037a195, and the flow's default is still ``ECO=0``.
 
 Sign-off
 --------
@@ -351,8 +364,8 @@ naming a missing file the check fails with "the check could not run: no readable
 Not done
 --------
 
-* The 17 M6 shorts beside bank 0's C macro stay in the final database. The ECO that would
-  route their nets again did not converge (see above), and its cause was not found.
+* The 17 M6 shorts beside bank 0's C macro stay in the final database. The ECO that routes
+  their nets again had not converged when it was stopped (see above).
 * The clock tree stage corrects only the core clock's tree, on its M5 estimate. The port
   register figure of ``make check-clock-tree`` stays missed after three attempts: the reach
   bound of route17 (85.5 ps), the retap of route18's tree stage (31.1 ps for the core clock and

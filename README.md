@@ -62,7 +62,9 @@ Still open, each in `signoff/pending` with its figure:
 
 An ECO on route18's detailed route was tried in `build/r18e` and stopped, because its route
 did not converge (2,694 violations after 11 iterations; `runs/route18-closure.rst`, ECO on the
-routed database). Its scripts stay in the tree from commit fef684c, outside the default flow
+routed database). A second one that only routes again the 30 nets at the violations
+(`ECO_REPAIR=0`, `build/r18f`) stood at 64 violations after four iterations when it was
+stopped. Its scripts stay in the tree from commit 037a195, outside the default flow
 (`ECO=0`).
 
 Function (bench, coverage, mutants, gate-level simulation of the final netlist), equivalence,
@@ -75,8 +77,11 @@ FLOW_DIR=build/r18b`), with the early Liberty models beside the late ones. The i
 notes and the release notes give route18's figures. One mutant survives, in the option
 locator's walk (`runs/src4-sources.rst`), and the counter event 10 (window saturation) is not
 read by any testbench run, since `STAT_COUNTERS` is 8. What is closed and what is open is
-listed in `runs/README.rst` and in the review table. CI runs the flow to placement only, so the
-clock tree, shift hold, global route, detailed route, ECO and finish stages have not run in it.
+listed in `runs/README.rst` and in the review table. CI passed on a clean clone of commit
+e587e3f (9 passed, 0 failed, about 18 minutes), which holds every RTL, testbench and flow change
+of run route18 and of its ECO attempts; the later commits change documents only. CI runs the
+flow to placement only, so the clock tree, shift hold, global route, detailed route, ECO and
+finish stages have not run in it.
 
 The RTL is frozen at commit c116102. Four changes since are listed in the design plan (RTL
 freeze): the read mux split for DR-1, the register port's command handshake over resets with
