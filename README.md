@@ -122,7 +122,7 @@ channels. The PLL sits at the south edge.
 | SRAM clock lead at FF (DR-9) | at least 45 ps | +74.3 ps least (stage report), +52.6 ps by `make check-clock-tree` | route18, clock tree |
 | SLVT share | at most 25% of cells | 6.54% | route18, `make check-slvt-routed` |
 | VDDPLL drop | at most 2% | 0.049% on the routed grid | route18, `make check-vddpll-drop` |
-| Coverage | 90% of lines and branches | 99.56% of lines, 99.04% of branches | route18 sign-off |
+| Coverage | 90% of lines and branches | 99.56% of lines, 99.05% of branches | route18 sign-off |
 | Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | route18, `make reset-sim` on its synthesis |
 | Scan shift | every chain shifts | 17 chains, 20 passed, 0 failed | route18, `make scan-sim` on the final netlist |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | route18 sign-off |
