@@ -361,9 +361,10 @@ open until a sign-off run passes the check that it names.
        the same lengths, and two x1 stages lost 77 ps of the worst path to it. The global route
        stage now takes wire capacitance fitted to the extraction (run route15: stage WNS
        -32.4 ps and TNS -43.1 ps on the calibrated estimate; its detailed route had not ended
-       when its machine was replaced, run record route15-closure). Run route17's sign-off:
-       setup -20.4 ps at SS on 13 endpoints (TNS -96.9 ps), from the header aligner's sequence
-       register to the sequence adder and at the read mux registers. Open.
+       when its machine was replaced, run record route15-closure). Run route18's sign-off:
+       setup -50.2 ps at SS on 50 endpoints (TNS -575.0 ps), the worst from the read mux
+       register of record bit 182, whose net is shorted beside bank 0's C macro (route17:
+       -20.4 ps on 13). Open.
      - sign-off item slack
    * - C-3
      - Hold: -129.1 ps at FF in func (892 endpoints, scan inputs and the write-data register
@@ -392,9 +393,9 @@ open until a sign-off run passes the check that it names.
        never took those scan inputs, whatever its buffer cap (route14's first start: 6,919
        buffers, the same -47.5 ps); each scan input under 5 ps now gets a delay cell (route14:
        7 cells, scan inputs -44.8 to +7.9 ps at the stage; hold -9.1 ps at FF on the finish
-       stage's extraction). Run route17's sign-off: hold -10.0 ps at FF on 18 endpoints (the
-       ``in_tlast`` port to ``beat_error_q``) and -10.0 ps at SS on delay line scan inputs, in
-       every mode; removal passes. Open.
+       stage's extraction). Run route18's sign-off: hold -10.0 ps at FF on 26 endpoints between
+       delay line stages, -7.7 ps at TT and -11.0 ps at SS on 3 scan inputs, in every mode;
+       removal passes (route17: -10.0 ps at FF on 18). Open.
      - sign-off item slack
    * - C-4
      - Electrical: 475 slew misses at SS. One tie cell drove 32 loads across the die
@@ -407,8 +408,9 @@ open until a sign-off run passes the check that it names.
        459 slew misses at SS, the worst (0.86 ns) on the scan enable tree at the clock gates'
        SE pins. The global route stage now repairs slew with scan_en free and a 20% margin on
        the placement's estimate (route14: 329 misses over both corners on the finish stage's
-       extraction, route13 495). Run route17's sign-off: 112 slew misses at SS, 12 at TT and 9
-       at FF, the worst 0.393 ns against 0.32. Open.
+       extraction, route13 495). Run route18's sign-off: 116 slew misses at SS, 6 at TT and 4
+       at FF, the worst 0.379 ns against 0.32 at the input of a shift hold delay cell, a net
+       that the repairs hold because its load is dont_touch (route17: 112, 12 and 9). Open.
      - sign-off item electrical
    * - C-5
      - Static drop on VDD 2.65% at (173.6, 54.8) um. The band of the C macros and the channel
@@ -449,7 +451,11 @@ open until a sign-off run passes the check that it names.
        them, overflowed 51 at its first global route (route15: 151). Its machine was replaced during the detailed route, and run route17, the same layout built
        again, ended its detailed route with 10 violations after 24 iterations, all on M4 where a
        signal wire meets an SRAM's pin edge, with no short and none in the middle band; its
-       sign-off passes LVS and DRC in the windows checked (run record route17-closure). The M5 straps
+       sign-off passes LVS and DRC in the windows checked (run record route17-closure). Run
+       route18 ended with 28, 27 of them in one window at bank 0's C macro pin edge with 17 M6
+       shorts, and its sign-off fails LVS on the 11 groups of nets they join; two ECO routes of
+       those nets over the kept wires had not converged when they were stopped (run record
+       route18-closure). The M5 straps
        beside the C macros' pin edges belong to the regular grid and stand at the same edges
        in the south tier, which routed with few markers, so they are not taken for the cause.
        Open.
