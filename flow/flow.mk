@@ -144,8 +144,10 @@ $(FLOW_DIR)/stamps/macro_place: $(SCRIPTS)/macro_place.tcl $(SCRIPTS)/open.tcl F
 $(FLOW_DIR)/2_3_macro.odb: $(FLOW_DIR)/stamps/macro_place $(FLOW_DIR)/2_2_floorplan.odb
 	$(call openroad_stage,macro_place)
 
+# M5 straps keep PIN_EDGE_CLEAR_UM from every SRAM signal pin edge (flow/scripts/pdn.tcl).
+export PIN_EDGE_CLEAR_UM ?= 1.0
 $(FLOW_DIR)/stamps/pdn: $(SCRIPTS)/pdn.tcl $(SCRIPTS)/open.tcl FORCE
-	$(call stamp)
+	$(call stamp,$(PIN_EDGE_CLEAR_UM))
 
 $(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/stamps/pdn $(FLOW_DIR)/2_3_macro.odb
 	$(call openroad_stage,pdn)
@@ -188,6 +190,8 @@ export SRAM_CTS_DELAY_NS ?= 0.160
 # a late port register or SRAM clock pin is retapped only to a buffer within RETAP_REACH_UM.
 export ADVANCE_REACH_UM ?= 60
 export RETAP_REACH_UM ?= 80
+# Each clock's port registers are corrected to within PORT_LIMIT_PS of their clock's mean.
+export PORT_LIMIT_PS ?= 20
 SRAM_CTS_LIBS := $(FLOW_DIR)/lib/fakeram_256x128_cts.lib $(FLOW_DIR)/lib/fakeram7_256x32_cts.lib
 CTS_SS_LIBS := $(call kit_libs,SS) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ss.lib
 CTS_FF_LIBS := $(call kit_libs,FF) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ff.lib
@@ -198,7 +202,7 @@ $(FLOW_DIR)/lib/%_cts.lib: $(KIT_LIB_DIR)/%.lib $(SCRIPTS)/sram_clock_lib.py $(F
 
 $(FLOW_DIR)/stamps/cts: $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SCRIPTS)/sram_clock_lib.py \
     $(SDC_FILES) FORCE
-	$(call stamp,$(SRAM_CTS_DELAY_NS) $(ADVANCE_REACH_UM) $(RETAP_REACH_UM))
+	$(call stamp,$(SRAM_CTS_DELAY_NS) $(ADVANCE_REACH_UM) $(RETAP_REACH_UM) $(PORT_LIMIT_PS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb $(SRAM_CTS_LIBS)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && echo "openroad cts"

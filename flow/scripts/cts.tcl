@@ -116,13 +116,13 @@ split_long_leaves "after the build"
 # Clock arrivals
 # Arrivals are those of the sign-off's port budgets, in ps at each corner. Each register belongs
 # to the clock gate above it, or to the ungated tree.
-proc latency {pin corner} {
+proc latency {pin corner {clock core_clk}} {
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times core_clk $corner]} {
-        utl::error FLW 85 "no core_clk arrival at [get_full_name $pin]"
+    if {![dict exists $times $clock $corner]} {
+        utl::error FLW 85 "no $clock arrival at [get_full_name $pin]"
     }
-    return [expr {1e12 * [dict get $times core_clk $corner]}]
+    return [expr {1e12 * [dict get $times $clock $corner]}]
 }
 
 proc clock_gate_of {iterm} {
@@ -141,10 +141,13 @@ proc clock_gate_of {iterm} {
     return tree
 }
 
-proc register_arrivals {} {
+proc register_arrivals {{clock core_clk}} {
     set arrivals {}
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-    dict for {pin corners} [dict get $latencies core_clk] {
+    if {![dict exists $latencies $clock]} {
+        utl::error FLW 227 "$clock reaches no register"
+    }
+    dict for {pin corners} [dict get $latencies $clock] {
         set iterm [sta::sta_to_db_pin $pin]
         dict set arrivals [$iterm getInst] [list [clock_gate_of $iterm] \
             [expr {1e12 * [dict get $corners ss]}] [expr {1e12 * [dict get $corners ff]}]]
@@ -302,7 +305,7 @@ proc ungated_buffers {root_net skip} {
 
 # A buffer's arrival is the latest at the input pins that its output net already drives, so
 # that the net's wire and load count as they would for one more sink.
-proc buffer_arrivals {buffers} {
+proc buffer_arrivals {buffers {clock core_clk}} {
     set arrivals {}
     foreach inst $buffers {
         set ss ""
@@ -312,8 +315,8 @@ proc buffer_arrivals {buffers} {
                 continue
             }
             set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-            set ss [expr {$ss eq "" ? [latency $pin ss] : max($ss, [latency $pin ss])}]
-            set ff [expr {$ff eq "" ? [latency $pin ff] : max($ff, [latency $pin ff])}]
+            set ss [expr {$ss eq "" ? [latency $pin ss $clock] : max($ss, [latency $pin ss $clock])}]
+            set ff [expr {$ff eq "" ? [latency $pin ff $clock] : max($ff, [latency $pin ff $clock])}]
         }
         if {$ss ne ""} {
             dict set arrivals $inst [list $ss $ff]
@@ -459,6 +462,123 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 split_long_leaves "after the corrections"
+
+# Port registers of each clock
+# make check-clock-tree measures every register on an ingress, egress or AHB path against the
+# mean arrival of its own clock, with the platform's clock wire values. On route18's tree the
+# steps above, judged on the M5 estimate, left the core clock's port registers 31.1 ps and the
+# fabric clock's 58.9 ps (u_register_port.readback[182]) from their means on that measure, and
+# nothing corrected the fabric clock's tree. Each clock's port registers are therefore corrected
+# here on the platform's values, in rounds, against a limit of PORT_LIMIT_PS: an early register
+# gets delay buffers at its clock pin, and a late ungated one is retapped to the latest ungated
+# buffer of its own clock's tree within RETAP_REACH_UM that arrives 10 ps before the mean, with
+# delay buffers for the rest. A clock gate whose port registers arrive early or late on average
+# is treated so as one pin.
+proc port_offsets {clock port_insts} {
+    set arrivals [register_arrivals $clock]
+    set overall [mean [lmap {inst arrival} $arrivals {lindex $arrival 1}]]
+    set offsets {}
+    foreach inst $port_insts {
+        if {[dict exists $arrivals $inst]} {
+            lassign [dict get $arrivals $inst] group ss ff
+            dict set offsets $inst [list $group [expr {$ss - $overall}]]
+        }
+    }
+    return [list $overall $offsets]
+}
+
+proc correct_clock_ports {clock root_net skip port_insts limit} {
+    set block [ord::get_db_block]
+    lassign [port_offsets $clock $port_insts] overall offsets
+    set buffer_times [buffer_arrivals [ungated_buffers $root_net $skip] $clock]
+    set gated {}
+    set retaps {}
+    set padding {}
+    dict for {inst figures} $offsets {
+        lassign $figures group offset
+        if {$group ne "tree"} {
+            dict lappend gated $group $offset
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        if {$offset > $limit} {
+            set want [expr {$overall - 10.0}]
+            lassign [nearest_buffer $pin ss $want $buffer_times] buffer time
+            if {$buffer ne ""} {
+                lappend retaps $pin $buffer
+                set pads [expr {int(round(($want - $time) / 20.0))}]
+                if {$pads > 0} {
+                    lappend padding [$inst getName] $pads
+                }
+            }
+        } elseif {$offset < -$limit} {
+            lappend padding [$inst getName] [expr {max(1, int(round(-$offset / 20.0)))}]
+        }
+    }
+    dict for {group values} $gated {
+        set average [mean $values]
+        set pin [[$block findInst $group] findITerm CLK]
+        if {$average > $limit} {
+            set clock_ss [latency [get_pins "$group/CLK"] ss $clock]
+            set want [expr {$clock_ss - $average}]
+            lassign [nearest_buffer $pin ss $want $buffer_times] buffer time
+            if {$buffer ne ""} {
+                lappend retaps $pin $buffer
+                set pads [expr {int(round(($want - $time) / 20.0))}]
+                if {$pads > 0} {
+                    lappend padding $group $pads
+                }
+            }
+        } elseif {$average < -$limit} {
+            lappend padding $group [expr {max(1, int(round(-$average / 20.0)))}]
+        }
+    }
+    foreach {iterm buffer} $retaps {
+        retap_to $iterm $buffer
+    }
+    if {[llength $padding]} {
+        estimate_parasitics -placement
+    }
+    foreach {name pads} $padding {
+        delay_gate $name $pads
+    }
+    estimate_parasitics -placement
+    return [expr {[llength $retaps] / 2 + [llength $padding] / 2}]
+}
+
+proc worst_port_offset {clock port_insts} {
+    lassign [port_offsets $clock $port_insts] overall offsets
+    set worst 0.0
+    dict for {inst figures} $offsets {
+        set worst [expr {max($worst, abs([lindex $figures 1]))}]
+    }
+    return $worst
+}
+
+set all_port_insts {}
+foreach cell [concat \
+    [get_fanout -from [get_ports {in_* ahb_*}] -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports {in_tready in_core_reset out_* ahb_*}] -startpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && $inst ni $all_port_insts} {
+        lappend all_port_insts $inst
+    }
+}
+set_parasitics
+estimate_parasitics -placement
+set fabric_root [[$block findBTerm fabric_clk] getNet]
+foreach clock {core_clk fabric_clk} clock_root [list $root_net $fabric_root] {
+    for {set round 0} {$round < 4} {incr round} {
+        set changed [correct_clock_ports $clock $clock_root $forward_inst $all_port_insts $::env(PORT_LIMIT_PS)]
+        utl::info FLW 229 [format "port registers of %s, round %d: %d pins changed, worst now %.1f ps from the mean" \
+            $clock $round $changed [worst_port_offset $clock $all_port_insts]]
+        if {$changed == 0} {
+            break
+        }
+    }
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 write_db $flow_dir/4_1_tree.odb
 
 # Timing repair
@@ -507,6 +627,14 @@ foreach inst $port_insts {
     incr port_count
 }
 puts $handle [format "port registers %d worst_offset_from_mean_ps %.1f" $port_count $worst_port]
+set_parasitics
+estimate_parasitics -placement
+foreach clock {core_clk fabric_clk} {
+    puts $handle [format "port registers %s worst_offset_from_mean_ps %.1f on the platform's clock wire values" \
+        $clock [worst_port_offset $clock $all_port_insts]]
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 set worst_lead ""
 dict for {sram register} $sram_plan {

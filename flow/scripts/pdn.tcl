@@ -169,6 +169,115 @@ foreach swire [[$block findNet VDD] getSWires] {
 }
 utl::info FLW 66 "$cut VDD wires cut back to the PLL halo"
 
+# SRAM pin edges
+# The M5 straps stand every 5.4 um (2.7 um over the C band), and 12 of the 24 SRAMs had a strap
+# pair within 1 um of their signal pin edge: 0.25 um inside the west C macros' edge (x 164.96
+# um), 0.19 um inside the east ones', and in the halo 0.31 and 0.64 um in front of the B macros
+# of banks 0, 4 and of banks 1, 5. The pins are one-track M4 squares at
+# the edge, so their way up to M5 and M6 had a few M5 tracks between the strap pair and the
+# edge. Run route18's 17 M6 shorts and five M4 and M5 markers lay in x 163.3 to 165.2 um at bank
+# 0's C macro, over that strap pair; route14's 68 markers gathered at the C macros' edges too.
+# Each M5 strap within PIN_EDGE_CLEAR_UM of a pin edge is cut over the macro and its halo along
+# the whole edge, with its vias there. The macro's M4 supply pins keep their vias to the other
+# straps that cross the macro, and check_power_grid below stops the stage on a floating piece.
+set m5 [[ord::get_db_tech] findLayer M5]
+set clear [ord::microns_to_dbu $::env(PIN_EDGE_CLEAR_UM)]
+set sram_halo [ord::microns_to_dbu 1.0]
+set edges {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+            incr west
+        } else {
+            incr east
+        }
+    }
+    if {$west > 0 && $east > 0} {
+        utl::error FLW 230 "[$inst getName] has signal pins on both side edges"
+    }
+    lappend edges [list [expr {$west > 0 ? [$box xMin] : [$box xMax]}] \
+        [expr {[$box yMin] - $sram_halo}] [expr {[$box yMax] + $sram_halo}]]
+}
+set cut_straps 0
+set cut_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set cuts {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m5} {
+                continue
+            }
+            foreach edge $edges {
+                lassign $edge x y0 y1
+                if {[$box xMax] > $x - $clear && [$box xMin] < $x + $clear && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    lappend cuts [list $box $y0 $y1]
+                }
+            }
+        }
+        # Edges of one C stack abut through their halos, so the cuts of one strap merge.
+        set by_box {}
+        foreach cut $cuts {
+            lassign $cut box y0 y1
+            dict lappend by_box $box [list $y0 $y1]
+        }
+        dict for {box spans} $by_box {
+            set spans [lsort -integer -index 0 $spans]
+            set merged {}
+            foreach span $spans {
+                lassign $span y0 y1
+                if {[llength $merged] && $y0 <= [lindex $merged end 1]} {
+                    lset merged end 1 [expr {max([lindex $merged end 1], $y1)}]
+                } else {
+                    lappend merged $span
+                }
+            }
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+            foreach via_wire [[$block findNet $net_name] getSWires] {
+                foreach via [$via_wire getWires] {
+                    if {![$via isVia] || [$via xMax] <= $bx0 || [$via xMin] >= $bx1} {
+                        continue
+                    }
+                    foreach span $merged {
+                        lassign $span y0 y1
+                        if {[$via yMax] > $y0 && [$via yMin] < $y1} {
+                            odb::dbSBox_destroy $via
+                            incr cut_vias
+                            break
+                        }
+                    }
+                }
+            }
+            set from $by0
+            foreach span $merged {
+                lassign $span y0 y1
+                if {$y0 > $from} {
+                    odb::dbSBox_create $swire $m5 $bx0 $from $bx1 [expr {min($y0, $by1)}] STRIPE
+                }
+                set from [expr {max($from, $y1)}]
+            }
+            if {$from < $by1} {
+                odb::dbSBox_create $swire $m5 $bx0 $from $bx1 $by1 STRIPE
+            }
+            odb::dbSBox_destroy $box
+            incr cut_straps
+        }
+    }
+}
+if {$cut_straps == 0} {
+    utl::warn FLW 231 "no M5 strap lies within $::env(PIN_EDGE_CLEAR_UM) um of an SRAM pin edge"
+}
+utl::info FLW 232 "$cut_straps M5 straps cut along [llength $edges] SRAM pin edges, $cut_vias vias removed"
+
 # Core supply pins on the cut-back wires
 # pdngen makes each core M9 strap a pin as it draws it, so a wire cut back above kept the pin of
 # its old length: in run route11 the VDD pin still overlapped a PLL VSS strap extension by 0.5 um
