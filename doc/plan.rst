@@ -632,19 +632,28 @@ input paths both afford the lead.
 The tree builder sets the lead itself. It balances the SRAMs on a macro tree of their own
 against the register tree and clocks a macro early by the insertion delay that the Liberty view
 gives its clock pin. The kit's SRAM views give none, so the clock tree stage reads run-time
-copies with an insertion delay of 0.120 ns on the clock pin, and every other stage and the
+copies with an insertion delay of 0.160 ns on the clock pin, and every other stage and the
 sign-off read the kit's views.
 
-The builder balances gated branches coarsely, so the stage corrects the tree in two steps
-before its timing repair. A gated branch more than 25 ps early at SS gets delay buffers ahead of
-its gate. Then, round by round, a clock pin that arrives late moves up one level of the tree, to
-the input net of the buffer that drives it: the clock pin of a gate whose registers arrive more
-than 25 ps after the mean (12 ps for the ingress and egress gates), an ungated port register
-more than 20 ps late, and an SRAM clock pin whose lead at FF is under 50 ps. In run route8 that
-moved 19 gate clock pins and one SRAM clock pin. The read mux register's gate, 146 ps late at SS
-in the first tree of that netlist (which cost the state update path 123 ps of skew), ended
-11.8 ps early; the port registers came within 17.7 ps of the mean and every SRAM led by 55.5 ps
-or more. Some delay line gates stay up to 35.6 ps late.
+The builder balances gated branches coarsely, so the stage corrects the tree before its timing
+repair. A gated branch more than 25 ps early at SS gets delay buffers ahead of its gate. Then,
+round by round, the clock pin of a gate whose registers arrive more than 25 ps after the mean
+(12 ps for the ingress and egress gates) moves up one level, to the input net of the buffer that
+drives it, when that net's driver lies within 60 um of the pin. An ungated port register more
+than 20 ps late is moved to the latest ungated tree buffer within 80 um whose sinks are clocked
+at least 10 ps before the mean at SS, with delay buffers at the register for the rest, and one
+more than 20 ps early gets delay buffers. An SRAM clock pin whose lead at FF is under 50 ps is
+moved to the latest such buffer whose sinks are clocked 60 ps before its launching register at
+FF, or else up one level. These rounds correct the core clock's tree on the builder's M5
+estimate.
+
+Last, the port registers of each clock, core and fabric, are brought within 20 ps of their own
+clock's mean at SS on the platform's clock wire values, which ``make check-clock-tree`` reads.
+In up to four rounds for each clock, a port register more than 20 ps early gets delay buffers at
+its clock pin, and a late ungated one moves to the latest ungated buffer of its clock's tree
+within 80 um that arrives 10 ps before the mean, with delay buffers for the rest. A clock gate
+whose port registers are on average more than 20 ps early or late is treated the same way at its
+own clock pin.
 
 The builder also leaves long final wires on some gated trees, above all those of the delay line
 groups, whose 72 registers spread along the band: at sign-off run route8 had 184 clock pins over
@@ -669,7 +678,11 @@ straps under each bump. The rails stand in alternate rows 25 um apart, VDD rows 
 plus multiples of 50 and VSS rows at y 4.5 um plus multiples of 50, so that no edge of the die
 lies more than about 25 um from a row of either rail: 28 VDD bumps and 34 VSS bumps, the VSS
 bump of the south row next to the VDDPLL bump being left out. The VDD mesh is cut out over the
-PLL and its halo.
+PLL and its halo. The M5 straps stand 5.4 um apart, and 2.7 um over the C band. An M5 strap that
+comes within 1 um of an SRAM's signal pin edge is cut along the macro and its halo, so that the
+pins' M4 squares keep the M5 tracks beside the edge for their vias: the pairs 0.2 to 0.6 um from
+the edges of the eight C macros and of the B macros of banks 0, 1, 4 and 5 stop at the macro
+tiers and run only through the middle band.
 VDDPLL comes from one bump above the PLL through M9 and M8 to the PLL's M8 pins, and VSS is
 shared.
 
