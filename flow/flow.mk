@@ -192,6 +192,7 @@ export ADVANCE_REACH_UM ?= 60
 export RETAP_REACH_UM ?= 80
 # Each clock's port registers are corrected to within PORT_LIMIT_PS of their clock's mean.
 export PORT_LIMIT_PS ?= 20
+export PORT_CLOCKS ?= core_clk fabric_clk
 SRAM_CTS_LIBS := $(FLOW_DIR)/lib/fakeram_256x128_cts.lib $(FLOW_DIR)/lib/fakeram7_256x32_cts.lib
 CTS_SS_LIBS := $(call kit_libs,SS) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ss.lib
 CTS_FF_LIBS := $(call kit_libs,FF) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ff.lib
@@ -202,7 +203,7 @@ $(FLOW_DIR)/lib/%_cts.lib: $(KIT_LIB_DIR)/%.lib $(SCRIPTS)/sram_clock_lib.py $(F
 
 $(FLOW_DIR)/stamps/cts: $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SCRIPTS)/sram_clock_lib.py \
     $(SDC_FILES) FORCE
-	$(call stamp,$(SRAM_CTS_DELAY_NS) $(ADVANCE_REACH_UM) $(RETAP_REACH_UM) $(PORT_LIMIT_PS))
+	$(call stamp,$(SRAM_CTS_DELAY_NS) $(ADVANCE_REACH_UM) $(RETAP_REACH_UM) $(PORT_LIMIT_PS) $(PORT_CLOCKS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb $(SRAM_CTS_LIBS)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && echo "openroad cts"

@@ -490,6 +490,15 @@ proc port_offsets {clock port_insts} {
 proc correct_clock_ports {clock root_net skip port_insts limit} {
     set block [ord::get_db_block]
     lassign [port_offsets $clock $port_insts] overall offsets
+    # Only the tail beyond the worst offset less 12 ps is changed in a round, so that the
+    # clock's mean stays put: changing every register past 20 ps at once moved 552 of the fabric
+    # clock's port registers in a first trial, and the worst offset grew from round to round
+    # (95.3, 76.5, 146.3, 136.0 ps).
+    set worst 0.0
+    dict for {inst figures} $offsets {
+        set worst [expr {max($worst, abs([lindex $figures 1]))}]
+    }
+    set limit [expr {max($limit, $worst - 12.0)}]
     set buffer_times [buffer_arrivals [ungated_buffers $root_net $skip] $clock]
     set gated {}
     set retaps {}
@@ -515,8 +524,13 @@ proc correct_clock_ports {clock root_net skip port_insts limit} {
             lappend padding [$inst getName] [expr {max(1, int(round(-$offset / 20.0)))}]
         }
     }
+    # A gate is changed for the mean of all its registers, port registers or not.
+    set members {}
+    dict for {inst arrival} [register_arrivals $clock] {
+        dict lappend members [lindex $arrival 0] [expr {[lindex $arrival 1] - $overall}]
+    }
     dict for {group values} $gated {
-        set average [mean $values]
+        set average [mean [dict get $members $group]]
         set pin [[$block findInst $group] findITerm CLK]
         if {$average > $limit} {
             set clock_ss [latency [get_pins "$group/CLK"] ss $clock]
@@ -568,13 +582,20 @@ set_parasitics
 estimate_parasitics -placement
 set fabric_root [[$block findBTerm fabric_clk] getNet]
 foreach clock {core_clk fabric_clk} clock_root [list $root_net $fabric_root] {
-    for {set round 0} {$round < 4} {incr round} {
+    if {$clock ni $::env(PORT_CLOCKS)} {
+        continue
+    }
+    set before [worst_port_offset $clock $all_port_insts]
+    utl::info FLW 233 [format "port registers of %s: worst %.1f ps from the mean" $clock $before]
+    for {set round 0} {$round < 8} {incr round} {
         set changed [correct_clock_ports $clock $clock_root $forward_inst $all_port_insts $::env(PORT_LIMIT_PS)]
+        set now [worst_port_offset $clock $all_port_insts]
         utl::info FLW 229 [format "port registers of %s, round %d: %d pins changed, worst now %.1f ps from the mean" \
-            $clock $round $changed [worst_port_offset $clock $all_port_insts]]
-        if {$changed == 0} {
+            $clock $round $changed $now]
+        if {$changed == 0 || $now >= $before} {
             break
         }
+        set before $now
     }
 }
 set_wire_rc -clock -layer M5
