@@ -190,9 +190,10 @@ export SRAM_CTS_DELAY_NS ?= 0.160
 # a late port register or SRAM clock pin is retapped only to a buffer within RETAP_REACH_UM.
 export ADVANCE_REACH_UM ?= 60
 export RETAP_REACH_UM ?= 80
-# Each clock's port registers are corrected to within PORT_LIMIT_PS of their clock's mean.
+# The core clock's port registers are corrected to within PORT_LIMIT_PS of the clock's mean, and
+# the fabric clock's leaves to within FABRIC_LEAF_TOLERANCE_PS of the latest leaf.
 export PORT_LIMIT_PS ?= 20
-export PORT_CLOCKS ?= core_clk fabric_clk
+export FABRIC_LEAF_TOLERANCE_PS ?= 10
 SRAM_CTS_LIBS := $(FLOW_DIR)/lib/fakeram_256x128_cts.lib $(FLOW_DIR)/lib/fakeram7_256x32_cts.lib
 CTS_SS_LIBS := $(call kit_libs,SS) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ss.lib
 CTS_FF_LIBS := $(call kit_libs,FF) $(SRAM_CTS_LIBS) $(PLL_VIEWS)/pll_core_ff.lib
@@ -203,7 +204,7 @@ $(FLOW_DIR)/lib/%_cts.lib: $(KIT_LIB_DIR)/%.lib $(SCRIPTS)/sram_clock_lib.py $(F
 
 $(FLOW_DIR)/stamps/cts: $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/port_nets.tcl $(SCRIPTS)/sram_clock_lib.py \
     $(SDC_FILES) FORCE
-	$(call stamp,$(SRAM_CTS_DELAY_NS) $(ADVANCE_REACH_UM) $(RETAP_REACH_UM) $(PORT_LIMIT_PS) $(PORT_CLOCKS))
+	$(call stamp,$(SRAM_CTS_DELAY_NS) $(ADVANCE_REACH_UM) $(RETAP_REACH_UM) $(PORT_LIMIT_PS) $(FABRIC_LEAF_TOLERANCE_PS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb $(SRAM_CTS_LIBS)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && echo "openroad cts"

@@ -463,17 +463,15 @@ for {set round 0} {$round < 8} {incr round} {
 }
 split_long_leaves "after the corrections"
 
-# Port registers of each clock
+# Port registers of the core clock
 # make check-clock-tree measures every register on an ingress, egress or AHB path against the
 # mean arrival of its own clock, with the platform's clock wire values. On route18's tree the
-# steps above, judged on the M5 estimate, left the core clock's port registers 31.1 ps and the
-# fabric clock's 58.9 ps (u_register_port.readback[182]) from their means on that measure, and
-# nothing corrected the fabric clock's tree. Each clock's port registers are therefore corrected
-# here on the platform's values, in rounds, against a limit of PORT_LIMIT_PS: an early register
-# gets delay buffers at its clock pin, and a late ungated one is retapped to the latest ungated
-# buffer of its own clock's tree within RETAP_REACH_UM that arrives 10 ps before the mean, with
-# delay buffers for the rest. A clock gate whose port registers arrive early or late on average
-# is treated so as one pin.
+# steps above, judged on the M5 estimate, left the core clock's port registers 31.1 ps from the
+# mean on that measure. They are therefore corrected here on the platform's values, in rounds,
+# against a limit of PORT_LIMIT_PS: an early register gets delay buffers at its clock pin, and a
+# late ungated one is retapped to the latest ungated buffer of the tree within RETAP_REACH_UM
+# that arrives 10 ps before the mean, with delay buffers for the rest. A clock gate whose
+# registers arrive early or late on average is treated so as one pin.
 proc port_offsets {clock port_insts} {
     set arrivals [register_arrivals $clock]
     set overall [mean [lmap {inst arrival} $arrivals {lindex $arrival 1}]]
@@ -580,24 +578,77 @@ foreach cell [concat \
 }
 set_parasitics
 estimate_parasitics -placement
-set fabric_root [[$block findBTerm fabric_clk] getNet]
-foreach clock {core_clk fabric_clk} clock_root [list $root_net $fabric_root] {
-    if {$clock ni $::env(PORT_CLOCKS)} {
-        continue
+set before [worst_port_offset core_clk $all_port_insts]
+utl::info FLW 233 [format "port registers of core_clk: worst %.1f ps from the mean" $before]
+for {set round 0} {$round < 8} {incr round} {
+    set changed [correct_clock_ports core_clk $root_net $forward_inst $all_port_insts $::env(PORT_LIMIT_PS)]
+    set now [worst_port_offset core_clk $all_port_insts]
+    utl::info FLW 229 [format "port registers of core_clk, round %d: %d pins changed, worst now %.1f ps from the mean" \
+        $round $changed $now]
+    if {$changed == 0 || $now >= $before} {
+        break
     }
-    set before [worst_port_offset $clock $all_port_insts]
-    utl::info FLW 233 [format "port registers of %s: worst %.1f ps from the mean" $clock $before]
-    for {set round 0} {$round < 8} {incr round} {
-        set changed [correct_clock_ports $clock $clock_root $forward_inst $all_port_insts $::env(PORT_LIMIT_PS)]
-        set now [worst_port_offset $clock $all_port_insts]
-        utl::info FLW 229 [format "port registers of %s, round %d: %d pins changed, worst now %.1f ps from the mean" \
-            $clock $round $changed $now]
-        if {$changed == 0 || $now >= $before} {
-            break
-        }
-        set before $now
+    set before $now
+}
+
+# Fabric clock leaves
+# 675 of the fabric clock's 694 registers are port registers of the register port, spread from
+# x 142 to 285 um, and the fabric clock's tree has no gate. On the tree of run r21 each leaf's
+# registers lay within 2 ps of one another, but the leaves did not agree: from the west end,
+# far from the fabric_clk pin, to the east end the leaves ran from +58.3 to -39.2 ps about the
+# mean on the platform's clock wire values, which make check-clock-tree reads on the tree, and
+# from +29.7 to -21.2 ps on the builder's M5 estimate, which the extraction follows (run route18:
+# 58.9 ps on the tree, 28.9 ps on the final extraction). Moving the port registers one by one
+# made it worse (a trial moved 108 of them in one round, and the worst offset grew from 58.5 to
+# 65.5 ps). So the fabric clock is balanced leaf by leaf on the mean of the two estimates, which
+# leaves each leaf within half their difference of the mean on either: each leaf buffer more
+# than FABRIC_LEAF_TOLERANCE_PS ahead of the latest leaf gets BUFx4 delay buffers at its input,
+# about 20 ps each, in two rounds.
+proc leaf_arrivals {clock} {
+    sta::worst_slack_cmd max
+    set leaves {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        dict lappend leaves [[$driver getInst] getName] [expr {1e12 * [dict get $corners ss]}]
+    }
+    return [dict map {name values} $leaves {mean $values}]
+}
+
+proc delay_input {name count} {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+            -load_pins [get_pins "$name/A"] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_delay -net_name clock_delay
     }
 }
+
+for {set round 0} {$round < 2} {incr round} {
+    set_parasitics
+    estimate_parasitics -placement
+    set platform [leaf_arrivals fabric_clk]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set builder [leaf_arrivals fabric_clk]
+    set both [dict map {name time} $platform {expr {($time + [dict get $builder $name]) / 2.0}}]
+    set latest [tcl::mathfunc::max {*}[dict values $both]]
+    set added 0
+    dict for {name time} $both {
+        set early [expr {$latest - $time}]
+        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        if {$early > $::env(FABRIC_LEAF_TOLERANCE_PS) && [string match BUF* $master]} {
+            set count [expr {max(1, int(round($early / 20.0)))}]
+            delay_input $name $count
+            incr added $count
+        }
+    }
+    utl::info FLW 234 [format "fabric clock leaves, round %d: %d leaves, latest %.1f ps on both estimates, %d delay buffers added" \
+        $round [dict size $both] $latest $added]
+}
+set_parasitics
+estimate_parasitics -placement
+utl::info FLW 235 [format "port registers of fabric_clk: worst %.1f ps from the mean" [worst_port_offset fabric_clk $all_port_insts]]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 write_db $flow_dir/4_1_tree.odb
