@@ -647,13 +647,18 @@ moved to the latest such buffer whose sinks are clocked 60 ps before its launchi
 FF, or else up one level. These rounds correct the core clock's tree on the builder's M5
 estimate.
 
-Last, the port registers of each clock, core and fabric, are brought within 20 ps of their own
-clock's mean at SS on the platform's clock wire values, which ``make check-clock-tree`` reads.
-In up to four rounds for each clock, a port register more than 20 ps early gets delay buffers at
-its clock pin, and a late ungated one moves to the latest ungated buffer of its clock's tree
-within 80 um that arrives 10 ps before the mean, with delay buffers for the rest. A clock gate
-whose port registers are on average more than 20 ps early or late is treated the same way at its
-own clock pin.
+Last, the port registers are corrected on the platform's clock wire values, which ``make
+check-clock-tree`` reads. In up to eight rounds, a core clock port register more than 20 ps
+early gets delay buffers at its clock pin, and a late ungated one moves to the latest ungated
+buffer of the tree within 80 um that arrives 10 ps before the mean, with delay buffers for the
+rest; a clock gate whose registers are on average more than 20 ps early or late is treated the
+same way at its own clock pin. A round changes only the registers within 12 ps of the worst, and
+the rounds stop when the worst offset grows. Nearly all of the fabric clock's registers are port
+registers of the register port, spread along the north-east region, and its tree has no gate:
+the builder's leaves there arrive later the further they lie from the ``fabric_clk`` pin. So the
+fabric clock is balanced leaf by leaf on the mean of the platform's values and the M5 estimate,
+which the extraction follows: in two rounds, each leaf buffer more than 10 ps ahead of the latest
+leaf gets delay buffers at its input.
 
 The builder also leaves long final wires on some gated trees, above all those of the delay line
 groups, whose 72 registers spread along the band: at sign-off run route8 had 184 clock pins over

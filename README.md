@@ -179,7 +179,12 @@ route lays every net again by default (`ECO_ROUTE=all`); `ECO_ROUTE=changed` kee
 every net that the repair left alone and routes the rest over them, and starts a new session
 when the router stops on a pin without access point (in route18's ECO it did not converge). `ADVANCE_REACH_UM` (60) is the furthest the clock tree stage moves a clock gate up
 the tree, `RETAP_REACH_UM` (80) the furthest it retaps a late port register or SRAM clock pin,
-and `SRAM_CTS_DELAY_NS` (0.160) the SRAMs' clock insertion delay that the tree builder reads. `GRT_MAX_FANOUT`,
+`SRAM_CTS_DELAY_NS` (0.160) the SRAMs' clock insertion delay that the tree builder reads,
+`PORT_LIMIT_PS` (20) the bound to which the stage corrects the core clock's port registers on
+the platform's clock wire values, and `FABRIC_LEAF_TOLERANCE_PS` (10) how far a fabric clock
+leaf may lead the latest one before it gets delay buffers. `PIN_EDGE_CLEAR_UM` (1.0) is how
+close an M5 power strap may come to an SRAM signal pin edge before the power grid stage cuts it
+over the macro. `GRT_MAX_FANOUT`,
 `GRT_SETUP_MARGIN` and `SCAN_PORT_HOLD_MARGIN` set the global route stage's fanout bound and
 setup margin and the hold margin at the scan ports' first flops, and `MOUTH_DENSITY` the share
 of sites (percent) that global placement may fill at the north channel mouths. The global route
