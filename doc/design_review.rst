@@ -327,8 +327,15 @@ open until a sign-off run passes the check that it names.
        that tree) and 563.7 ps of insertion; on route18's final extraction the same check reads
        39.4 ps and 28.9 ps and 503.6 ps. Route18's sign-off passes the port skew: core port
        registers within 39.4 ps of their clock's mean at SS, 31.3 ps at TT and 24.9 ps at FF,
-       fabric ones within 28.9 ps, clock slew 55.9 ps (``build/signoff/r18b``). The insertion
-       and the plan's 30 ps for port registers stay open.
+       fabric ones within 28.9 ps, clock slew 55.9 ps (``build/signoff/r18b``). Since run
+       route19 the stage corrects the core clock's port registers on the platform's clock wire
+       values, and balances the fabric clock leaf by leaf on the mean of those values and the
+       M5 estimate, since the fabric clock's skew lay between leaves ordered by their distance
+       from the ``fabric_clk`` pin (+58.3 to -39.2 ps on the builder's tree of route19's placement). ``make
+       check-clock-tree`` on route19's tree: port registers within 19.5 ps (core) and 27.0 ps
+       (fabric) of their clock's mean, least SRAM lead +52.6 ps, insertion 563.7 ps. Route19's
+       detailed route did not finish, so it has no extraction or sign-off. The insertion and
+       the plan's 30 ps for port registers on the final extraction stay open.
      - sign-off items slack and clocks, ``make check-clock-tree``
    * - C-2
      - Setup at SS: -103.1 ps on 393 endpoints in run route9, the worst from the state
@@ -455,8 +462,12 @@ open until a sign-off run passes the check that it names.
        route18 ended with 28, 27 of them in one window at bank 0's C macro pin edge with 17 M6
        shorts, and its sign-off fails LVS on the 11 groups of nets they join; two ECO routes of
        those nets over the kept wires had not converged when they were stopped (run record
-       route18-closure). The M5 straps
-       beside the C macros' pin edges belong to the regular grid and stand at the same edges
-       in the south tier, which routed with few markers, so they are not taken for the cause.
+       route18-closure). Route18's window lay on the M5 strap pair of the regular grid 0.25 to
+       0.56 um inside the macro's edge, beside its M4 pins. Since run route19 the grid stage
+       cuts every M5 strap within 1 um of an SRAM signal pin edge over the macro and its halo
+       (eight straps at 24 pin edges). Run route19, the first layout with the cut, still had 149
+       of its 236 markers and 79 M6 shorts in the same window after ten iterations of its
+       detailed route, which did not finish in its session, so the straps are not the cause of
+       the window, or not all of it. Open.
        Open.
      - sign-off items lvs and routing

@@ -667,10 +667,8 @@ those wires. The stage therefore estimates the slew at every register clock pin 
 platform's clock wire values, which the M5 estimate of the builder undercuts on the leaves, and
 gives a net with more than 60 ps at SS a BUFx8 near each compact group of its sinks, or one
 buffer at their centre when the driver is far off. It does so after the build and again after
-the corrections. In run route9 it put 31 buffers on 22 nets, and at sign-off the clock slew fell
-to 107.6 ps at TT on 88 pins (route8: 397.2 ps on 184): the leaves left over 60 ps are delay
-line group leaves that the placement's estimate keeps under 60 ps at SS, and the limit is not
-met yet.
+the corrections. In the sign-off of run route18 the clock slew was 55.9 ps at TT at worst, with
+no clock pin over the limit.
 
 Power grid and IR drop
 ----------------------

@@ -421,6 +421,28 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - 64 after 4 iterations (386 after the first)
      - 12,328.7
      - ``route18-closure.rst``
+   * - route19
+     - the same RTL by ``make`` from synthesis with the M5 straps cut along the SRAM pin edges
+       and the clock tree stage that corrects the core clock's port registers and balances the
+       fabric clock's leaves (commit 9f89294, ``build/r21f``); the detailed route had not ended
+       when the session closed
+     - -4.2 (global route)
+     - -7.8
+     - -4.8
+     - 50 (first route), 0 after the repairs
+     - 311 after 10 iterations, 95 M6 shorts, most beside bank 0's C macro (not ended)
+     - 12,363.2
+     - ``route19-closure.rst``
+   * - route19, builder's fabric tree
+     - route19's placement with the clock tree of commit 38898a8 and ``PORT_CLOCKS=core_clk``
+       (``build/r21``), to global route, as a comparison
+     - -52.1 (global route)
+     - -576.0
+     - -8.8
+     - 42 (first route), 0 after the repairs
+     - not routed
+     - 12,336.0
+     - ``route19-closure.rst``
 
 ``route9-anatomy.rst`` is no run of its own. It measures run route9's databases (cells by kind
 per stage, the clock tree, the slew misses) with the report scripts ``make report-cell-growth``,

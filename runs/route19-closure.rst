@@ -6,25 +6,27 @@ changes against route18: the power grid stage cuts the M5 straps that run along 
 pin edge, and the clock tree stage corrects the port registers of the core clock on the
 platform's clock wire values and balances the fabric clock's leaves. The stages up to placement
 ran by ``make FLOW_DIR=build/r21 THREADS=14 place`` on commit 38898a8 (whose placement stages
-are those of commit 9f89294). The clock tree and every later stage ran in ``build/r21f``, a copy
-of ``build/r21`` up to ``3_place.odb``: ``make FLOW_DIR=build/r21f THREADS=7 cts grt`` and
-``make FLOW_DIR=build/r21f THREADS=14 finish`` on commit 9f89294, with ``-o`` on the databases
-already built. ``build/r21`` went on with the clock tree of commit 38898a8 with
-``PORT_CLOCKS=core_clk`` (the core clock corrected, the fabric clock left to the builder) to its
-global route, as a comparison.
+are those of commit 9f89294). The clock tree and the later stages ran in ``build/r21f``, a copy
+of ``build/r21`` up to ``3_place.odb``: ``make FLOW_DIR=build/r21f THREADS=7 cts`` and ``grt``,
+then ``make FLOW_DIR=build/r21f THREADS=14 finish`` on commit 9f89294, with ``-o`` on the
+databases already built. The detailed route had not ended when the session closed (below).
+``build/r21`` went on with the clock tree of commit 38898a8 with ``PORT_CLOCKS=core_clk`` (the
+core clock corrected, the fabric clock left to the builder) to its global route, as a
+comparison.
 
 M5 straps at the SRAM pin edges
 -------------------------------
 
-Cause. Route18's 27 markers beside bank 0's C macro lay in x 163.3 to 165.2 um, over the M5
-strap pair of the regular grid at x 164.40 and 164.59 um (widths to 164.71 um), 0.25 to 0.56 um
-inside the macro's edge at x 164.96 um and beside its M4 pins. A pin's M4 square there reaches
-M5 only through a via onto a track beside the edge, and the straps and their vias take those
-tracks, so the router brought the pins' wires out on M4 and M6 past the straps, where the shorts
-lay. Route15's record named the same pair, and the pair at x 175.20 um inside bank 2's C macro
+Cause, as read before the run. Route18's 27 markers beside bank 0's C macro lay in x 163.3 to
+165.2 um, over the M5 strap pair of the regular grid at x 164.40 and 164.59 um (widths to
+164.71 um), 0.25 to 0.56 um inside the macro's edge at x 164.96 um and beside its M4 pins.
+Route15's record named the same pair, and the pair at x 175.20 um inside bank 2's C macro
 edge (x 175.014 um), but set them aside because the south tier's C macros have the same straps
 and few markers. The cause is read as the straps alone, since route18's window sits exactly on
-them; nothing else was changed at the pin edges, so the mend is judged by this run's markers.
+them. Our reading was that a pin's M4 square there reaches M5 only through a via onto a track
+beside the edge, which the straps and their vias take, so that the router brings the pins'
+wires out past the straps on M4 and M6. The detailed route below shows that this reading does
+not account for the window.
 
 Mend. The power grid stage (``flow/scripts/pdn.tcl``, section SRAM pin edges) now finds every
 M5 strap that comes within ``PIN_EDGE_CLEAR_UM`` (1.0 um) of an SRAM signal pin edge and cuts it
@@ -36,8 +38,8 @@ over the macro and its 1 um halo, with its vias there:
 
 The eight straps are the pairs at x 164.40 and 175.20 um (the C macros' edges) and at x 67.2 and
 110.4 um (in front of the B macros of banks 0 and 4, and 1 and 5); they now run only through
-the middle band, y 87.2 to 119.4 um. ``check_power_grid`` passes. Placement is the same as
-route18's (77,737 cells, WNS -5.0 ps, TNS -7.9 ps at SS).
+the middle band, y 87.2 to 119.4 um. ``check_power_grid`` passes. Placement reads route18's figures
+(77,737 cells, WNS -5.0 ps, TNS -7.9 ps at SS).
 
 Clock tree
 ----------
@@ -101,8 +103,10 @@ the mean on either.
    [INFO FLW-0235] port registers of fabric_clk: worst 19.6 ps from the mean
 
 Round 1 raised the latest leaf by 25 ps, since some leaves of round 0 came out later than the
-target, and padded the rest after it: 89 of the 270 buffers serve that chase, and the fabric
-clock's mean insertion grew by about 70 ps on the platform's values. The fabric clock has no
+target, and padded the rest after it, so 89 of the 270 buffers serve that chase. Applied alone
+to r21's tree, the step raised the fabric clock's mean arrival from 243.8 to 314.4 ps at SS on
+the platform's values and took its port registers to -19.5..+18.4 ps there and to
+-26.5..+13.7 ps on the M5 estimate. The fabric clock has no
 insertion target, and its interface budgets follow the tree.
 
 Stage report (M5 estimate) and ``make check-clock-tree`` on ``build/r21f/4_cts.odb``
@@ -146,19 +150,42 @@ variance was not analysed further. Route19 took ``build/r21f`` on to the detaile
 Detailed route
 --------------
 
-DETAILED ROUTE
+The detailed route (14 threads, at most 24 iterations) started at 17:48 UTC and had not ended
+when the session had to close, so route19 has no routed database, finish stage or sign-off, and
+route18 stays the last finished layout. The count after each iteration that ended:
 
-Finish stage
-------------
+.. code-block:: text
 
-FINISH
+   route19  59406 14406 10329 1698 953 626 534 514 410 311 ITERS
+   route18  61637 14460 10859 2054 1236 883 655 523 368 268 184
 
-Sign-off
---------
+The router's report after the tenth iteration (``reports/5_2_route_drc.rpt-10.rpt``) shows that
+the M5 strap cut did not clear route18's window. Of its 236 markers, 149 lie in x 150 to 170 um,
+y 118 to 140 um, beside bank 0's C macro (edge at x 164.96 um), and 79 of its 90 M6 shorts lie
+there, at x 156 to 159 um, between the same kinds of nets as in route18 (``table_record[181]``,
+read mux and scan hop nets, ``net15992``). By layer after that iteration:
 
-SIGNOFF
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      4      0      5      0     15      0      2      0
+   EOL                  4      0      1      0     17      0      2      0      2      0      1
+   Metal Spacing        2      0      4      0     60      0      1      0      3      0      1
+   Short                9      1      3      0     14      0      0      0     95      0      0
+   eolKeepOut          15      0      3      0     14      0      9      0     21      0      3
+
+So the straps at the pin edge are not the cause of the window, or not the whole of it. The
+shorts sit on M6, the horizontal layer over the north tier, about 6 to 9 um west of the macro's
+edge, where the nets from the C macro's pins and the read mux cross; the global routes of this
+placement overflow there too (r21's congestion report has overflow at x 164 um, y 121 um). The
+window's cause is still open. The strap cut stays in the flow, and its effect on the static
+drop has not been measured (route18: VDD 2.10% against 2.5%).
 
 Not checked
 -----------
 
-NOT CHECKED
+* The end of the detailed route, the finish stage, the extraction, ``make check-clock-tree`` on
+  the final extraction and the sign-off of route19: the session closed first.
+* The static drop with the cut straps.
+* Whether the fabric clock's leaf balance holds on the extraction; the tree check reads
+  27.0 ps on the platform's values only.

@@ -42,6 +42,16 @@ route17 its port skew passes (core port registers within 39.4 ps of their clock'
 route17 77.4 ps), and its routing is worse: 17 M6 shorts beside bank 0's C macro, which fail
 LVS, where route17 had none.
 
+Route18 is also the last finished layout. A new layout of the same RTL with the flow of this
+checkout, run route19 (`runs/route19-closure.rst`), did not finish: its detailed route was
+still running when the session closed, so it has no final database or sign-off. Its flow cuts
+the M5 power straps along every SRAM signal pin edge and, in the clock tree stage, corrects the
+core clock's port registers and balances the fabric clock's leaves on the platform's clock wire
+values. On route19's tree `make check-clock-tree` reads the port registers within 19.5 ps (core)
+and 27.0 ps (fabric) of their clock's mean, where route18's tree read 31.1 and 58.9 ps. Its
+detailed route still had 79 M6 shorts in route18's window beside bank 0's C macro after ten
+iterations, so the strap cut did not clear that window, and the window's cause is open.
+
 Still open, each in `signoff/pending` with its figure:
 
 * 28 detailed route violations, 27 of them in one window at bank 0's C macro pin edge with
@@ -74,12 +84,12 @@ constraints, exceptions, goals, faults and the rebuilt views pass in route18's s
 
 The hand-off views of route18 are committed under `views/tcp_splice/` (`make views-commit
 FLOW_DIR=build/r18b`), with the early Liberty models beside the late ones. The integration
-notes and the release notes give route18's figures. One mutant survives, in the option
+notes and the release notes give route18's figures, since route19 did not finish. One mutant survives, in the option
 locator's walk (`runs/src4-sources.rst`), and the counter event 10 (window saturation) is not
 read by any testbench run, since `STAT_COUNTERS` is 8. What is closed and what is open is
 listed in `runs/README.rst` and in the review table. CI passed on a clean clone of commit
-e587e3f (9 passed, 0 failed, about 18 minutes), which holds every RTL, testbench and flow change
-of run route18 and of its ECO attempts; the later commits change documents only. CI runs the
+5718e0d (9 passed, 0 failed), which holds every flow change of run route19; the later commits
+change documents only. CI runs the
 flow to placement only, so the clock tree, shift hold, global route, detailed route, ECO and
 finish stages have not run in it.
 
@@ -100,14 +110,14 @@ channels. The PLL sits at the south edge.
 |---|---|---|---|
 | Throughput | 500 Mpps | 500 Mpps | route18 sign-off (testbench run `workload`) |
 | Latency, first ingress beat to first egress beat | at most 14 cycles, the same for every header | 12 cycles, spread 0 | route18 sign-off |
-| Cells | about 61,000 (corrected from the estimate of 48,000, DR-10), at most 96,000 | 60,828 (synthesis) | route18 |
+| Cells | about 61,000 (corrected from the estimate of 48,000, DR-10), at most 96,000 | 60,828 (synthesis) | route19 |
 | Starting utilization | 53% at 1.6:1 | 53.0%, die 330.9 x 206.8 um | flow4, floorplan |
-| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS -5.0 ps, TNS -7.9 ps | route18, placement |
+| Setup at SS, placed, 5% OCV, ideal clocks | WNS no worse than -50 ps | WNS -5.0 ps, TNS -7.9 ps | route19, placement |
 | Middle band density at placement | about a third (plan) | 39.4% | CI on bb34b84, `make check-floorplan` |
-| Setup at SS after the clock tree | WNS 0 | WNS +1.4 ps, TNS 0 | route18, clock tree |
-| Hold at FF after the clock tree | 0 | WNS -24.3 ps (missed) | route18, clock tree |
-| Global route overflow | 0 | 37, 0 after the repairs' incremental routes | route18, global route |
-| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -6.4 ps, TNS -6.4 ps on the estimate calibrated to the extraction, hold -4.8 ps (missed) | route18, global route |
+| Setup at SS after the clock tree | WNS 0 | WNS +1.4 ps, TNS 0 | route19, clock tree |
+| Hold at FF after the clock tree | 0 | WNS -24.3 ps (missed) | route19, clock tree |
+| Global route overflow | 0 | 50, 0 after the repairs' incremental routes | route19, global route |
+| Setup and hold at global route, after repair | WNS 0, hold 0 | WNS -4.2 ps, TNS -7.8 ps on the estimate calibrated to the extraction, hold -4.8 ps (missed) | route19, global route |
 | Detailed route | no violation | 28 after 24 iterations, 27 of them at bank 0's C macro pin edge with 17 M6 shorts (missed) | route18 |
 | Setup at SS, sign-off | WNS 0 | WNS -50.2 ps, 50 endpoints (missed) | route18 sign-off |
 | Hold, sign-off | 0 | WNS -10.0 ps at FF, 26 endpoints; -11.0 ps at SS on 3 scan inputs (missed) | route18 sign-off |
@@ -117,13 +127,13 @@ channels. The PLL sits at the south edge.
 | DRC and LVS | clean | DRC clean in the 143 windows checked; LVS finds the 11 groups of nets that the M6 shorts join (missed) | route18 sign-off |
 | Clock slew | at most 60 ps at TT | 55.9 ps, no clock pin over | route18 sign-off |
 | Port registers from their clock's mean, sign-off | at most 50 ps (core clock), 100 ps (fabric clock) | core 39.4 ps at SS (`in_core_reset_q`), 31.3 ps at TT, 24.9 ps at FF, none of 1,191 over; fabric 28.9 ps | route18 sign-off |
-| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 522.1 ps (stage report), 563.7 ps by `make check-clock-tree` (missed) | route18, clock tree |
-| Port registers from the mean clock arrival | at most 30 ps | 18.8 ps at either corner (stage report); by `make check-clock-tree` 31.1 ps for the core clock and 58.9 ps for the fabric clock, and 39.4 ps and 28.9 ps on the final extraction (missed) | route18, clock tree and final database |
-| SRAM clock lead at FF (DR-9) | at least 45 ps | +74.3 ps least (stage report), +52.6 ps by `make check-clock-tree` | route18, clock tree |
+| Clock insertion from the mux, SS | 250 to 300 ps (plan) | 522.1 ps (stage report), 563.7 ps by `make check-clock-tree` (missed) | route19, clock tree |
+| Port registers from the mean clock arrival | at most 30 ps | by `make check-clock-tree` on the tree 19.5 ps for the core clock and 27.0 ps for the fabric clock (route19; route18: 31.1 and 58.9 ps); on the final extraction 39.4 ps and 28.9 ps (route18; route19 has none) (missed) | route19, clock tree; route18, final database |
+| SRAM clock lead at FF (DR-9) | at least 45 ps | +74.3 ps least (stage report), +52.6 ps by `make check-clock-tree` | route19, clock tree |
 | SLVT share | at most 25% of cells | 6.54% | route18, `make check-slvt-routed` |
 | VDDPLL drop | at most 2% | 0.049% on the routed grid | route18, `make check-vddpll-drop` |
 | Coverage | 90% of lines and branches | 99.56% of lines, 99.05% of branches | route18 sign-off |
-| Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | route18, `make reset-sim` on its synthesis |
+| Reset simulation, four-state | no unknown control output after reset | 22 passed, 0 failed | route19, `make reset-sim` on its synthesis |
 | Scan shift | every chain shifts | 17 chains, 20 passed, 0 failed | route18, `make scan-sim` on the final netlist |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | route18 sign-off |
 
