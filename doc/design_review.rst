@@ -467,7 +467,8 @@ open until a sign-off run passes the check that it names.
        cuts every M5 strap within 1 um of an SRAM signal pin edge over the macro and its halo
        (eight straps at 24 pin edges). Run route19, the first layout with the cut, still had 149
        of its 236 markers and 79 M6 shorts in the same window after ten iterations of its
-       detailed route, which did not finish in its session, so the straps are not the cause of
-       the window, or not all of it. Open.
+       detailed route, which did not finish in its session; they had moved from the cut straps to
+       the macro's west part (x 156.4 to 159.2 um). Whether the cut mends the window is not
+       known yet. Open.
        Open.
      - sign-off items lvs and routing

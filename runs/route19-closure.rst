@@ -25,8 +25,7 @@ edge (x 175.014 um), but set them aside because the south tier's C macros have t
 and few markers. The cause is read as the straps alone, since route18's window sits exactly on
 them. Our reading was that a pin's M4 square there reaches M5 only through a via onto a track
 beside the edge, which the straps and their vias take, so that the router brings the pins'
-wires out past the straps on M4 and M6. The detailed route below shows that this reading does
-not account for the window.
+wires out past the straps on M4 and M6. The detailed route below leaves this reading unsettled.
 
 Mend. The power grid stage (``flow/scripts/pdn.tcl``, section SRAM pin edges) now finds every
 M5 strap that comes within ``PIN_EDGE_CLEAR_UM`` (1.0 um) of an SRAM signal pin edge and cuts it
@@ -159,11 +158,11 @@ route18 stays the last finished layout. The count after each iteration that ende
    route19  59406 14406 10329 1698 953 626 534 514 410 311 ITERS
    route18  61637 14460 10859 2054 1236 883 655 523 368 268 184
 
-The router's report after the tenth iteration (``reports/5_2_route_drc.rpt-10.rpt``) shows that
-the M5 strap cut did not clear route18's window. Of its 236 markers, 149 lie in x 150 to 170 um,
-y 118 to 140 um, beside bank 0's C macro (edge at x 164.96 um), and 79 of its 90 M6 shorts lie
-there, at x 156 to 159 um, between the same kinds of nets as in route18 (``table_record[181]``,
-read mux and scan hop nets, ``net15992``). By layer after that iteration:
+The router's report after the tenth iteration (``reports/5_2_route_drc.rpt-10.rpt``) still has
+a window beside bank 0's C macro. Of its 236 markers, 149 lie in x 150 to 170 um, y 118 to
+140 um, and 79 of its 90 M6 shorts lie there, between the same kinds of nets as in route18
+(``table_record[181]``, read mux and scan hop nets, ``net15992``). By layer after that
+iteration:
 
 .. code-block:: text
 
@@ -174,12 +173,14 @@ read mux and scan hop nets, ``net15992``). By layer after that iteration:
    Short                9      1      3      0     14      0      0      0     95      0      0
    eolKeepOut          15      0      3      0     14      0      9      0     21      0      3
 
-So the straps at the pin edge are not the cause of the window, or not the whole of it. The
-shorts sit on M6, the horizontal layer over the north tier, about 6 to 9 um west of the macro's
-edge, where the nets from the C macro's pins and the read mux cross; the global routes of this
-placement overflow there too (r21's congestion report has overflow at x 164 um, y 121 um). The
-window's cause is still open. The strap cut stays in the flow, and its effect on the static
-drop has not been measured (route18: VDD 2.10% against 2.5%).
+The shorts have moved. Route18's final ones lay at the cut strap pair (x 163.3 to 165.2 um), and
+route19's lie at x 156.4 to 159.2 um, y 128.9 to 130.5 um, over the west part of bank 0's C
+macro (x 156.60 to 164.96 um, orientation MY), just west of the M5 strap pair at x 159.0 and
+159.19 um and between the M6 strap pairs at y 126.7 to 127.4 and 132.1 um. Route18's report
+after its tenth iteration is not kept, so it is not known where its 184 markers lay then, and
+the iterations that route19 did not reach may still clear the window. So the run neither shows
+the strap cut to mend the window nor rules it out. The strap cut stays in the flow, and its
+effect on the static drop has not been measured (route18: VDD 2.10% against 2.5%).
 
 Not checked
 -----------

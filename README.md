@@ -49,8 +49,9 @@ the M5 power straps along every SRAM signal pin edge and, in the clock tree stag
 core clock's port registers and balances the fabric clock's leaves on the platform's clock wire
 values. On route19's tree `make check-clock-tree` reads the port registers within 19.5 ps (core)
 and 27.0 ps (fabric) of their clock's mean, where route18's tree read 31.1 and 58.9 ps. Its
-detailed route still had 79 M6 shorts in route18's window beside bank 0's C macro after ten
-iterations, so the strap cut did not clear that window, and the window's cause is open.
+detailed route still had 79 M6 shorts beside bank 0's C macro after ten of its 24 iterations,
+moved from the cut straps at the pin edge to the macro's west part, so the run neither shows
+the strap cut to mend that window nor rules it out.
 
 Still open, each in `signoff/pending` with its figure:
 
