@@ -116,13 +116,13 @@ split_long_leaves "after the build"
 # Clock arrivals
 # Arrivals are those of the sign-off's port budgets, in ps at each corner. Each register belongs
 # to the clock gate above it, or to the ungated tree.
-proc latency {pin corner} {
+proc latency {pin corner {clock core_clk}} {
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times core_clk $corner]} {
-        utl::error FLW 85 "no core_clk arrival at [get_full_name $pin]"
+    if {![dict exists $times $clock $corner]} {
+        utl::error FLW 85 "no $clock arrival at [get_full_name $pin]"
     }
-    return [expr {1e12 * [dict get $times core_clk $corner]}]
+    return [expr {1e12 * [dict get $times $clock $corner]}]
 }
 
 proc clock_gate_of {iterm} {
@@ -141,10 +141,13 @@ proc clock_gate_of {iterm} {
     return tree
 }
 
-proc register_arrivals {} {
+proc register_arrivals {{clock core_clk}} {
     set arrivals {}
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-    dict for {pin corners} [dict get $latencies core_clk] {
+    if {![dict exists $latencies $clock]} {
+        utl::error FLW 227 "$clock reaches no register"
+    }
+    dict for {pin corners} [dict get $latencies $clock] {
         set iterm [sta::sta_to_db_pin $pin]
         dict set arrivals [$iterm getInst] [list [clock_gate_of $iterm] \
             [expr {1e12 * [dict get $corners ss]}] [expr {1e12 * [dict get $corners ff]}]]
@@ -302,7 +305,7 @@ proc ungated_buffers {root_net skip} {
 
 # A buffer's arrival is the latest at the input pins that its output net already drives, so
 # that the net's wire and load count as they would for one more sink.
-proc buffer_arrivals {buffers} {
+proc buffer_arrivals {buffers {clock core_clk}} {
     set arrivals {}
     foreach inst $buffers {
         set ss ""
@@ -312,8 +315,8 @@ proc buffer_arrivals {buffers} {
                 continue
             }
             set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-            set ss [expr {$ss eq "" ? [latency $pin ss] : max($ss, [latency $pin ss])}]
-            set ff [expr {$ff eq "" ? [latency $pin ff] : max($ff, [latency $pin ff])}]
+            set ss [expr {$ss eq "" ? [latency $pin ss $clock] : max($ss, [latency $pin ss $clock])}]
+            set ff [expr {$ff eq "" ? [latency $pin ff $clock] : max($ff, [latency $pin ff $clock])}]
         }
         if {$ss ne ""} {
             dict set arrivals $inst [list $ss $ff]
@@ -459,6 +462,195 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 split_long_leaves "after the corrections"
+
+# Port registers of the core clock
+# make check-clock-tree measures every register on an ingress, egress or AHB path against the
+# mean arrival of its own clock, with the platform's clock wire values. On route18's tree the
+# steps above, judged on the M5 estimate, left the core clock's port registers 31.1 ps from the
+# mean on that measure. They are therefore corrected here on the platform's values, in rounds,
+# against a limit of PORT_LIMIT_PS: an early register gets delay buffers at its clock pin, and a
+# late ungated one is retapped to the latest ungated buffer of the tree within RETAP_REACH_UM
+# that arrives 10 ps before the mean, with delay buffers for the rest. A clock gate whose
+# registers arrive early or late on average is treated so as one pin.
+proc port_offsets {clock port_insts} {
+    set arrivals [register_arrivals $clock]
+    set overall [mean [lmap {inst arrival} $arrivals {lindex $arrival 1}]]
+    set offsets {}
+    foreach inst $port_insts {
+        if {[dict exists $arrivals $inst]} {
+            lassign [dict get $arrivals $inst] group ss ff
+            dict set offsets $inst [list $group [expr {$ss - $overall}]]
+        }
+    }
+    return [list $overall $offsets]
+}
+
+proc correct_clock_ports {clock root_net skip port_insts limit} {
+    set block [ord::get_db_block]
+    lassign [port_offsets $clock $port_insts] overall offsets
+    # Only the tail beyond the worst offset less 12 ps is changed in a round, so that the
+    # clock's mean stays put: changing every register past 20 ps at once moved 552 of the fabric
+    # clock's port registers in a first trial, and the worst offset grew from round to round
+    # (95.3, 76.5, 146.3, 136.0 ps).
+    set worst 0.0
+    dict for {inst figures} $offsets {
+        set worst [expr {max($worst, abs([lindex $figures 1]))}]
+    }
+    set limit [expr {max($limit, $worst - 12.0)}]
+    set buffer_times [buffer_arrivals [ungated_buffers $root_net $skip] $clock]
+    set gated {}
+    set retaps {}
+    set padding {}
+    dict for {inst figures} $offsets {
+        lassign $figures group offset
+        if {$group ne "tree"} {
+            dict lappend gated $group $offset
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        if {$offset > $limit} {
+            set want [expr {$overall - 10.0}]
+            lassign [nearest_buffer $pin ss $want $buffer_times] buffer time
+            if {$buffer ne ""} {
+                lappend retaps $pin $buffer
+                set pads [expr {int(round(($want - $time) / 20.0))}]
+                if {$pads > 0} {
+                    lappend padding [$inst getName] $pads
+                }
+            }
+        } elseif {$offset < -$limit} {
+            lappend padding [$inst getName] [expr {max(1, int(round(-$offset / 20.0)))}]
+        }
+    }
+    # A gate is changed for the mean of all its registers, port registers or not.
+    set members {}
+    dict for {inst arrival} [register_arrivals $clock] {
+        dict lappend members [lindex $arrival 0] [expr {[lindex $arrival 1] - $overall}]
+    }
+    dict for {group values} $gated {
+        set average [mean [dict get $members $group]]
+        set pin [[$block findInst $group] findITerm CLK]
+        if {$average > $limit} {
+            set clock_ss [latency [get_pins "$group/CLK"] ss $clock]
+            set want [expr {$clock_ss - $average}]
+            lassign [nearest_buffer $pin ss $want $buffer_times] buffer time
+            if {$buffer ne ""} {
+                lappend retaps $pin $buffer
+                set pads [expr {int(round(($want - $time) / 20.0))}]
+                if {$pads > 0} {
+                    lappend padding $group $pads
+                }
+            }
+        } elseif {$average < -$limit} {
+            lappend padding $group [expr {max(1, int(round(-$average / 20.0)))}]
+        }
+    }
+    foreach {iterm buffer} $retaps {
+        retap_to $iterm $buffer
+    }
+    if {[llength $padding]} {
+        estimate_parasitics -placement
+    }
+    foreach {name pads} $padding {
+        delay_gate $name $pads
+    }
+    estimate_parasitics -placement
+    return [expr {[llength $retaps] / 2 + [llength $padding] / 2}]
+}
+
+proc worst_port_offset {clock port_insts} {
+    lassign [port_offsets $clock $port_insts] overall offsets
+    set worst 0.0
+    dict for {inst figures} $offsets {
+        set worst [expr {max($worst, abs([lindex $figures 1]))}]
+    }
+    return $worst
+}
+
+set all_port_insts {}
+foreach cell [concat \
+    [get_fanout -from [get_ports {in_* ahb_*}] -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports {in_tready in_core_reset out_* ahb_*}] -startpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && $inst ni $all_port_insts} {
+        lappend all_port_insts $inst
+    }
+}
+set_parasitics
+estimate_parasitics -placement
+set before [worst_port_offset core_clk $all_port_insts]
+utl::info FLW 233 [format "port registers of core_clk: worst %.1f ps from the mean" $before]
+for {set round 0} {$round < 8} {incr round} {
+    set changed [correct_clock_ports core_clk $root_net $forward_inst $all_port_insts $::env(PORT_LIMIT_PS)]
+    set now [worst_port_offset core_clk $all_port_insts]
+    utl::info FLW 229 [format "port registers of core_clk, round %d: %d pins changed, worst now %.1f ps from the mean" \
+        $round $changed $now]
+    if {$changed == 0 || $now >= $before} {
+        break
+    }
+    set before $now
+}
+
+# Fabric clock leaves
+# 675 of the fabric clock's 694 registers are port registers of the register port, spread from
+# x 142 to 285 um, and the fabric clock's tree has no gate. On the tree of run r21 each leaf's
+# registers lay within 2 ps of one another, but the leaves did not agree: from the west end,
+# far from the fabric_clk pin, to the east end the leaves ran from +58.3 to -39.2 ps about the
+# mean on the platform's clock wire values, which make check-clock-tree reads on the tree, and
+# from +29.7 to -21.2 ps on the builder's M5 estimate, which the extraction follows (run route18:
+# 58.9 ps on the tree, 28.9 ps on the final extraction). Moving the port registers one by one
+# made it worse (a trial moved 108 of them in one round, and the worst offset grew from 58.5 to
+# 65.5 ps). So the fabric clock is balanced leaf by leaf on the mean of the two estimates, which
+# leaves each leaf within half their difference of the mean on either: each leaf buffer more
+# than FABRIC_LEAF_TOLERANCE_PS ahead of the latest leaf gets BUFx4 delay buffers at its input,
+# about 20 ps each, in two rounds.
+proc leaf_arrivals {clock} {
+    sta::worst_slack_cmd max
+    set leaves {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        dict lappend leaves [[$driver getInst] getName] [expr {1e12 * [dict get $corners ss]}]
+    }
+    return [dict map {name values} $leaves {mean $values}]
+}
+
+proc delay_input {name count} {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+            -load_pins [get_pins "$name/A"] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_delay -net_name clock_delay
+    }
+}
+
+for {set round 0} {$round < 2} {incr round} {
+    set_parasitics
+    estimate_parasitics -placement
+    set platform [leaf_arrivals fabric_clk]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set builder [leaf_arrivals fabric_clk]
+    set both [dict map {name time} $platform {expr {($time + [dict get $builder $name]) / 2.0}}]
+    set latest [tcl::mathfunc::max {*}[dict values $both]]
+    set added 0
+    dict for {name time} $both {
+        set early [expr {$latest - $time}]
+        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        if {$early > $::env(FABRIC_LEAF_TOLERANCE_PS) && [string match BUF* $master]} {
+            set count [expr {max(1, int(round($early / 20.0)))}]
+            delay_input $name $count
+            incr added $count
+        }
+    }
+    utl::info FLW 234 [format "fabric clock leaves, round %d: %d leaves, latest %.1f ps on both estimates, %d delay buffers added" \
+        $round [dict size $both] $latest $added]
+}
+set_parasitics
+estimate_parasitics -placement
+utl::info FLW 235 [format "port registers of fabric_clk: worst %.1f ps from the mean" [worst_port_offset fabric_clk $all_port_insts]]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 write_db $flow_dir/4_1_tree.odb
 
 # Timing repair
@@ -507,6 +699,14 @@ foreach inst $port_insts {
     incr port_count
 }
 puts $handle [format "port registers %d worst_offset_from_mean_ps %.1f" $port_count $worst_port]
+set_parasitics
+estimate_parasitics -placement
+foreach clock {core_clk fabric_clk} {
+    puts $handle [format "port registers %s worst_offset_from_mean_ps %.1f on the platform's clock wire values" \
+        $clock [worst_port_offset $clock $all_port_insts]]
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 set worst_lead ""
 dict for {sram register} $sram_plan {
