@@ -179,7 +179,16 @@ macro (x 156.60 to 164.96 um, orientation MY), just west of the M5 strap pair at
 159.19 um and between the M6 strap pairs at y 126.7 to 127.4 and 132.1 um. Route18's report
 after its tenth iteration is not kept, so it is not known where its 184 markers lay then, and
 the iterations that route19 did not reach may still clear the window. So the run neither shows
-the strap cut to mend the window nor rules it out. The strap cut stays in the flow, and its
+the strap cut to mend the window nor rules it out.
+
+The nets of those shorts cross the macro from side to side. On the global route's database,
+``net15992`` joins cells at x 154 um (the channel west of the macro) with cells at x 167 to
+169 um (the C channel east of it), ``_48994_`` runs from x 169 to x 155 um, and ``net18459``,
+``net13961`` and ``_08514_`` run from the delay line and placement buffers at x 103 to 134 um
+to cells at x 172 to 206 um, all at y 129 to 143 um. Over an SRAM the macro's obstructions
+take M1 to M4, and M8 and M9 carry power, so a net that crosses the C macro's 8.4 um in x
+there has M6 as its only horizontal layer, less the M6 straps and their vias. That is our
+reading for the next run, and it was not tested here. The strap cut stays in the flow, and its
 effect on the static drop has not been measured (route18: VDD 2.10% against 2.5%).
 
 Not checked
