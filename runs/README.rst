@@ -430,7 +430,7 @@ its 10% derate, so it is an estimate until the macros have slow and fast corner 
      - -7.8
      - -4.8
      - 50 (first route), 0 after the repairs
-     - 311 after 10 iterations, 95 M6 shorts, most beside bank 0's C macro (not ended)
+     - 171 after 12 iterations (not ended); after 10, 95 M6 shorts, most beside bank 0's C macro
      - 12,363.2
      - ``route19-closure.rst``
    * - route19, builder's fabric tree

@@ -149,14 +149,14 @@ variance was not analysed further. Route19 took ``build/r21f`` on to the detaile
 Detailed route
 --------------
 
-The detailed route (14 threads, at most 24 iterations) started at 17:48 UTC and had not ended
-when the session had to close, so route19 has no routed database, finish stage or sign-off, and
-route18 stays the last finished layout. The count after each iteration that ended:
+The detailed route (14 threads, at most 24 iterations) started at 17:48 UTC and was in its
+13th iteration at 21:00 UTC, when the session had to close, so route19 has no routed database,
+finish stage or sign-off, and route18 stays the last finished layout. The count after each iteration that ended:
 
 .. code-block:: text
 
-   route19  59406 14406 10329 1698 953 626 534 514 410 311 ITERS
-   route18  61637 14460 10859 2054 1236 883 655 523 368 268 184
+   route19  59406 14406 10329 1698 953 626 534 514 410 311 236 171
+   route18  61637 14460 10859 2054 1236 883 655 523 368 268 184 158 154
 
 The router's report after the tenth iteration (``reports/5_2_route_drc.rpt-10.rpt``) still has
 a window beside bank 0's C macro. Of its 236 markers, 149 lie in x 150 to 170 um, y 118 to

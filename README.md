@@ -89,7 +89,7 @@ notes and the release notes give route18's figures, since route19 did not finish
 locator's walk (`runs/src4-sources.rst`), and the counter event 10 (window saturation) is not
 read by any testbench run, since `STAT_COUNTERS` is 8. What is closed and what is open is
 listed in `runs/README.rst` and in the review table. CI passed on a clean clone of commit
-5718e0d (9 passed, 0 failed), which holds every flow change of run route19; the later commits
+a67781e (9 passed, 0 failed), which holds every flow change of run route19; the later commits
 change documents only. CI runs the
 flow to placement only, so the clock tree, shift hold, global route, detailed route, ECO and
 finish stages have not run in it.
