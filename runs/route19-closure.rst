@@ -149,14 +149,14 @@ variance was not analysed further. Route19 took ``build/r21f`` on to the detaile
 Detailed route
 --------------
 
-The detailed route (14 threads, at most 24 iterations) started at 17:48 UTC and had not ended
-when the session had to close, so route19 has no routed database, finish stage or sign-off, and
-route18 stays the last finished layout. The count after each iteration that ended:
+The detailed route (14 threads, at most 24 iterations) started at 17:48 UTC and was in its
+13th iteration at 21:00 UTC, when the session had to close, so route19 has no routed database,
+finish stage or sign-off, and route18 stays the last finished layout. The count after each iteration that ended:
 
 .. code-block:: text
 
-   route19  59406 14406 10329 1698 953 626 534 514 410 311 ITERS
-   route18  61637 14460 10859 2054 1236 883 655 523 368 268 184
+   route19  59406 14406 10329 1698 953 626 534 514 410 311 236 171
+   route18  61637 14460 10859 2054 1236 883 655 523 368 268 184 158 154
 
 The router's report after the tenth iteration (``reports/5_2_route_drc.rpt-10.rpt``) still has
 a window beside bank 0's C macro. Of its 236 markers, 149 lie in x 150 to 170 um, y 118 to
@@ -179,7 +179,16 @@ macro (x 156.60 to 164.96 um, orientation MY), just west of the M5 strap pair at
 159.19 um and between the M6 strap pairs at y 126.7 to 127.4 and 132.1 um. Route18's report
 after its tenth iteration is not kept, so it is not known where its 184 markers lay then, and
 the iterations that route19 did not reach may still clear the window. So the run neither shows
-the strap cut to mend the window nor rules it out. The strap cut stays in the flow, and its
+the strap cut to mend the window nor rules it out.
+
+The nets of those shorts cross the macro from side to side. On the global route's database,
+``net15992`` joins cells at x 154 um (the channel west of the macro) with cells at x 167 to
+169 um (the C channel east of it), ``_48994_`` runs from x 169 to x 155 um, and ``net18459``,
+``net13961`` and ``_08514_`` run from the delay line and placement buffers at x 103 to 134 um
+to cells at x 172 to 206 um, all at y 129 to 143 um. Over an SRAM the macro's obstructions
+take M1 to M4, and M8 and M9 carry power, so a net that crosses the C macro's 8.4 um in x
+there has M6 as its only horizontal layer, less the M6 straps and their vias. That is our
+reading for the next run, and it was not tested here. The strap cut stays in the flow, and its
 effect on the static drop has not been measured (route18: VDD 2.10% against 2.5%).
 
 Not checked
